@@ -1,0 +1,216 @@
+Baroque-MEE specification
+=========================
+
+Baroque-MEE forms the encryption tweaks and keeps the integrity tags for one
+memory controller of two DDR5-6400 channels. A 12-channel server processor
+carries six of them. The unit is built in ASAP7 as four identical hardened
+slices ``mee_slice``, one per subchannel, under the top level ``mee_top``. What
+is seen at the ports and registers is specified in the interface document
+(``interface.rst``). This document gives the implementation: units, pipelines,
+memories, floorplan and clocking.
+
+Slice
+-----
+
+A slice accepts a request every two cycles. Its front end registers the
+request, maps its tag slot and sends it to three units at once: the tweak unit,
+which forms the masks, the tag engine, which finds or reserves the slot, and
+the verify unit, which records what to do with the read's line. Every slice
+port is registered inside the slice next to its pin, except clock, reset and
+scan. Outputs come straight from flip-flops. An incoming ready may feed the load
+enable of the output register that it acknowledges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Memories
+   * - Front end and tag mapper
+     - ``mee_slice``, ``mee_tag_mapper``
+     - none
+   * - Tweak unit
+     - ``mee_tweak``, ``mee_gf_digit_multiplier``
+     - key, one 256x128
+   * - Tag engine: tag cache, miss tracker, pending-write table
+     - ``mee_tag_engine``
+     - four 256x128 data, one 128x64 tag
+   * - Verify unit
+     - ``mee_verify``
+     - expected tag 64x64 1R1W, hold buffer two 64x256
+
+Front end
+~~~~~~~~~
+
+The ``sreq_`` input register takes one request at most every two cycles
+(``sreq_ready`` is a flip-flop that falls for a cycle after each transfer). The
+tag mapper computes the tag line address ``{cfg_tag_base, addr[30:3]}``, the
+slot ``addr[2:0]`` and the refusal (``!sreq_key_valid`` or ``addr[30:28] ==
+cfg_tag_base``). A request is checked when it is not refused and its
+``sreq_integrity`` is set.
+
+The request is dispatched in one cycle to the tweak unit and the tag engine,
+when both can take it, and recorded in the verify unit at the same time.
+
+Internal interfaces (all on ``clk``, valid/ready unless marked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal group
+     - From, to
+     - Content
+   * - ``tw_valid``, ``tw_ready``, ``tw_id[5:0]``, ``tw_write``, ``tw_abort``, ``tw_keyid[7:0]``, ``tw_addr[30:0]``
+     - front, tweak
+     - every request
+   * - ``te_valid``, ``te_ready``, ``te_id[5:0]``, ``te_write``, ``te_check``, ``te_tline[30:0]``, ``te_slot[2:0]``, ``te_keyid[7:0]``
+     - front, tag engine
+     - every write, and every checked read. ``te_check`` is 0 for a write whose
+       MAC is dropped
+   * - ``vf_valid``, ``vf_id[5:0]``, ``vf_mode[1:0]`` (no ready)
+     - front, verify
+     - every read. Mode 0 checked, 1 unchecked (integrity disabled), 2 refused
+   * - ``et_valid``, ``et_id[5:0]``, ``et_mac[55:0]``, ``et_bad`` (no ready)
+     - tag engine, verify
+     - expected tag of a checked read, at most one a cycle. ``et_bad`` is set
+       when the slot's KeyID differs from the read's or the tag line is marked
+       uncorrectable
+   * - ``hold_count[6:0]`` (level)
+     - verify, tag engine
+     - hold buffer lines in use
+
+Tweak unit
+~~~~~~~~~~
+
+The key of the request's KeyID is read from the key memory (256x128, one word
+per KeyID). By linearity, mask ``b`` is ``K*T0 xor K*b``, so only ``K*T0``
+needs a multiplier. ``K*1`` is K and ``K*x`` is K shifted left by one bit with
+reduction (0x87 folded into the low byte when bit 127 shifts out).
+
+Two MSD-first digit-serial multipliers of ``TWEAK_DIGIT`` bits a cycle (32)
+work in turns, after FPGA design of binary-field ECC point multiplication in
+polynomial basis (Gui and Chen), section 2.1. Each keeps a 128-bit accumulator
+``Z`` and, in each of ``ceil(128/D)`` cycles, forms ``Z*x^D + K*B_j`` reduced
+modulo the field polynomial, where ``B_j`` is the next digit of T0 from the
+most significant end. At D = 32 a product takes four cycles, so two multipliers
+give one product every two cycles, which is the request rate.
+
+A key write from the top waits in a one-entry buffer for a cycle in which the
+key memory is not read. Masks leave in request order through the
+``cph_mask_`` output register.
+
+Tag engine
+~~~~~~~~~~
+
+The tag cache is 2-way set-associative with 128 sets and 256 tag lines of 512
+bits. The set is ``tline[6:0]`` and the tag ``tline[30:7]``. Data memory
+``m`` (m = 0 to 3, each 256x128, addressed by ``{way, set}``) holds bytes 16m
+to 16m+15 of each line, which are slots 2m and 2m+1. The tag memory (128x64)
+holds both ways' tags of a set, way 0 in bits 23:0 and way 1 in bits 55:32.
+Valid, dirty, uncorrectable and LRU bits are flip-flops.
+
+Requests from the front end enter an in-order queue. The head is issued to a
+lookup pipeline: tag memory read, compare, data memory read of the slot's
+word, and slot select. A checked read's slot gives its expected tag on
+``et_``. A write's lookup records its way in its pending-write table entry.
+
+The miss tracker has 16 entries, each a fetch or a writeback of one tag line.
+Its index is the tag id on ``tag_`` and ``rd_``. A lookup compares its tag line
+with every entry and allocates in the same cycle.
+
+* A lookup whose tag line matches a fetch entry waits for that fetch, in
+  request order, whether the fill has already landed or not. The entry is
+  freed only once its last waiting request has been replayed, so that later
+  requests of the line never pass earlier ones.
+* A lookup whose tag line matches a writeback entry waits until the writeback
+  has been accepted on ``tag_`` and then misses as usual, because the tracker
+  never holds a fetch and a writeback of one line.
+* A miss chooses a victim way in its set: an invalid way first, then the least
+  recently used one. A way with a fetch in flight, or whose line has a slot
+  reserved in the pending-write table, is never chosen. If neither way can be
+  chosen, the lookup waits. A dirty victim gets a writeback entry, and the
+  victim's tag is invalidated at once.
+* A lookup waits while the tracker or the queue of waiting requests is full.
+
+A fill lands only after the writeback of its way has read its data out, and
+otherwise waits on ``rd_ready``. This cannot deadlock, because the memory side
+accepts ``tag_`` commands independently of ``rd_``. The fill writes the four
+data memories in one cycle, updates the tag memory by read-modify-write, and
+marks the line valid and clean (uncorrectable if ``rd_uerr`` was set). The
+requests waiting on it are then replayed in order.
+
+The ``tag_`` output register is shared by fetches and writebacks. When both are
+waiting, the base issues the oldest writeback first. A writeback reads its line
+from the four data memories into the output register when it is issued.
+
+Every write that stores its MAC has an entry in the pending-write table (16
+entries) from its arrival at the tag engine until its MAC has been merged. The
+entry is allocated in request order and records the youngest earlier entry
+with the same slot, if any. The ``cph_wmac_`` port looks up the entry by id
+among entries still waiting for their MAC. A write whose MAC is dropped is
+marked by id, and its MAC transfer is accepted and discarded. An entry merges
+once it has been looked up with its line present, its MAC has arrived and the
+earlier entry that it recorded is gone. The merge is a read-modify-write of one
+128-bit word of one data memory, and it marks the line dirty. Writes stall at
+the front end while the table is full.
+
+A checked read that finds its slot reserved by an earlier write waits at the
+head of the queue until that write has merged. Requests behind it wait too,
+while the replay of requests that wait on fills goes on.
+
+A flush stops the front end, waits until the pending-write table and the
+tracker are empty, and then walks all 256 lines. Each dirty line is written back
+and marked clean. The flush is done when the last writeback has been accepted.
+
+Verify unit
+~~~~~~~~~~~
+
+Per read id, the unit keeps the mode from the front end and whether the
+expected tag is on hand. The expected-tag register file (64x64 1R1W) holds
+``{7'b0, bad, mac[55:0]}`` at the read's id.
+
+A decrypted line is registered at the ``cph_line_`` port. In the next cycle the
+register file is read at its id. If the expected tag is on hand, the compare
+goes into the ``ret_`` output register in the cycle after (a direct line).
+Otherwise the line is written to the hold buffer at its id (two 64x256, bits
+255:0 and 511:256), and it leaves once its expected tag arrives (a held line).
+Unchecked reads pass unpoisoned and refused reads poisoned, both as direct
+lines. A write of the register file and a read of the same id in one cycle are
+bypassed in logic, because the memory model does not define that case.
+
+Direct lines go ahead of held lines. After four direct lines in a row, a
+waiting held line gets the next turn. ``hold_count`` is the number of lines in
+the hold buffer.
+
+Top
+---
+
+The AHB-Lite registers run on ``hclk``. Commands for the core side cross to
+``clk`` by a four-phase request and acknowledge handshake through two-flop
+synchronizers, with the command and its data held stable until the
+acknowledge returns. Only the request and acknowledge flags are reset, and
+after a reset each side waits to see the other side's flag low before it takes
+part again. Status crosses back the same way, as a snapshot taken on the core
+side.
+
+After ``rst_n`` the top clears the policy table (256x32) in 256 cycles, with
+``req_ready`` low and no core command taken. Request steering reads the table
+once per request and places the request and its policy word in a two-entry
+buffer for the slice that ``req_sub`` names, with credits so that a request is
+read from the table only when its buffer has room. A policy write takes one
+table cycle from the request stream.
+
+The return spine merges slices 2p and 2p+1 into ``fab_`` port p with an arbiter
+in front of the output register. Direct lines go ahead of held lines, the two
+slices' direct lines take turns, and a waiting held line gets the next turn
+after four direct lines in a row.
+
+The core reset enters a two-flop synchronizer and then a three-stage pipeline,
+whose last stage is one flip-flop per slice placed by the slice's north edge.
+
+Sizes
+-----
+
+``TWEAK_DIGIT`` is 32, the smallest width that meets the request rate. Widths
+above 32 shorten the multiply only at 43 and 64, and every larger width adds
+cells.

@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_64x256
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input       [5:0] addr_in,
+  input                we_in,
+  input       [255:0] wd_in,
+  input                clk,
+  input                ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // Replace on write and return the old word, unlike the kit model, which
+  // ORs the new word into the old one.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule

@@ -62,19 +62,25 @@ Core reset alone
    Every outstanding request is dropped. The tag cache is invalidated without
    writeback (use the flush command first), the miss tracker, the pending-write
    table and the hold buffer are emptied, and the KeyID policy table is cleared
-   by a walk of 256 cycles after reset ends. ``req_ready``, ``tag_valid``,
-   ``rd_ready``, the ``cph_`` ready and valid outputs and ``fab_valid`` are
-   low from the first rising edge of ``clk`` with ``rst_n`` low until the walk
-   ends, after which ``req_ready`` rises. Keys are not cleared. The unit number
+   by a walk of 256 cycles after reset ends. The reset reaches the top's port
+   registers on the third rising edge of ``clk`` with ``rst_n`` low and the
+   slices on the sixth. From then until the walk ends, ``req_ready``,
+   ``tag_valid``, ``rd_ready``, the ``cph_`` ready and valid outputs and
+   ``fab_valid`` are low. ``req_ready`` rises once the walk has ended, 257
+   cycles after the reset is released at the top. Keys are not cleared. The unit number
    and tag base return to their reset values. An AHB command that needs the
    core side and is in progress ends with an ERROR response, and it may or may
    not have taken effect.
 
 Fabric reset alone
    The AHB-Lite registers on ``hclk`` return to their reset values, the sticky
-   status bits are cleared and ``ahb_hreadyout`` is high. A core command that
-   was in progress is carried out at most once. The core side keeps running
-   and loses no request.
+   status bits are cleared and ``ahb_hreadyout`` is high. An access that starts
+   while the reset is still passing the synchronizer is held with
+   ``ahb_hreadyout`` low until the logic is out of reset. A core command that
+   was in progress is carried out at most once and is not acknowledged.
+   ``STATUS.CORE_READY`` is not reset by ``hresetn`` and shows the core side's
+   real state. The core side keeps running and loses no request. A status
+   snapshot in flight is discarded, so sticky events that it carried are lost.
 
 Integration must make the memory side and the cipher partition discard every
 transfer of this unit that is outstanding when ``rst_n`` is asserted, before
@@ -409,7 +415,8 @@ Flush
 -----
 
 A write of 1 to ``FLUSH`` starts a flush. The core side stops taking requests
-(``req_ready`` is low), waits until every accepted write has merged its MAC and
+(``req_ready`` is low), lets the requests already queued at the top reach
+their slices, waits until every accepted write has merged its MAC and
 every outstanding fetch has filled, then writes back every dirty tag line of
 every slice and sets ``STATUS.FLUSH_DONE`` once the last writeback has been
 accepted on ``tag_``. The lines stay valid and clean. Requests are taken again
@@ -461,8 +468,8 @@ high on a rising edge of ``hclk``. A size other than word, an address with
 bits 1:0 not zero, or an address that no register decodes ends with the
 two-cycle ERROR response and has no effect. Accesses to hclk registers end
 without wait states. Accesses to core registers hold ``ahb_hreadyout`` low
-while the command crosses to ``clk`` and back, which takes about 12 ``hclk``
-cycles. A core access while ``STATUS.CORE_READY`` is 0 ends with ERROR and has
+while the command crosses to ``clk`` and back, which takes 6 or 7 ``hclk``
+cycles in the data phase. A core access while ``STATUS.CORE_READY`` is 0 ends with ERROR and has
 no effect. Writes to read-only registers and fields are ignored, and reads of
 write-only registers return 0.
 
@@ -574,8 +581,8 @@ write-only registers return 0.
      - RO
      - Reserved, read 0
 
-``STATUS``, ``HOLD`` and the sticky bits are updated from the core side every
-16 ``clk`` cycles or so, so an event is seen in ``STATUS`` a few hundred
+``STATUS``, ``HOLD`` and the sticky bits are updated from the core side about
+every 25 ``clk`` cycles, so an event is seen in ``STATUS`` a few hundred
 nanoseconds after it happens. ``CORE_READY`` falls within four ``hclk``
 cycles of ``rst_n`` being asserted.
 

@@ -1,0 +1,97 @@
+// Return spine for one fabric port
+
+module mee_return_spine #(
+  parameter int PORT = 0
+) (
+  input  logic          clk,
+  input  logic          reset_n,
+
+  input  logic [1:0]    ret_valid,
+  output logic [1:0]    ret_ready,
+  input  logic [11:0]   ret_id,
+  input  logic [1:0]    ret_poison,
+  input  logic [1:0]    ret_held,
+  input  logic [1023:0] ret_data,
+
+  output logic          fab_valid,
+  input  logic          fab_ready,
+  output logic [7:0]    fab_id,
+  output logic          fab_poison,
+  output logic [511:0]  fab_data
+);
+
+  localparam logic [2:0] HELD_TURN_AFTER = 3'd4;
+
+  logic [1:0] direct;
+  logic [1:0] held;
+  logic       load;
+  logic       held_due;
+  logic       pick_held;
+  logic       pick_slice;
+  logic       any_grant;
+  logic       direct_turn;
+  logic       held_turn;
+  logic [2:0] direct_run;
+
+  assign direct   = ret_valid & ~ret_held;
+  assign held     = ret_valid & ret_held;
+  assign load     = reset_n && (!fab_valid || fab_ready);
+  assign held_due = held != 2'b00 && direct_run == HELD_TURN_AFTER;
+
+  // Pick direct lines first
+  always_comb begin
+    pick_held = held != 2'b00 && (held_due || direct == 2'b00);
+    if (pick_held) begin
+      pick_slice = held == 2'b11 ? held_turn : held[1];
+    end else begin
+      pick_slice = direct == 2'b11 ? direct_turn : direct[1];
+    end
+  end
+
+  assign any_grant    = load && ret_valid != 2'b00;
+  assign ret_ready[0] = any_grant && !pick_slice;
+  assign ret_ready[1] = any_grant && pick_slice;
+
+  // Track turns and direct runs
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      direct_turn <= 1'b0;
+      held_turn   <= 1'b0;
+      direct_run  <= '0;
+    end else if (any_grant) begin
+      if (pick_held) begin
+        held_turn  <= !pick_slice;
+        direct_run <= '0;
+      end else begin
+        direct_turn <= !pick_slice;
+        if (held == 2'b00) begin
+          direct_run <= '0;
+        end else if (direct_run != HELD_TURN_AFTER) begin
+          direct_run <= direct_run + 3'd1;
+        end
+      end
+    end
+  end
+
+  // Load the output register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fab_valid  <= 1'b0;
+      fab_id     <= '0;
+      fab_poison <= 1'b0;
+    end else if (any_grant) begin
+      fab_valid  <= 1'b1;
+      fab_id     <= {1'(PORT), pick_slice, ret_id[6*pick_slice +: 6]};
+      fab_poison <= ret_poison[pick_slice];
+    end else if (fab_ready) begin
+      fab_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_grant) begin
+      fab_data <= ret_data[512*pick_slice +: 512];
+    end
+  end
+
+endmodule

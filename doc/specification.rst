@@ -174,13 +174,30 @@ register file is read at its id. If the expected tag is on hand, the compare
 goes into the ``ret_`` output register in the cycle after (a direct line).
 Otherwise the line is written to the hold buffer at its id (two 64x256, bits
 255:0 and 511:256), and it leaves once its expected tag arrives (a held line).
+The hold buffer is exactly one line wide, so a held line's own MAC is written
+into the register file at its id in place of the expected tag that has not
+come. When the tag arrives on ``et_``, that MAC is read back and compared, and
+one poison bit per id keeps the result until the line leaves. A line goes into
+the hold buffer only in a cycle in which ``et_`` does not write the register
+file, because ``et_`` has no ready, and a tag that arrives while the register
+file's read port is busy waits in a one-entry queue.
 Unchecked reads pass unpoisoned and refused reads poisoned, both as direct
 lines. A write of the register file and a read of the same id in one cycle are
 bypassed in logic, because the memory model does not define that case.
 
+``cph_line_ready`` is a flip-flop. It is raised a cycle early only when the
+line in the input register is certain to reach the ``ret_`` register on time,
+which keeps one line every two cycles without a second input entry.
+
 Direct lines go ahead of held lines. After four direct lines in a row, a
-waiting held line gets the next turn. ``hold_count`` is the number of lines in
-the hold buffer.
+waiting held line gets the next turn, and the direct line behind it leaves the
+slice three cycles after its transfer instead of two. ``hold_count`` is the
+number of lines in the hold buffer.
+
+The six-cycle bound from a ``cph_line_`` transfer to ``fab_valid`` is made of
+two cycles in the slice (three behind a held line's turn), at most two cycles
+of arbitration in the spine (the sibling's direct line and one held turn) and
+the spine's output register.
 
 Top
 ---

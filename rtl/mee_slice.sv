@@ -84,6 +84,7 @@ module mee_slice #(
   logic [2:0]   unit_q;
   logic [2:0]   tag_base_q;
   logic         flush_q;
+  logic         flush_pending_q;
   logic         flush_active_q;
 
   // Request register
@@ -106,6 +107,7 @@ module mee_slice #(
   logic         needs_tag_engine;
   logic         dispatch_open;
   logic         dispatch;
+  logic         flush_start;
   logic         flush_end;
 
   // Unit links
@@ -156,7 +158,7 @@ module mee_slice #(
 
   // Send the request to every unit it needs in the same cycle
   assign needs_tag_engine = request_write_q | request_checked;
-  assign dispatch_open = request_valid_q & !flush_q & !flush_active_q;
+  assign dispatch_open = request_valid_q & !flush_active_q;
   assign tw_valid = dispatch_open & (te_ready | !needs_tag_engine);
   assign te_valid = dispatch_open & needs_tag_engine & tw_ready;
   assign dispatch = tw_valid & tw_ready;
@@ -171,20 +173,26 @@ module mee_slice #(
       vf_mode = MODE_UNCHECKED;
   end
 
-  // Take a request at most every other cycle and never during a flush
+  // Start the flush once the request register has drained, so that every
+  // request taken before the flush command is covered by it
+  assign flush_start = flush_pending_q & !request_valid_q & !sreq_ready;
   assign flush_end = flush_active_q & flush_done;
+
+  // Take a request at most every other cycle and never during a flush
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sreq_ready <= 1'b0;
       request_valid_q <= 1'b0;
       flush_q <= 1'b0;
+      flush_pending_q <= 1'b0;
       flush_active_q <= 1'b0;
     end else begin
-      sreq_ready <= !request_transfer & (!request_valid_q | dispatch) & !flush_q & (!flush_active_q | flush_end);
+      sreq_ready <= !request_transfer & (!request_valid_q | dispatch) & !flush_q & !flush_pending_q & (!flush_active_q | flush_end);
       request_valid_q <= request_transfer | (request_valid_q & !dispatch);
       flush_q <= cfg_flush;
-      flush_active_q <= flush_q | (flush_active_q & !flush_done);
+      flush_pending_q <= (flush_q | flush_pending_q) & !flush_start;
+      flush_active_q <= flush_start | (flush_active_q & !flush_done);
     end
   end
 
@@ -244,7 +252,7 @@ module mee_slice #(
     .et_mac         (et_mac),
     .et_bad         (et_bad),
     .hold_count     (hold_count),
-    .flush_start    (flush_q),
+    .flush_start    (flush_start),
     .flush_busy     (),
     .flush_done     (flush_done),
     .tag_valid      (tag_valid),

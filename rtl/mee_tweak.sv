@@ -39,28 +39,32 @@ module mee_tweak #(
   logic [7:0]   pending_keyid;
   logic [127:0] pending_key;
   logic [127:0] key_read_data;
-  logic [127:0] key;
 
   logic         request_reading;
-  logic         request_keyed;
   logic [5:0]   request_id;
   logic         request_write;
   logic         request_abort;
   logic [45:0]  request_tweak;
 
-  logic         dispatch;
-  logic         dispatch_turn;
-  logic         push;
+  logic         load_turn;
   logic         output_turn;
+  logic         push;
+  logic [1:0]   load;
+  logic [1:0]   loaded;
   logic [1:0]   start;
   logic [1:0]   busy;
+  logic [1:0]   last;
+  logic [1:0]   load_ready;
   logic [1:0]   full;
-  logic [1:0]   free;
+  logic [1:0]   pushed;
   logic [127:0] product [2];
-  logic [127:0] held_key [2];
-  logic [5:0]   held_id [2];
-  logic         held_write [2];
-  logic         held_abort [2];
+  logic [127:0] product_key [2];
+  logic [5:0]   operand_id [2];
+  logic         operand_write [2];
+  logic         operand_abort [2];
+  logic [5:0]   product_id [2];
+  logic         product_write [2];
+  logic         product_abort [2];
 
   logic [127:0] result;
   logic [127:0] result_key;
@@ -69,20 +73,13 @@ module mee_tweak #(
   // Push the oldest product into an empty output register
   // Waiting for the register to empty keeps cph_mask_ready on the valid flop
   // alone, and one request every two cycles still passes.
-  assign push = full[output_turn] && !busy[output_turn] && !cph_mask_valid;
+  assign push = full[output_turn] && !cph_mask_valid;
+  assign pushed[0] = push && !output_turn;
+  assign pushed[1] = push && output_turn;
 
-  // Start the next product in turn
-  // A multiplier may restart on the edge that pushes its product, because the
-  // output register takes the old product and key on that edge.
-  assign free[0] = !full[0] || (push && !output_turn);
-  assign free[1] = !full[1] || (push && output_turn);
-  assign dispatch = request_keyed && free[dispatch_turn];
-  assign start[0] = dispatch && !dispatch_turn;
-  assign start[1] = dispatch && dispatch_turn;
-
-  // Accept a request only when the key register will be free for it
+  // Accept a request only when its multiplier can load the key on the next edge
   // The key memory holds its read data for one cycle only.
-  assign tw_ready = !request_reading && (!request_keyed || dispatch);
+  assign tw_ready = !request_reading && !loaded[load_turn] && load_ready[load_turn];
   assign accept = tw_valid && tw_ready;
 
   // Read keys and write them when no request reads
@@ -117,14 +114,12 @@ module mee_tweak #(
     end
   end
 
-  // Track the request through the key read
+  // Hold the request during the key read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_reading <= 1'b0;
-      request_keyed <= 1'b0;
     end else begin
       request_reading <= accept;
-      request_keyed <= request_reading || (request_keyed && !dispatch);
     end
   end
 
@@ -135,42 +130,50 @@ module mee_tweak #(
       request_abort <= tw_abort;
       request_tweak <= {cfg_unit, cfg_slice, tw_addr, tw_keyid, 2'b00};
     end
-
-    // Register the key before any multiplier uses it
-    // The memory read leaves time for an enable mux only.
-    if (request_reading) begin
-      key <= key_read_data;
-    end
   end
 
-  // Run two multipliers
+  // Run two multipliers in turns
+  // The key goes from the memory straight into the multiplier's operand register.
   for (genvar index = 0; index < 2; index++) begin : g_multiplier
+    assign load[index] = request_reading && load_turn == index;
+    assign start[index] = loaded[index] && !busy[index] && (!full[index] || pushed[index]);
+
     mee_gf_digit_multiplier #(
       .DIGIT (TWEAK_DIGIT)
     ) u_multiplier (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .start             (start[index]),
-      .multiplicand      (key),
-      .multiplier        (128'(request_tweak)),
-      .busy              (busy[index]),
-      .product           (product[index]),
-      .held_multiplicand (held_key[index])
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .load                 (load[index]),
+      .multiplicand         (key_read_data),
+      .multiplier           (128'(request_tweak)),
+      .start                (start[index]),
+      .busy                 (busy[index]),
+      .last                 (last[index]),
+      .load_ready           (load_ready[index]),
+      .product              (product[index]),
+      .product_multiplicand (product_key[index])
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        loaded[index] <= 1'b0;
         full[index] <= 1'b0;
       end else begin
-        full[index] <= start[index] || !free[index];
+        loaded[index] <= load[index] || (loaded[index] && !start[index]);
+        full[index] <= last[index] || (full[index] && !pushed[index]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start[index]) begin
-        held_id[index] <= request_id;
-        held_write[index] <= request_write;
-        held_abort[index] <= request_abort;
+      if (load[index]) begin
+        operand_id[index] <= request_id;
+        operand_write[index] <= request_write;
+        operand_abort[index] <= request_abort;
+      end
+      if (last[index]) begin
+        product_id[index] <= operand_id[index];
+        product_write[index] <= operand_write[index];
+        product_abort[index] <= operand_abort[index];
       end
     end
   end
@@ -178,17 +181,17 @@ module mee_tweak #(
   // Alternate both turns to keep request order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dispatch_turn <= 1'b0;
+      load_turn <= 1'b0;
       output_turn <= 1'b0;
     end else begin
-      dispatch_turn <= dispatch_turn ^ dispatch;
+      load_turn <= load_turn ^ request_reading;
       output_turn <= output_turn ^ push;
     end
   end
 
   // Form the four masks from K*T0, K and K*x
   assign result = product[output_turn];
-  assign result_key = held_key[output_turn];
+  assign result_key = product_key[output_turn];
   assign result_key_x = {result_key[126:0], 1'b0} ^ (result_key[127] ? REDUCTION : '0);
 
   // Register the masks
@@ -202,9 +205,9 @@ module mee_tweak #(
 
   always_ff @(posedge clk) begin
     if (push) begin
-      cph_mask_id <= held_id[output_turn];
-      cph_mask_write <= held_write[output_turn];
-      cph_mask_abort <= held_abort[output_turn];
+      cph_mask_id <= product_id[output_turn];
+      cph_mask_write <= product_write[output_turn];
+      cph_mask_abort <= product_abort[output_turn];
       cph_mask_data <= {result ^ result_key ^ result_key_x, result ^ result_key_x, result ^ result_key, result};
     end
   end

@@ -1,0 +1,92 @@
+{
+  "top": "mee_top",
+  "files": [
+    "rtl/mee_ahb_regs.sv",
+    "rtl/mee_command_link.sv",
+    "rtl/mee_core_regs.sv",
+    "rtl/mee_gf_digit_multiplier.sv",
+    "rtl/mee_key_loader.sv",
+    "rtl/mee_miss_tracker.sv",
+    "rtl/mee_pending_writes.sv",
+    "rtl/mee_policy_steer.sv",
+    "rtl/mee_regfile_64x64.sv",
+    "rtl/mee_reset_sync.sv",
+    "rtl/mee_reset_tree.sv",
+    "rtl/mee_return_spine.sv",
+    "rtl/mee_slice.sv",
+    "rtl/mee_sram_128x64.sv",
+    "rtl/mee_sram_256x128.sv",
+    "rtl/mee_sram_256x32.sv",
+    "rtl/mee_sram_64x256.sv",
+    "rtl/mee_status_link.sv",
+    "rtl/mee_sync2.sv",
+    "rtl/mee_tag_engine.sv",
+    "rtl/mee_tag_index_fifo.sv",
+    "rtl/mee_tag_issue_select.sv",
+    "rtl/mee_tag_mapper.sv",
+    "rtl/mee_tag_request_queue.sv",
+    "rtl/mee_tag_waiters.sv",
+    "rtl/mee_top.sv",
+    "rtl/mee_tweak.sv",
+    "rtl/mee_verify.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.892,
+      "target_ns": 0.892
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mee_tb",
+    "files": [
+      "tb/mee_tb_model.sv",
+      "tb/mee_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gf128.py",
+  "macros": [
+    "fakeram7_256x32",
+    "mee_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mee_top/config.mk",
+    "sdc": [
+      "flow/mee_top/mee_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

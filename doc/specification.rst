@@ -127,9 +127,16 @@ with every entry and allocates in the same cycle.
   never holds a fetch and a writeback of one line.
 * A miss chooses a victim way in its set: an invalid way first, then the least
   recently used one. A way with a fetch in flight, or whose line has a slot
-  reserved in the pending-write table, is never chosen. If neither way can be
-  chosen, the lookup waits. A dirty victim gets a writeback entry, and the
-  victim's tag is invalidated at once.
+  reserved by a pending write that has already been looked up and recorded
+  that way, is never chosen. If neither way can be chosen, the lookup waits. A
+  write that has not been looked up yet does not protect its line, because it
+  will fetch the line again. Otherwise a read at the head could wait for writes
+  queued behind it, which deadlocks. A dirty victim gets a writeback entry (so
+  a miss needs two free tracker entries), and the victim's tag is invalidated
+  at once.
+* A fetch entry is freed once its last waiting request has passed the compare
+  stage of its replay, not when the replay is issued, so that the way stays
+  protected until the replay has hit.
 * A lookup waits while the tracker or the queue of waiting requests is full.
 
 A fill lands only after the writeback of its way has read its data out, and
@@ -150,9 +157,20 @@ with the same slot, if any. The ``cph_wmac_`` port looks up the entry by id
 among entries still waiting for their MAC. A write whose MAC is dropped is
 marked by id, and its MAC transfer is accepted and discarded. An entry merges
 once it has been looked up with its line present, its MAC has arrived and the
-earlier entry that it recorded is gone. The merge is a read-modify-write of one
+earlier entry that it recorded has merged. When an entry merges, the link to it
+is cleared in every entry that recorded it. Testing only the busy bit of the
+recorded entry deadlocks once a third write to the slot reuses that entry. The merge is a read-modify-write of one
 128-bit word of one data memory, and it marks the line dirty. Writes stall at
 the front end while the table is full.
+
+Single-port hazards are closed as follows:
+
+* A fill's tag read-modify-write takes the tag word from a fill that is still
+  writing it, so two fills into one set on consecutive cycles keep both tags.
+* No merge starts while another merge is writing, because slots 2m and 2m+1
+  share one 128-bit word.
+* A lookup whose tag read meets a fill of its set is retried, never served
+  from the old contents.
 
 A checked read that finds its slot reserved by an earlier write waits at the
 head of the queue until that write has merged. Requests behind it wait too,

@@ -74,9 +74,12 @@ Core reset alone
 
 Fabric reset alone
    The AHB-Lite registers on ``hclk`` return to their reset values, the sticky
-   status bits are cleared and ``ahb_hreadyout`` is high. An access that starts
-   while the reset is still passing the synchronizer is held with
-   ``ahb_hreadyout`` low until the logic is out of reset. A core command that
+   status bits are cleared. ``ahb_hreadyout`` is low while the reset is
+   asserted and for two ``hclk`` cycles after its release, while it passes the
+   synchronizer, so no access starts until the registers are out of reset.
+   Note that AHB-Lite asks a slave to drive ``HREADYOUT`` high during reset. A
+   master held in the same reset is idle then, so only an access in the two
+   cycles after release is delayed. A core command that
    was in progress is carried out at most once and is not acknowledged.
    ``STATUS.CORE_READY`` is not reset by ``hresetn`` and shows the core side's
    real state. The core side keeps running and loses no request. A status

@@ -236,7 +236,10 @@ read from the table only when its buffer has room. A policy write takes one
 table cycle from the request stream.
 
 The return spine merges slices 2p and 2p+1 into ``fab_`` port p with an arbiter
-in front of the output register. Direct lines go ahead of held lines, the two
+in front of a two-entry output queue. The arbiter grants from the queue's own
+state, so ``fab_ready`` moves only the queue's read pointer and never reaches
+the slices' ``ret_ready`` inputs. A granted line is on ``fab_`` after the next
+edge, as with a single output register. Direct lines go ahead of held lines, the two
 slices' direct lines take turns, and a waiting held line gets the next turn
 after four direct lines in a row.
 

@@ -3,7 +3,6 @@
 module mee_ahb_regs (
   input  logic         hclk,
   input  logic         reset_n,
-  input  logic         hresetn_pin,
 
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -118,12 +117,9 @@ module mee_ahb_regs (
   assign address_error = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || ahb_haddr[11:7] != 5'd0
                          || !address_mapped;
 
-  // Clear the data phase only while the pin is low. An access that starts in
-  // the cycles before the synchronized reset ends is then held with
-  // hreadyout low instead of being dropped with OKAY. The pin cannot change
-  // the flop's value at the release edge, because the master is idle there.
+  // Register the address phase
   always_ff @(posedge hclk) begin
-    if (!hresetn_pin) begin
+    if (!reset_n) begin
       data_valid <= 1'b0;
     end else if (ahb_hready) begin
       data_valid  <= access;
@@ -140,7 +136,10 @@ module mee_ahb_regs (
   always_comb begin
     ahb_hreadyout = 1'b1;
     ahb_hresp     = 1'b0;
-    if (data_valid && !reset_n) begin
+    // Hold the bus while the registers are in reset, so that an access that
+    // starts in the two cycles after the pin is released waits instead of
+    // ending OKAY without effect
+    if (!reset_n) begin
       ahb_hreadyout = 1'b0;
     end else if (data_valid) begin
       case (phase)

@@ -22,20 +22,28 @@ module mee_return_spine #(
 
   localparam logic [2:0] HELD_TURN_AFTER = 3'd4;
 
-  logic [1:0] direct;
-  logic [1:0] held;
-  logic       load;
-  logic       held_due;
-  logic       pick_held;
-  logic       pick_slice;
-  logic       any_grant;
-  logic       direct_turn;
-  logic       held_turn;
-  logic [2:0] direct_run;
+  logic [1:0]   direct;
+  logic [1:0]   held;
+  logic         held_due;
+  logic         pick_held;
+  logic         pick_slice;
+  logic         any_grant;
+  logic         direct_turn;
+  logic         held_turn;
+  logic [2:0]   direct_run;
+
+  // Output queue
+  logic [1:0]   entry_valid;
+  logic [7:0]   entry_id [2];
+  logic [1:0]   entry_poison;
+  logic [511:0] entry_data [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         space;
+  logic         pop;
 
   assign direct   = ret_valid & ~ret_held;
   assign held     = ret_valid & ret_held;
-  assign load     = reset_n && (!fab_valid || fab_ready);
   assign held_due = held != 2'b00 && direct_run == HELD_TURN_AFTER;
 
   // Pick direct lines first
@@ -48,7 +56,10 @@ module mee_return_spine #(
     end
   end
 
-  assign any_grant    = load && ret_valid != 2'b00;
+  // Grant from the queue's own state, so that fab_ready reaches only the
+  // read side and never the slices' ready inputs
+  assign space        = reset_n && !entry_valid[write_pointer];
+  assign any_grant    = space && ret_valid != 2'b00;
   assign ret_ready[0] = any_grant && !pick_slice;
   assign ret_ready[1] = any_grant && pick_slice;
 
@@ -73,25 +84,39 @@ module mee_return_spine #(
     end
   end
 
-  // Load the output register
+  // Move the queue pointers
+  assign pop = fab_valid && fab_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fab_valid  <= 1'b0;
-      fab_id     <= '0;
-      fab_poison <= 1'b0;
-    end else if (any_grant) begin
-      fab_valid  <= 1'b1;
-      fab_id     <= {1'(PORT), pick_slice, ret_id[6*pick_slice +: 6]};
-      fab_poison <= ret_poison[pick_slice];
-    end else if (fab_ready) begin
-      fab_valid <= 1'b0;
+      entry_valid   <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      if (any_grant) begin
+        entry_valid[write_pointer] <= 1'b1;
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
     end
   end
 
+  // Write the granted line
   always_ff @(posedge clk) begin
     if (any_grant) begin
-      fab_data <= ret_data[512*pick_slice +: 512];
+      entry_id[write_pointer]     <= {1'(PORT), pick_slice, ret_id[6*pick_slice +: 6]};
+      entry_poison[write_pointer] <= ret_poison[pick_slice];
+      entry_data[write_pointer]   <= ret_data[512*pick_slice +: 512];
     end
   end
+
+  // Drive the port from the queue head
+  assign fab_valid  = entry_valid[read_pointer];
+  assign fab_id     = entry_id[read_pointer];
+  assign fab_poison = entry_poison[read_pointer];
+  assign fab_data   = entry_data[read_pointer];
 
 endmodule

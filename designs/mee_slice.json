@@ -39,6 +39,7 @@
       "rtl/mee_core_regs.sv",
       "rtl/mee_key_loader.sv",
       "rtl/mee_policy_steer.sv",
+      "rtl/mee_reset_stage.sv",
       "rtl/mee_reset_sync.sv",
       "rtl/mee_reset_tree.sv",
       "rtl/mee_return_spine.sv",

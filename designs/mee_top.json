@@ -10,6 +10,7 @@
     "rtl/mee_pending_writes.sv",
     "rtl/mee_policy_steer.sv",
     "rtl/mee_regfile_64x64.sv",
+    "rtl/mee_reset_stage.sv",
     "rtl/mee_reset_sync.sv",
     "rtl/mee_reset_tree.sv",
     "rtl/mee_return_spine.sv",
@@ -72,7 +73,11 @@
   "model": "model/gf128.py",
   "macros": [
     "fakeram7_256x32",
-    "mee_slice"
+    "mee_slice",
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,22 +10,22 @@ module mee_reset_tree (
   logic stage1;
   logic stage2;
 
-  // Keep one last-stage flop per slice. Each is placed by its slice's north
-  // edge, so synthesis must not merge the four.
-  (* keep *) logic [3:0] stage3;
-
   always_ff @(posedge clk) begin
     stage1 <= core_reset_n;
     stage2 <= stage1;
   end
 
+  // Keep one last-stage flop per slice, placed by its north edge. The stage
+  // is a module of its own, kept through synthesis, because identical flops
+  // are otherwise merged into one.
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    always_ff @(posedge clk) begin
-      stage3[s] <= stage2;
-    end
+    mee_reset_stage u_stage (
+      .clk         (clk),
+      .reset_in_n  (stage2),
+      .reset_out_n (slice_reset_n[s])
+    );
   end
 
   assign top_reset_n   = stage1;
-  assign slice_reset_n = stage3;
 
 endmodule

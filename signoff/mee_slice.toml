@@ -1,0 +1,51 @@
+include = "signoff/mee_slice.limits.toml"
+design = "designs/mee_slice.json"
+
+[files]
+synth = "build/mee_slice/results/asap7/mee_slice/base/1_2_yosys.v"
+odb = "build/mee_slice/final.odb"
+gds = "build/mee_slice/final.gds"
+
+# Key and tag data
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+# Tag array
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+# Hold buffer
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+# Expected tags
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+# Policy table, in the top RTL that the bench wraps around the slice
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/mee_slice/mee_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mee_slice/mee_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched on the placed database, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out*"]
+reason = "spare outputs are driven by tie cells in the base and are reconnected to spare logic by the metal-only respin"

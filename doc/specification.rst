@@ -134,9 +134,10 @@ with every entry and allocates in the same cycle.
   queued behind it, which deadlocks. A dirty victim gets a writeback entry (so
   a miss needs two free tracker entries), and the victim's tag is invalidated
   at once.
-* A fetch entry is freed once its last waiting request has passed the compare
-  stage of its replay, not when the replay is issued, so that the way stays
-  protected until the replay has hit.
+* A fetch entry is freed when the replay of its last waiting request issues.
+  The way must stay protected until that replay has decided, and it does,
+  because only one lookup issues per two-cycle frame and its compare is
+  followed straight by its decision.
 * A lookup waits while the tracker or the queue of waiting requests is full.
 
 A fill lands only after the writeback of its way has read its data out, and
@@ -163,14 +164,19 @@ recorded entry deadlocks once a third write to the slot reuses that entry. The m
 128-bit word of one data memory, and it marks the line dirty. Writes stall at
 the front end while the table is full.
 
-Single-port hazards are closed as follows:
+The memories are shared in a two-cycle frame. The even cycle carries a
+lookup's tag read or data read, and the odd cycle carries fills, writeback
+reads and merge reads. This closes the single-port hazards:
 
-* A fill's tag read-modify-write takes the tag word from a fill that is still
-  writing it, so two fills into one set on consecutive cycles keep both tags.
-* No merge starts while another merge is writing, because slots 2m and 2m+1
-  share one 128-bit word.
-* A lookup whose tag read meets a fill of its set is retried, never served
-  from the old contents.
+* A fill cannot start while the previous fill is still reading or writing the
+  tag word, and ``rd_ready`` falls after each return, so two fills into one
+  set start at least four cycles apart and keep both tags.
+* Merges start only in odd cycles, and a merge write that has to give way to a
+  lookup read blocks the next merge start, because slots 2m and 2m+1 share one
+  128-bit word.
+* Fills write the tag word and set the valid bit in the same odd cycle, so a
+  lookup sees either the old tag with the old valid bit or the new tag with
+  the new one.
 
 A checked read that finds its slot reserved by an earlier write waits at the
 head of the queue until that write has merged. Requests behind it wait too,

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="${root}/build/tag/unit"
+build="${BUILD:-${root}/build/tag/unit}"
 threads="${THREADS:-3}"
 seed="${SEED:-1}"
 mkdir -p "${build}"

@@ -123,6 +123,7 @@ module tag_engine_tb;
     logic [5:0]  id;
     logic [55:0] mac;
     int unsigned due;
+    bit          held;
   } pending_mac_t;
 
   pending_mac_t pending_macs [$];
@@ -134,6 +135,7 @@ module tag_engine_tb;
     logic [511:0] data;
     bit           uerr;
     int unsigned  due;
+    bit           held;
   } pending_return_t;
 
   pending_return_t pending_returns [$];
@@ -151,6 +153,8 @@ module tag_engine_tb;
   int unsigned     writeback_cycle [logic [30:0]];
   int              writeback_sequence [logic [30:0]];
   int              fetch_sequence_of [logic [30:0]];
+  logic [3:0]      fetch_tid_of [logic [30:0]];
+  bit              return_held [logic [30:0]];
   int              event_number = 0;
 
   // Drive the memory side and the MAC port
@@ -177,7 +181,7 @@ module tag_engine_tb;
       int due_positions [$];
       due_positions.delete();
       for (int position = 0; position < pending_returns.size(); position++) begin
-        if (pending_returns[position].due <= cycle)
+        if (!pending_returns[position].held && pending_returns[position].due <= cycle)
           due_positions.push_back(position);
       end
       if (due_positions.size() > 0) begin
@@ -196,7 +200,7 @@ module tag_engine_tb;
       int chosen;
       chosen = -1;
       for (int position = 0; position < pending_macs.size(); position++) begin
-        if (pending_macs[position].due <= cycle
+        if (!pending_macs[position].held && pending_macs[position].due <= cycle
             && (chosen < 0 || pending_macs[position].due < pending_macs[chosen].due))
           chosen = position;
       end
@@ -259,7 +263,9 @@ module tag_engine_tb;
       entry.data = memory_line(tag_addr);
       entry.uerr = memory_uerr.exists(tag_addr) && memory_uerr[tag_addr];
       entry.due = cycle + 1 + delay;
+      entry.held = return_held.exists(tag_addr) && return_held[tag_addr];
       pending_returns.push_back(entry);
+      fetch_tid_of[tag_addr] = tag_tid;
       tid_busy[tag_tid] = 1'b1;
       fetch_count++;
       fetch_sequence_of[tag_addr] = event_number;
@@ -318,8 +324,12 @@ module tag_engine_tb;
   endtask
 
   // Send one request, at most one every two cycles
-  task automatic send(input bit write, input bit check, input logic [30:0] tline,
-                      input logic [2:0] slot, input logic [7:0] keyid, input int mac_delay);
+  logic [5:0] last_id;
+  logic [3:0] last_write_index;
+
+  task automatic send_request(input bit write, input bit check, input logic [30:0] tline,
+                              input logic [2:0] slot, input logic [7:0] keyid, input bit fixed_mac,
+                              input logic [55:0] given_mac, input bit hold_mac, input int mac_delay);
     logic [5:0]  id;
     logic [55:0] mac;
     take_id(id);
@@ -334,11 +344,13 @@ module tag_engine_tb;
     while (!te_ready)
       @(negedge clk);
     last_transfer_cycle = cycle + 1;
-    mac = 56'({$urandom, $urandom});
+    last_id = id;
+    last_write_index = dut.write_allocate_index;
+    mac = fixed_mac ? given_mac : 56'({$urandom, $urandom});
     if (write) begin
       if (check)
         model[{tline, slot}] = {keyid, mac};
-      pending_macs.push_back('{id: id, mac: mac, due: cycle + 1 + mac_delay});
+      pending_macs.push_back('{id: id, mac: mac, due: cycle + 1 + mac_delay, held: hold_mac});
       macs_outstanding++;
     end else begin
       expected_slot[id] = model_slot(tline, slot);
@@ -350,6 +362,11 @@ module tag_engine_tb;
     end
     @(negedge clk);
     te_valid = 1'b0;
+  endtask
+
+  task automatic send(input bit write, input bit check, input logic [30:0] tline,
+                      input logic [2:0] slot, input logic [7:0] keyid, input int mac_delay);
+    send_request(write, check, tline, slot, keyid, 1'b0, '0, 1'b0, mac_delay);
   endtask
 
   task automatic read(input logic [30:0] tline, input logic [2:0] slot, input logic [7:0] keyid);
@@ -367,18 +384,22 @@ module tag_engine_tb;
   endtask
 
   // Wait until every read has its tag and every MAC is taken
-  task automatic drain(input string name);
+  task automatic drain_within(input string name, input int limit);
     int unsigned start;
     start = cycle;
     while (reads_outstanding > 0 || macs_outstanding > 0) begin
       @(negedge clk);
-      if (cycle - start > 20000) begin
+      if (cycle - start > limit) begin
         fail($sformatf("%s: %0d reads and %0d MACs still outstanding", name, reads_outstanding,
           macs_outstanding));
         return;
       end
     end
     wait_cycles(4);
+  endtask
+
+  task automatic drain(input string name);
+    drain_within(name, 20000);
   endtask
 
   // Flush and compare memory with the model
@@ -691,6 +712,500 @@ module tag_engine_tb;
     tag_ready_percent = 100;
   endtask
 
+  // Model counterexample cases
+  //
+  // Each case replays one trace of the tag protocol models on lines A, B and
+  // C of one set. Every iteration uses three new tags so that the start state
+  // is built from scratch, and the sweeps move one transfer across the
+  // pipeline to hit the cycle alignment of the trace.
+  localparam logic [23:0] CASE_TAG = 24'he00000;
+
+  int          case_iteration = 0;
+  logic [30:0] line_a;
+  logic [30:0] line_b;
+  logic [30:0] line_c;
+
+  // Record pipeline events
+  int unsigned fill_write_cycle_of [logic [30:0]];
+  int unsigned fill_start_cycle_of [logic [30:0]];
+  int unsigned fresh_compare_cycle_of [logic [30:0]];
+  int unsigned replay_issue_cycle_of [logic [30:0]];
+  int unsigned replay_decide_cycle_of [logic [30:0]];
+  int unsigned miss_decide_cycle_of [logic [30:0]];
+  bit          miss_victim_of [logic [30:0]];
+  int          literal_reserved_of [logic [30:0]];
+  int          recorded_reserved_of [logic [30:0]];
+  bit          last_merge_deferred_of_word [logic [9:0]];
+  int          deferred_merge_pairs = 0;
+  int          reads_after_fill_write = 0;
+  int unsigned last_fill_start_of_set [logic [6:0]];
+  int unsigned last_merge_start_of_word [logic [9:0]];
+  int          same_set_fill_gap_min = 1000;
+  int          same_word_merge_gap_min = 1000;
+  int          same_word_merge_pairs = 0;
+  int          compares_in_fill_write = 0;
+  int          compares_beside_replay = 0;
+
+  int unsigned last_tag_write_cycle = 0;
+  logic [6:0]  last_tag_write_set = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Check the tag memory port
+      if (dut.issue && (dut.fill_start || dut.fill_write_valid || dut.walk_read))
+        fail("lookup tag read in a cycle of a fill or walk access");
+
+      // Note fills
+      if (dut.fill_start) begin
+        logic [6:0] set;
+        set = dut.fill_tline[6:0];
+        fill_start_cycle_of[dut.fill_tline] = cycle;
+        if (last_fill_start_of_set.exists(set) && cycle - last_fill_start_of_set[set] < 32
+            && int'(cycle - last_fill_start_of_set[set]) < same_set_fill_gap_min)
+          same_set_fill_gap_min = int'(cycle - last_fill_start_of_set[set]);
+        last_fill_start_of_set[set] = cycle;
+      end
+      if (dut.fill_write_valid)
+        fill_write_cycle_of[dut.fill_held_tline] = cycle;
+
+      // Note lookups next to a fill's tag write
+      if (dut.compare_valid && dut.fill_write_valid
+          && dut.compare_tline[6:0] == dut.fill_held_tline[6:0])
+        compares_in_fill_write++;
+      if (dut.issue && last_tag_write_cycle + 1 == cycle
+          && dut.issue_tline[6:0] == last_tag_write_set)
+        reads_after_fill_write++;
+      if (dut.fill_write_valid) begin
+        last_tag_write_cycle = cycle;
+        last_tag_write_set = dut.fill_held_tline[6:0];
+      end
+
+      // Note the first fresh compare of a line, and the ways that the literal
+      // victim rule and the recorded-way rule would each protect
+      if (dut.compare_valid && !dut.compare_replay && !fresh_compare_cycle_of.exists(dut.compare_tline)) begin
+        int literal;
+        literal = 0;
+        for (int way = 0; way < 2; way++) begin
+          bit reserved;
+          reserved = 1'b0;
+          for (int entry = 0; entry < 16; entry++) begin
+            if (dut.u_pending_writes.entry_valid[entry] && dut.way_valid[way]
+                && dut.u_pending_writes.entry_tline[entry] == {dut.stored_tag[way], dut.compare_tline[6:0]})
+              reserved = 1'b1;
+          end
+          literal += int'(reserved);
+        end
+        fresh_compare_cycle_of[dut.compare_tline] = cycle;
+        literal_reserved_of[dut.compare_tline] = literal;
+        recorded_reserved_of[dut.compare_tline] = int'(dut.reserved_ways[0]) + int'(dut.reserved_ways[1]);
+      end
+      if (dut.decide_miss) begin
+        miss_decide_cycle_of[dut.decide_tline] = cycle;
+        miss_victim_of[dut.decide_tline] = dut.decide_victim;
+      end
+
+      // Note replays and fresh compares beside them
+      if (dut.issue_replay)
+        replay_issue_cycle_of[dut.replay_tline] = cycle;
+      if (dut.decide_valid && dut.decide_replay)
+        replay_decide_cycle_of[dut.decide_tline] = cycle;
+      if (dut.compare_valid && !dut.compare_replay && dut.decide_valid && dut.decide_replay
+          && dut.compare_tline[6:0] == dut.decide_tline[6:0])
+        compares_beside_replay++;
+
+      // Note merges into one data word
+      if (dut.merge_start) begin
+        logic [9:0] word;
+        word = {dut.merge_ready_way, dut.merge_ready_set, dut.merge_ready_slot[2:1]};
+        if (last_merge_start_of_word.exists(word) && cycle - last_merge_start_of_word[word] < 8) begin
+          same_word_merge_pairs++;
+          if (last_merge_deferred_of_word[word])
+            deferred_merge_pairs++;
+          if (int'(cycle - last_merge_start_of_word[word]) < same_word_merge_gap_min)
+            same_word_merge_gap_min = int'(cycle - last_merge_start_of_word[word]);
+        end
+        last_merge_start_of_word[word] = cycle;
+        last_merge_deferred_of_word[word] = 1'b0;
+      end
+      if (dut.merge_defer) begin
+        logic [9:0] word;
+        word = {dut.merge_line, dut.merge_memory};
+        last_merge_deferred_of_word[word] = 1'b1;
+      end
+    end
+  end
+
+  // Pick the lines of the next iteration
+  task automatic next_lines(input logic [6:0] set);
+    logic [23:0] tag;
+    tag = CASE_TAG + 24'(3 * case_iteration);
+    line_a = {tag, set};
+    line_b = {tag + 24'd1, set};
+    line_c = {tag + 24'd2, set};
+    case_iteration++;
+  endtask
+
+  // Hold and release transfers
+  task automatic release_mac(input logic [5:0] id, input int delay);
+    foreach (pending_macs[position]) begin
+      if (pending_macs[position].id == id && pending_macs[position].held) begin
+        pending_macs[position].held = 1'b0;
+        pending_macs[position].due = cycle + delay;
+        return;
+      end
+    end
+    fail($sformatf("no held MAC for id %0d", id));
+  endtask
+
+  task automatic release_return(input logic [30:0] address, input int delay);
+    return_held[address] = 1'b0;
+    foreach (pending_returns[position]) begin
+      if (pending_returns[position].address == address && pending_returns[position].held) begin
+        pending_returns[position].held = 1'b0;
+        pending_returns[position].due = cycle + delay;
+        return;
+      end
+    end
+    fail($sformatf("no held return for line %h", address));
+  endtask
+
+  task automatic wait_fetch_taken(input logic [30:0] address);
+    int unsigned start;
+    start = cycle;
+    while (!fetch_tid_of.exists(address)) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no fetch of line %h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_fill_written(input logic [30:0] address);
+    int unsigned start;
+    start = cycle;
+    while (!fill_write_cycle_of.exists(address)) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail($sformatf("no fill of line %h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_writes_merged();
+    int unsigned start;
+    start = cycle;
+    while (!dut.writes_empty || dut.merge_valid || dut.merge_deferred) begin
+      @(negedge clk);
+      if (cycle - start > 2000) begin
+        fail("pending writes did not merge");
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_mac(input logic [30:0] tline, input logic [2:0] slot, input logic [55:0] mac,
+                           input bit hold);
+    send_request(1'b1, 1'b1, tline, slot, KEY_A, 1'b1, mac, hold, 0);
+  endtask
+
+  // Read the tag cache state of a line, -1 when absent
+  function automatic logic [23:0] stored_tag_of(input logic [6:0] set, input bit way);
+    logic [63:0] word;
+    word = dut.u_tag_memory.u_macro.mem[set];
+    if (way)
+      word = word >> 32;
+    return word[23:0];
+  endfunction
+
+  function automatic int way_of(input logic [30:0] tline);
+    int found;
+    found = -1;
+    if (dut.line_valid[{1'b0, tline[6:0]}] && stored_tag_of(tline[6:0], 1'b0) == tline[30:7])
+      found = 0;
+    if (dut.line_valid[{1'b1, tline[6:0]}] && stored_tag_of(tline[6:0], 1'b1) == tline[30:7]) begin
+      if (found == 0)
+        fail($sformatf("both ways of set %0d hold line %h", tline[6:0], tline));
+      found = 1;
+    end
+    return found;
+  endfunction
+
+  task automatic check_set_unique(input string name, input logic [6:0] set);
+    if (dut.line_valid[{1'b0, set}] && dut.line_valid[{1'b1, set}]
+        && stored_tag_of(set, 1'b0) == stored_tag_of(set, 1'b1))
+      fail($sformatf("%s: both ways of set %0d hold tag %h", name, set, stored_tag_of(set, 1'b0)));
+  endtask
+
+  // Forget the events of the start state
+  function automatic void forget_events();
+    logic [30:0] lines [3];
+    lines = '{line_a, line_b, line_c};
+    foreach (lines[index]) begin
+      fetch_tid_of.delete(lines[index]);
+      fill_write_cycle_of.delete(lines[index]);
+      fill_start_cycle_of.delete(lines[index]);
+      fresh_compare_cycle_of.delete(lines[index]);
+      replay_issue_cycle_of.delete(lines[index]);
+      replay_decide_cycle_of.delete(lines[index]);
+      miss_decide_cycle_of.delete(lines[index]);
+    end
+  endfunction
+
+  // Reach the full set: A dirty and least recently used, B clean
+  task automatic make_full_set(input string name, input int unsigned mac_base);
+    int way_a;
+    int way_b;
+    write_mac(line_a, 3'd0, 56'(mac_base + 'h10), 1'b0);
+    drain_within({name, " start write"}, 2000);
+    wait_writes_merged();
+    read(line_b, 3'd0, KEY_A);
+    drain_within({name, " start read"}, 2000);
+    way_a = way_of(line_a);
+    way_b = way_of(line_b);
+    if (way_a < 0 || way_b < 0 || way_a == way_b
+        || !dut.line_dirty[{1'(way_a), line_a[6:0]}] || dut.line_dirty[{1'(way_b), line_b[6:0]}]
+        || dut.line_lru[line_a[6:0]] != 1'(way_a))
+      fail($sformatf("%s: full set not reached (A way %0d, B way %0d)", name, way_a, way_b));
+    forget_events();
+  endtask
+
+  // MC1: the read of C at the head finds both ways with writes queued behind it
+  task automatic test_mc1_victim_blocked();
+    logic [5:0]  held_id;
+    $display("section MC1 victim blocked by later writes");
+    for (int variant = 0; variant < 2; variant++) begin
+      int unsigned begin_cycle;
+      next_lines(variant == 0 ? 7'd0 : 7'd48);
+      make_full_set("MC1", 'h100 * variant);
+      begin_cycle = cycle;
+      write_mac(line_a, 3'd1, 56'('h100 * variant + 'h13), 1'b1);
+      held_id = last_id;
+      read(line_a, 3'd1, KEY_A);
+      read(line_c, 3'd0, KEY_A);
+      write_mac(line_a, 3'd0, 56'('h100 * variant + 'h11), 1'b0);
+      write_mac(line_b, 3'd0, 56'('h100 * variant + 'h12), 1'b0);
+      wait_cycles(variant == 0 ? 20 : 3);
+      if (dut.queue_empty || !dut.first_waiting)
+        fail("MC1: the read of A slot 1 is not waiting at the queue head");
+      release_mac(held_id, 0);
+      drain_within("MC1", 2000);
+      $display("  MC1 variant %0d: all requests done %0d cycles after the first", variant,
+        cycle - begin_cycle);
+      $display("  MC1 variant %0d: at the first compare of C, %0d ways hold lines with pending writes, %0d with recorded ways",
+        variant, literal_reserved_of[line_c], recorded_reserved_of[line_c]);
+      if (literal_reserved_of[line_c] != 2)
+        fail("MC1: the read of C did not meet both ways reserved by later writes");
+      read(line_a, 3'd0, KEY_A);
+      read(line_a, 3'd1, KEY_A);
+      read(line_b, 3'd0, KEY_A);
+      read(line_c, 3'd0, KEY_A);
+      drain_within("MC1 read back", 2000);
+      flush_and_check("MC1");
+    end
+  endtask
+
+  // MC2: a third write of a slot takes the entry that the first write freed
+  task automatic test_mc2_entry_reused();
+    logic [5:0] second_id;
+    logic [5:0] third_id;
+    logic [3:0] first_index;
+    logic [3:0] second_index;
+    logic [3:0] third_index;
+    $display("section MC2 predecessor entry reused");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [5:0] first_id;
+      next_lines(7'd49);
+      if (variant == 0)
+        make_full_set("MC2", 'h200);
+      if (!dut.writes_empty)
+        fail("MC2: pending-write table not empty at the start");
+      write_mac(line_a, 3'd0, 56'('h21 + 'h100 * variant), 1'b1);
+      first_id = last_id;
+      first_index = last_write_index;
+      write_mac(line_a, 3'd0, 56'('h22 + 'h100 * variant), 1'b1);
+      second_id = last_id;
+      second_index = last_write_index;
+      release_mac(first_id, 0);
+      wait_cycles(2);
+      for (int count = 0; count < 2000 && dut.u_pending_writes.entry_valid[first_index]; count++)
+        @(negedge clk);
+      if (dut.u_pending_writes.entry_wait_valid[second_index])
+        fail("MC2: second write still linked after the first merged");
+      write_mac(line_a, 3'd0, 56'('h23 + 'h100 * variant), 1'b1);
+      third_id = last_id;
+      third_index = last_write_index;
+      if (third_index != first_index)
+        fail($sformatf("MC2: third write took entry %0d, the first write freed entry %0d",
+          third_index, first_index));
+      if (!dut.u_pending_writes.entry_wait_valid[third_index]
+          || dut.u_pending_writes.entry_wait_index[third_index] != second_index)
+        fail("MC2: third write did not record the second");
+      $display("  MC2 variant %0d: entries %0d, %0d, then %0d reused", variant, first_index,
+        second_index, third_index);
+      release_mac(third_id, 0);
+      wait_cycles(12);
+      release_mac(second_id, 0);
+      drain_within("MC2", 2000);
+      read(line_a, 3'd0, KEY_A);
+      drain_within("MC2 read back", 2000);
+      if (model_slot(line_a, 3'd0) !== {KEY_A, 56'('h23 + 'h100 * variant)})
+        fail("MC2: model slot is not the third write");
+      flush_and_check("MC2");
+    end
+  endtask
+
+  // MC3: fills of C and A into one set land back to back
+  task automatic test_mc3_back_to_back_fills();
+    $display("section MC3 back-to-back fills into one set, rd_ gap swept over 0 to 9 cycles");
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int gap = 0; gap < 10; gap++) begin
+        next_lines(7'd50);
+        make_full_set("MC3", 'h300);
+        return_held[line_a] = 1'b1;
+        return_held[line_c] = 1'b1;
+        read(line_c, 3'd0, KEY_A);
+        read(line_a, 3'd0, KEY_A);
+        wait_fetch_taken(line_a);
+        wait_cycles(offset);
+        release_return(line_c, 0);
+        release_return(line_a, gap);
+        drain_within("MC3", 2000);
+        wait_cycles(4);
+        if (fill_start_cycle_of.exists(line_a) && fill_start_cycle_of.exists(line_c)
+            && gap < 2 && offset == 0)
+          $display("  MC3 rd_ gap %0d: fills of C and A started %0d cycles apart", gap,
+            int'(fill_start_cycle_of[line_a]) - int'(fill_start_cycle_of[line_c]));
+        check_set_unique("MC3", line_a[6:0]);
+        if (way_of(line_a) < 0 || way_of(line_c) < 0)
+          fail("MC3: A or C not resident after both fills");
+        read(line_c, 3'd0, KEY_A);
+        read(line_a, 3'd0, KEY_A);
+        drain_within("MC3 read again", 2000);
+      end
+    end
+    flush_and_check("MC3");
+    $display("  MC3: closest fills into one set %0d cycles apart", same_set_fill_gap_min);
+  endtask
+
+  // MC4: MACs of slots 0 and 1 of one word arrive back to back
+  task automatic test_mc4_two_merges();
+    $display("section MC4 two merges into one data word, release swept over 8 cycles");
+    for (int interfere = 0; interfere < 2; interfere++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [5:0] slot0_id;
+        logic [5:0] slot1_id;
+        int unsigned mac_base;
+        next_lines(7'd51);
+        mac_base = 'h400 + 'h10 * (8 * interfere + offset);
+        make_full_set("MC4", mac_base);
+        write_mac(line_a, 3'd0, 56'(mac_base + 'h31), 1'b1);
+        slot0_id = last_id;
+        write_mac(line_a, 3'd1, 56'(mac_base + 'h32), 1'b1);
+        slot1_id = last_id;
+        wait_cycles(8 + offset);
+        release_mac(slot1_id, 0);
+        release_mac(slot0_id, 1);
+        // Read B slot 0 so that its data read meets the merge write
+        if (interfere == 1)
+          read(line_b, 3'd0, KEY_A);
+        drain_within("MC4", 2000);
+        wait_writes_merged();
+        flush_and_check("MC4");
+        read(line_a, 3'd0, KEY_A);
+        read(line_a, 3'd1, KEY_A);
+        drain_within("MC4 read back", 2000);
+      end
+    end
+    flush_and_check("MC4");
+    $display("  MC4: %0d merge pairs into one word, closest %0d cycles apart, %0d behind a moved merge write",
+      same_word_merge_pairs, same_word_merge_gap_min, deferred_merge_pairs);
+    if (same_word_merge_gap_min != 2 || deferred_merge_pairs == 0)
+      fail("MC4: the sweep missed the closest merge pair or a pair behind a moved write");
+  endtask
+
+  // MC5: a lookup of A meets the fill of C into the way that A left
+  task automatic test_mc5_read_during_fill();
+    $display("section MC5 tag read during a fill, rd_ delay swept over 0 to 11 cycles");
+    for (int use_read = 0; use_read < 2; use_read++) begin
+      int in_write_before;
+      int after_before;
+      in_write_before = compares_in_fill_write;
+      after_before = reads_after_fill_write;
+      for (int delay = 0; delay < 12; delay++) begin
+        int offset;
+        next_lines(7'd52);
+        make_full_set("MC5", 'h500);
+        slow_address_delay[line_c] = delay;
+        read(line_c, 3'd0, KEY_A);
+        wait_fetch_taken(line_c);
+        wait_cycles(3);
+        if (use_read == 1)
+          read(line_a, 3'd0, KEY_A);
+        else
+          write_mac(line_a, 3'd0, 56'('h541 + 'h10 * delay), 1'b0);
+        drain_within("MC5", 2000);
+        wait_writes_merged();
+        offset = int'(fresh_compare_cycle_of[line_a]) - int'(fill_write_cycle_of[line_c]);
+        if (offset >= -4 && offset <= 4)
+          $display("  MC5 %s, rd_ delay %0d: compare of A %0d cycles after the tag write of C",
+            use_read == 1 ? "read" : "write", delay, offset);
+        check_set_unique("MC5", line_a[6:0]);
+        flush_and_check("MC5");
+        read(line_a, 3'd0, KEY_A);
+        read(line_c, 3'd0, KEY_A);
+        read(line_c, 3'd1, KEY_A);
+        drain_within("MC5 read back", 2000);
+      end
+      $display("  MC5 %s: %0d compares in a fill's tag write cycle, %0d tag reads right after one",
+        use_read == 1 ? "read" : "write", compares_in_fill_write - in_write_before,
+        reads_after_fill_write - after_before);
+      if (compares_in_fill_write == in_write_before || reads_after_fill_write == after_before)
+        fail("MC5: the sweep missed the fill's tag write");
+    end
+    flush_and_check("MC5");
+  endtask
+
+  // MC6: a miss of B comes right behind the replay of C
+  task automatic test_mc6_replay_protection();
+    bit          fetch_way_of_c;
+    int          beside_before;
+    $display("section MC6 fetch entry freed before the replay compares, read of B swept over 10 cycles");
+    beside_before = compares_beside_replay;
+    for (int delay = 0; delay < 10; delay++) begin
+      next_lines(7'd53);
+      make_full_set("MC6", 'h600);
+      return_held[line_a] = 1'b1;
+      return_held[line_c] = 1'b1;
+      read(line_c, 3'd0, KEY_A);
+      read(line_a, 3'd0, KEY_A);
+      wait_fetch_taken(line_a);
+      release_return(line_c, 0);
+      wait_fill_written(line_c);
+      fetch_way_of_c = dut.fill_held_way;
+      wait_cycles(delay);
+      read(line_b, 3'd0, KEY_A);
+      wait_cycles(30);
+      release_return(line_a, 0);
+      drain_within("MC6", 2000);
+      if (!miss_decide_cycle_of.exists(line_b) || !replay_decide_cycle_of.exists(line_c))
+        fail("MC6: no miss of B or no replay of C");
+      else if (delay < 4)
+        $display("  MC6 delay %0d: B evicts way %0d %0d cycles after the replay of C decided, C in way %0d",
+          delay, miss_victim_of[line_b],
+          int'(miss_decide_cycle_of[line_b]) - int'(replay_decide_cycle_of[line_c]),
+          fetch_way_of_c);
+      read(line_c, 3'd0, KEY_A);
+      read(line_a, 3'd0, KEY_A);
+      read(line_b, 3'd0, KEY_A);
+      drain_within("MC6 read again", 2000);
+    end
+    flush_and_check("MC6");
+    $display("  MC6: %0d fresh compares of the set while a replay was in its decide stage",
+      compares_beside_replay - beside_before);
+  endtask
+
   // Sequence
   initial begin
     wait_cycles(20);
@@ -698,6 +1213,13 @@ module tag_engine_tb;
     wait_cycles(4);
     if (te_ready !== 1'b1 || rd_ready !== 1'b1 || cph_wmac_ready !== 1'b1)
       fail("ready outputs not high after reset");
+
+    test_mc1_victim_blocked();
+    test_mc2_entry_reused();
+    test_mc3_back_to_back_fills();
+    test_mc4_two_merges();
+    test_mc5_read_during_fill();
+    test_mc6_replay_protection();
 
     test_hits_and_misses();
     test_evictions();

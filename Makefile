@@ -1,0 +1,39 @@
+# Baroque-MEE
+
+SHELL := /bin/bash
+THREADS ?= 4
+
+.PHONY: ci units bench model slice-place top-place top-views early clean
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
+
+# Own unit tests
+units:
+	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+# Testbench through sign-off, both levels
+bench:
+	signoff run signoff/mee_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_slice
+	signoff run signoff/mee_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_top
+
+# Murphi models, outside CI
+model:
+	bash murphi/run.sh
+
+# Slice from synthesis through placement
+slice-place:
+	$(MAKE) -C flow/mee_slice THREADS=$(THREADS) place image check
+
+# Top from synthesis through placement
+top-place:
+	$(MAKE) -f flow/mee_top/Makefile THREADS=$(THREADS) place check
+
+# Constraints and taps before routing
+early:
+	signoff run signoff/mee_slice.toml -j $(THREADS) --early build/mee_slice/stages/place.odb --out build/signoff/early_slice
+	signoff run signoff/mee_top.toml -j $(THREADS) --early build/mee_top/4_place.odb --out build/signoff/early_top
+
+clean:
+	rm -rf build/*

@@ -64,10 +64,13 @@ Core reset alone
    table and the hold buffer are emptied, and the KeyID policy table is cleared
    by a walk of 256 cycles after reset ends. The reset reaches the top's port
    registers on the third rising edge of ``clk`` with ``rst_n`` low and the
-   slices on the sixth. From then until the walk ends, ``req_ready``,
+   slices on the sixth. From then until the reset is released, ``req_ready``,
    ``tag_valid``, ``rd_ready``, the ``cph_`` ready and valid outputs and
-   ``fab_valid`` are low. ``req_ready`` rises once the walk has ended, 257
-   cycles after the reset is released at the top. Keys are not cleared. The unit number
+   ``fab_valid`` are low. The slices' ready outputs may rise once the slices
+   are out of reset, but no request is taken until the walk has ended, so no
+   ``tag_``, ``cph_mask_`` or ``fab_`` transfer happens before then.
+   ``req_ready`` rises once the walk has ended, 257 cycles after the reset is
+   released at the top. Keys are not cleared. The unit number
    and tag base return to their reset values. An AHB command that needs the
    core side and is in progress ends with an ERROR response, and it may or may
    not have taken effect.

@@ -66,7 +66,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=flush",
+      "+test=hold",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

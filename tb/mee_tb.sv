@@ -1,0 +1,2749 @@
+// Top-level testbench of mee_top
+
+module mee_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mee_tb_model::*;
+
+  // Design ports
+  logic          clk;
+  logic          rst_n;
+  logic          hclk;
+  logic          hresetn;
+  logic          scan_en;
+  logic          test_mode;
+  logic [18:0]   scan_in;
+  logic [18:0]   scan_out;
+  logic          req_valid;
+  logic          req_ready;
+  logic [1:0]    req_sub;
+  logic [5:0]    req_id;
+  logic          req_write;
+  logic [7:0]    req_keyid;
+  logic [30:0]   req_addr;
+  logic [3:0]    tag_valid;
+  logic [3:0]    tag_ready;
+  logic [3:0]    tag_write;
+  logic [15:0]   tag_tid;
+  logic [123:0]  tag_addr;
+  logic [2047:0] tag_data;
+  logic [3:0]    rd_valid;
+  logic [3:0]    rd_ready;
+  logic [15:0]   rd_tid;
+  logic [3:0]    rd_uerr;
+  logic [2047:0] rd_data;
+  logic [3:0]    cph_mask_valid;
+  logic [3:0]    cph_mask_ready;
+  logic [23:0]   cph_mask_id;
+  logic [3:0]    cph_mask_write;
+  logic [3:0]    cph_mask_abort;
+  logic [2047:0] cph_mask_data;
+  logic [3:0]    cph_line_valid;
+  logic [3:0]    cph_line_ready;
+  logic [23:0]   cph_line_id;
+  logic [223:0]  cph_line_mac;
+  logic [2047:0] cph_line_data;
+  logic [3:0]    cph_wmac_valid;
+  logic [3:0]    cph_wmac_ready;
+  logic [23:0]   cph_wmac_id;
+  logic [223:0]  cph_wmac_mac;
+  logic [1:0]    fab_valid;
+  logic [1:0]    fab_ready;
+  logic [15:0]   fab_id;
+  logic [1:0]    fab_poison;
+  logic [1023:0] fab_data;
+  logic          ahb_hsel;
+  logic [11:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hresp;
+
+  mee_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_sub        (req_sub),
+    .req_id         (req_id),
+    .req_write      (req_write),
+    .req_keyid      (req_keyid),
+    .req_addr       (req_addr),
+    .tag_valid      (tag_valid),
+    .tag_ready      (tag_ready),
+    .tag_write      (tag_write),
+    .tag_tid        (tag_tid),
+    .tag_addr       (tag_addr),
+    .tag_data       (tag_data),
+    .rd_valid       (rd_valid),
+    .rd_ready       (rd_ready),
+    .rd_tid         (rd_tid),
+    .rd_uerr        (rd_uerr),
+    .rd_data        (rd_data),
+    .cph_mask_valid (cph_mask_valid),
+    .cph_mask_ready (cph_mask_ready),
+    .cph_mask_id    (cph_mask_id),
+    .cph_mask_write (cph_mask_write),
+    .cph_mask_abort (cph_mask_abort),
+    .cph_mask_data  (cph_mask_data),
+    .cph_line_valid (cph_line_valid),
+    .cph_line_ready (cph_line_ready),
+    .cph_line_id    (cph_line_id),
+    .cph_line_mac   (cph_line_mac),
+    .cph_line_data  (cph_line_data),
+    .cph_wmac_valid (cph_wmac_valid),
+    .cph_wmac_ready (cph_wmac_ready),
+    .cph_wmac_id    (cph_wmac_id),
+    .cph_wmac_mac   (cph_wmac_mac),
+    .fab_valid      (fab_valid),
+    .fab_ready      (fab_ready),
+    .fab_id         (fab_id),
+    .fab_poison     (fab_poison),
+    .fab_data       (fab_data),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hresp      (ahb_hresp)
+  );
+
+  // KeyIDs of the traffic
+  localparam bit [7:0] KID_ZERO  = 8'h00;
+  localparam bit [7:0] KID_A     = 8'h11;
+  localparam bit [7:0] KID_B     = 8'h5A;
+  localparam bit [7:0] KID_PLAIN = 8'h23;
+  localparam bit [7:0] KID_BAD   = 8'h80;
+  localparam bit [7:0] KID_LAST  = 8'hFF;
+  localparam bit [7:0] KID_SPARE = 8'hC4;
+  localparam bit [7:0] TRAFFIC_KEYS [5] = '{KID_ZERO, KID_A, KID_B, KID_PLAIN, KID_LAST};
+
+  // Sets of the address pools
+  localparam int SET_WARM  = 32;
+  localparam int SET_PROBE = 100;
+  localparam int SET_COLD  = 104;
+  localparam int SET_UERR  = 120;
+
+  localparam int GAPS [3] = '{2, 10, 40};
+  localparam bit [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd5};
+  localparam bit [11:0] UNMAPPED [6] = '{12'h00C, 12'h01C, 12'h034, 12'h03C, 12'h048, 12'hFFC};
+
+  localparam int AHB_KIND_RAW    = 0;
+  localparam int AHB_KIND_CHECK  = 1;
+  localparam int AHB_KIND_EXPECT = 2;
+  localparam int AHB_KIND_ERROR  = 3;
+
+  localparam int AHB_OKAY  = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORT = 2;
+
+  typedef struct packed {
+    logic [1:0]  sub;
+    logic        write;
+    logic [7:0]  keyid;
+    logic [30:0] addr;
+    int          gap;
+    int          delay;
+    logic        hold;
+    logic        badmac;
+  } dreq_t;
+
+  // Run settings
+  string  test_name;
+  int     seed;
+  real    clk_period;
+  real    hclk_phase;
+  bit     hclk_jitter;
+  longint watchdog_ns;
+
+  // Clock-domain counters
+  longint cyc;
+  longint hcyc;
+  bit     engine_on;
+
+  // Error accounting
+  int     errors;
+
+  // Traffic knobs
+  int     p_req;
+  int     p_tag_ready;
+  int     p_rd_valid;
+  int     p_mask_ready;
+  int     p_line_valid;
+  int     p_wmac_valid;
+  int     p_fab_ready;
+  int     mem_delay_min;
+  int     mem_delay_max;
+  int     cph_delay_min;
+  int     cph_delay_max;
+  bit     mem_hold [4];
+  int     cph_delay_extra [4];
+  bit     cph_hold [4];
+  bit     block_after_fetch;
+  bit     gen_on;
+  int     gen_write_pct;
+  int     gen_refuse_pct;
+  int     gen_badkey_pct;
+  int     gen_badmac_pct;
+  int     gen_plain_pct;
+  int     gen_hot_pct;
+  int     gen_wide_pct;
+  int     gen_warm_lines;
+  bit [3:0] gen_subs;
+  bit     gen_rotate;
+  int     gen_next_sub;
+  bit     measure_on;
+  bit     req_forbidden;
+
+  // Model of the registers
+  bit [31:0]  policy [256];
+  bit [127:0] key_table [256];
+  bit         key_uncertain [256];
+  bit         key_loaded [256];
+  bit [127:0] key_candidate [256];
+  int         key_block [256];
+  bit [2:0]   unit_model;
+  bit [2:0]   tag_base_model;
+
+  // Requests by slice and id
+  bit         rq_busy [4][64];
+  bit         rq_accepted [4][64];
+  bit         rq_write [4][64];
+  bit [7:0]   rq_keyid [4][64];
+  bit [30:0]  rq_addr [4][64];
+  bit [1:0]   rq_mode [4][64];
+  bit [63:0]  rq_slot [4][64];
+  bit         rq_poison [4][64];
+  bit [55:0]  rq_mac [4][64];
+  bit [511:0] rq_data [4][64];
+  bit [127:0] rq_key [4][64];
+  bit [2:0]   rq_unit [4][64];
+  bit         rq_mask_done [4][64];
+  bit         rq_ret_done [4][64];
+  bit         rq_hold [4][64];
+  bit         rq_badmac [4][64];
+  int         rq_delay [4][64];
+  longint     rq_due [4][64];
+  longint     rq_mask_edge [4][64];
+  longint     rq_line_edge [4][64];
+  bit         rq_eligible [4][64];
+  int         busy_count;
+
+  // Cipher side queues
+  int         mask_order [4][$];
+  int         line_pool [4][$];
+  int         wmac_pool [4][$];
+  bit [511:0] mask_capture [$];
+  bit         capture_on;
+
+  // Memory side
+  bit [511:0] tag_memory [bit [32:0]];
+  bit         f_busy [4][16];
+  bit [30:0]  f_line [4][16];
+  bit [511:0] f_data [4][16];
+  bit         f_uerr [4][16];
+  longint     f_due [4][16];
+  bit         tag_block [4];
+  longint     fetched_edge [bit [32:0]];
+  bit [30:0]  touched [bit [8:0]][$];
+  bit [30:0]  uerr_lines [4][$];
+
+  // Slot history per {slice, tag line, slot}
+  bit [63:0]  slot_history [bit [35:0]][$];
+  int         slot_floor [bit [35:0]];
+
+  // Link state
+  int         pend_writes [4];
+  longint     last_wmac_edge [4];
+  longint     last_line_edge [4];
+  longint     fab_ready_low_edge [2];
+  bit         fab_pending [2];
+  bit [7:0]   fab_held_id [2];
+  bit         fab_held_poison [2];
+  bit [511:0] fab_held_data [2];
+  bit         tag_pending [4];
+  bit [35:0]  tag_held_cmd [4];
+  bit [511:0] tag_held_data [4];
+  bit         mask_pending [4];
+  bit [7:0]   mask_held_cmd [4];
+  bit [511:0] mask_held_data [4];
+  bit         fab_seen [2];
+
+  // Core reset sequencing
+  bit         rst_request;
+  int         rst_length;
+  bit         rst_active;
+  longint     rst_assert_edge;
+  bit         walk_pending;
+  bit         power_on;
+  bit         dump_request;
+  bit [6:0]   quiet_active;
+  int         quiet_last;
+  bit [6:0]   quiet_walk_active;
+  longint     rst_assert_hcyc;
+  longint     ahb_done_hcyc;
+  longint     walk_first_edge;
+  int         walk_cycles_last;
+
+  // Directed requests and figures
+  dreq_t      dir_queue [$];
+  longint     last_dir_edge;
+  int         dir_last_sub;
+  int         dir_last_id;
+  int         lat_max;
+  int         lat_count;
+  longint     accept_log [$];
+  longint     fab_log [$];
+  bit         log_on;
+  int         log_slice;
+  int         fetch_count;
+  int         writeback_count;
+  int         fab_count;
+  int         poison_count;
+  int         held_id;
+  longint     held_fill_edge;
+  int         held_port_mark;
+  int         held_lines_passed;
+  int         port_lines [2];
+  longint     held_out_edge;
+
+  // Next values of the clk-domain inputs
+  logic          nxt_rst_n;
+  logic          nxt_req_valid;
+  logic [1:0]    nxt_req_sub;
+  logic [5:0]    nxt_req_id;
+  logic          nxt_req_write;
+  logic [7:0]    nxt_req_keyid;
+  logic [30:0]   nxt_req_addr;
+  logic [3:0]    nxt_tag_ready;
+  logic [3:0]    nxt_rd_valid;
+  logic [15:0]   nxt_rd_tid;
+  logic [3:0]    nxt_rd_uerr;
+  logic [2047:0] nxt_rd_data;
+  logic [3:0]    nxt_cph_mask_ready;
+  logic [3:0]    nxt_cph_line_valid;
+  logic [23:0]   nxt_cph_line_id;
+  logic [223:0]  nxt_cph_line_mac;
+  logic [2047:0] nxt_cph_line_data;
+  logic [3:0]    nxt_cph_wmac_valid;
+  logic [23:0]   nxt_cph_wmac_id;
+  logic [223:0]  nxt_cph_wmac_mac;
+  logic [1:0]    nxt_fab_ready;
+  logic          nxt_hresetn;
+  bit            ahb_request;
+  int            ahb_request_kind;
+  bit [31:0]     ahb_request_expected;
+  bit [31:0]     ahb_request_mask;
+  string         ahb_request_what;
+  bit            ahb_request_decode;
+  bit            ahb_request_write;
+  bit [11:0]     ahb_request_addr;
+  bit [31:0]     ahb_request_wdata;
+  bit [2:0]      ahb_request_size;
+  bit            ahb_request_immediate;
+  bit [31:0]     ahb_reply_data;
+  int            ahb_reply_resp;
+  int            ahb_reply_waits;
+  logic          nxt_hsel;
+  logic [11:0]   nxt_haddr;
+  logic [1:0]    nxt_htrans;
+  logic          nxt_hwrite;
+  logic [2:0]    nxt_hsize;
+  logic [31:0]   nxt_hwdata;
+  logic          nxt_hready;
+  logic          hready_low;
+  int            address_hold_cycles;
+
+  // The bench is the only master and this is the only slave, so HREADY follows HREADYOUT
+  assign ahb_hready = ahb_hreadyout && !hready_low;
+
+  // Reporting
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %t: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // Random helpers
+
+  function automatic int urand(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'($urandom_range(0, high - low));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(0, 99)) < percent;
+  endfunction
+
+  function automatic bit [511:0] rand512();
+    bit [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic bit [55:0] rand56();
+    return {24'($urandom), 32'($urandom)};
+  endfunction
+
+  function automatic bit [127:0] rand128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Addresses
+
+  // Keep the region bits clear of the tag region
+  function automatic bit [30:0] make_addr(int tag_select, int set, int slot);
+    bit [2:0] region;
+    bit [30:0] addr;
+    region = 3'(tag_select % 7);
+    if (region >= tag_base_model)
+      region = region + 3'd1;
+    addr[30:28] = region;
+    addr[27:10] = 18'(tag_select);
+    addr[9:3]   = 7'(set);
+    addr[2:0]   = 3'(slot);
+    return addr;
+  endfunction
+
+  function automatic bit [30:0] region_addr(int set, int slot);
+    bit [30:0] addr;
+    addr[30:28] = tag_base_model;
+    addr[27:10] = 18'($urandom_range(0, 3));
+    addr[9:3]   = 7'(set);
+    addr[2:0]   = 3'(slot);
+    return addr;
+  endfunction
+
+  function automatic bit [35:0] slot_key(int s, bit [30:0] line, bit [2:0] slot);
+    return {2'(s), line, slot};
+  endfunction
+
+  function automatic bit [32:0] line_key(int s, bit [30:0] line);
+    return {2'(s), line};
+  endfunction
+
+  function automatic bit [63:0] memory_slot(int s, bit [30:0] line, bit [2:0] slot);
+    bit [511:0] data;
+    data = tag_memory.exists(line_key(s, line)) ? tag_memory[line_key(s, line)] : '0;
+    return data[64*slot +: 64];
+  endfunction
+
+  function automatic bit [63:0] slot_latest(int s, bit [30:0] line, bit [2:0] slot);
+    bit [35:0] key;
+    key = slot_key(s, line, slot);
+    if (!slot_history.exists(key) || slot_history[key].size() == 0) begin
+      slot_history[key].push_back(memory_slot(s, line, slot));
+      slot_floor[key] = 0;
+    end
+    return slot_history[key][slot_history[key].size() - 1];
+  endfunction
+
+  function automatic bit is_uerr_line(int s, bit [30:0] line);
+    for (int i = 0; i < uerr_lines[s].size(); i++)
+      if (uerr_lines[s][i] == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void touch_line(int s, bit [30:0] line);
+    bit [8:0] key;
+    key = {2'(s), line[6:0]};
+    if (touched.exists(key))
+      for (int i = 0; i < touched[key].size(); i++)
+        if (touched[key][i] == line)
+          return;
+    touched[key].push_back(line);
+  endfunction
+
+  function automatic int set_lines(int s, bit [30:0] line);
+    bit [8:0] key;
+    key = {2'(s), line[6:0]};
+    return touched.exists(key) ? touched[key].size() : 0;
+  endfunction
+
+  // Model reset for rst_n
+
+  function automatic void model_core_reset();
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 64; i++) begin
+        rq_busy[s][i] = 0;
+        rq_accepted[s][i] = 0;
+        rq_mask_done[s][i] = 0;
+        rq_ret_done[s][i] = 0;
+      end
+      for (int t = 0; t < 16; t++)
+        f_busy[s][t] = 0;
+      mask_order[s].delete();
+      line_pool[s].delete();
+      wmac_pool[s].delete();
+      tag_block[s] = 0;
+      pend_writes[s] = 0;
+      tag_pending[s] = 0;
+      mask_pending[s] = 0;
+    end
+    for (int p = 0; p < 2; p++)
+      fab_pending[p] = 0;
+    busy_count = 0;
+    slot_history.delete();
+    slot_floor.delete();
+    touched.delete();
+    fetched_edge.delete();
+    for (int k = 0; k < 256; k++)
+      policy[k] = '0;
+    unit_model = 3'd0;
+    tag_base_model = 3'd7;
+  endfunction
+
+  // Request acceptance
+
+  function automatic void accept_request(longint edge_now);
+    int s;
+    int id;
+    bit [30:0] line;
+    bit [2:0] slot;
+    bit refused;
+    bit checked;
+    bit [63:0] value;
+    s = int'(req_sub);
+    id = int'(req_id);
+    if (!rq_busy[s][id] || rq_accepted[s][id]) begin
+      fail($sformatf("bench lost track of request %0d.%0d", s, id));
+      return;
+    end
+    if (req_forbidden)
+      fail($sformatf("request %0d.%0d accepted while a flush waits on write MACs", s, id));
+    if (log_on && s == log_slice)
+      accept_log.push_back(edge_now);
+    rq_accepted[s][id] = 1;
+    if (dir_last_sub == s && dir_last_id == id)
+      last_dir_edge = edge_now;
+    line = tag_line(tag_base_model, rq_addr[s][id]);
+    slot = rq_addr[s][id][2:0];
+    refused = !policy[rq_keyid[s][id]][0] || rq_addr[s][id][30:28] == tag_base_model;
+    checked = !refused && policy[rq_keyid[s][id]][1];
+    rq_mode[s][id] = refused ? MODE_REFUSED : (checked ? MODE_CHECKED : MODE_UNCHECKED);
+    rq_unit[s][id] = unit_model;
+    rq_key[s][id] = key_table[rq_keyid[s][id]];
+    mask_order[s].push_back(id);
+    if (rq_write[s][id] || checked)
+      touch_line(s, line);
+    rq_eligible[s][id] = 1'b1;
+    if (rq_write[s][id]) begin
+      rq_mac[s][id] = rand56();
+      if (checked) begin
+        void'(slot_latest(s, line, slot));
+        slot_history[slot_key(s, line, slot)].push_back({rq_keyid[s][id], rq_mac[s][id]});
+        pend_writes[s]++;
+      end
+    end else begin
+      rq_data[s][id] = rand512();
+      if (checked) begin
+        value = slot_latest(s, line, slot);
+        rq_slot[s][id] = value;
+        rq_mac[s][id] = value[55:0];
+        if (rq_badmac[s][id])
+          rq_mac[s][id] ^= 56'h1 << $urandom_range(0, 55);
+        rq_poison[s][id] = rq_mac[s][id] != value[55:0] || value[63:56] != rq_keyid[s][id] || is_uerr_line(s, line);
+        rq_eligible[s][id] = fetched_edge.exists(line_key(s, line))
+                             && fetched_edge[line_key(s, line)] + 30 <= edge_now
+                             && pend_writes[s] == 0
+                             && last_wmac_edge[s] + 30 <= edge_now
+                             && !is_uerr_line(s, line);
+      end else begin
+        rq_mac[s][id] = rand56();
+        rq_poison[s][id] = refused;
+      end
+    end
+  endfunction
+
+  // Memory side
+
+  function automatic void tag_command(int s, longint edge_now);
+    int tid;
+    bit [30:0] line;
+    bit [511:0] data;
+    bit [63:0] value;
+    bit [35:0] key;
+    bit found;
+    tid = int'(tag_tid[4*s +: 4]);
+    line = tag_addr[31*s +: 31];
+    data = tag_data[512*s +: 512];
+    if (f_busy[s][tid])
+      fail($sformatf("slice %0d issued tag id %0d while its fetch is in flight", s, tid));
+    if (tag_write[s]) begin
+      writeback_count++;
+      for (int t = 0; t < 16; t++)
+        if (f_busy[s][t] && f_line[s][t] == line)
+          fail($sformatf("slice %0d writes back line %h while fetching it (tag id %0d)", s, line, t));
+      if (!fetched_edge.exists(line_key(s, line)))
+        fail($sformatf("slice %0d writes back line %h that it never fetched", s, line));
+      for (int slot = 0; slot < 8; slot++) begin
+        key = slot_key(s, line, 3'(slot));
+        value = data[64*slot +: 64];
+        if (slot_history.exists(key)) begin
+          found = 0;
+          for (int k = slot_floor[key]; k < slot_history[key].size(); k++)
+            if (slot_history[key][k] == value) begin
+              slot_floor[key] = k;
+              found = 1;
+              break;
+            end
+          if (!found)
+            fail($sformatf("slice %0d writeback of line %h slot %0d holds %h, not a value in request order (latest %h)",
+                           s, line, slot, value, slot_history[key][slot_history[key].size() - 1]));
+        end else if (value != memory_slot(s, line, 3'(slot))) begin
+          fail($sformatf("slice %0d writeback of line %h changes unwritten slot %0d to %h", s, line, slot, value));
+        end
+      end
+      tag_memory[line_key(s, line)] = data;
+    end else begin
+      fetch_count++;
+      f_busy[s][tid] = 1;
+      f_line[s][tid] = line;
+      f_data[s][tid] = tag_memory.exists(line_key(s, line)) ? tag_memory[line_key(s, line)] : '0;
+      f_uerr[s][tid] = is_uerr_line(s, line);
+      f_due[s][tid] = edge_now + urand(mem_delay_min, mem_delay_max);
+      if (block_after_fetch)
+        tag_block[s] = 1;
+    end
+  endfunction
+
+  // Cipher side
+
+  function automatic void mask_transfer(int s, longint edge_now);
+    int id;
+    int expected;
+    bit [511:0] data;
+    bit [511:0] want;
+    bit [7:0] keyid;
+    bit matched;
+    id = int'(cph_mask_id[6*s +: 6]);
+    data = cph_mask_data[512*s +: 512];
+    if (mask_order[s].size() == 0) begin
+      fail($sformatf("slice %0d sent masks for id %0d with no request waiting", s, id));
+      return;
+    end
+    expected = mask_order[s].pop_front();
+    if (id != expected) begin
+      fail($sformatf("slice %0d sent masks for id %0d, expected id %0d in request order", s, id, expected));
+      for (int i = 0; i < mask_order[s].size(); i++)
+        if (mask_order[s][i] == id) begin
+          mask_order[s].delete(i);
+          mask_order[s].push_front(expected);
+          break;
+        end
+    end
+    if (!rq_accepted[s][id] || rq_mask_done[s][id]) begin
+      fail($sformatf("slice %0d sent masks for id %0d that has no request", s, id));
+      return;
+    end
+    if (cph_mask_write[s] != rq_write[s][id])
+      fail($sformatf("slice %0d masks of id %0d: write %0d, expected %0d", s, id, cph_mask_write[s], rq_write[s][id]));
+    if (cph_mask_abort[s] != (rq_mode[s][id] == MODE_REFUSED))
+      fail($sformatf("slice %0d masks of id %0d: abort %0d, expected %0d", s, id, cph_mask_abort[s],
+                     rq_mode[s][id] == MODE_REFUSED));
+    if (rq_mode[s][id] != MODE_REFUSED) begin
+      keyid = rq_keyid[s][id];
+      want = block_masks(key_table[keyid], keyid, rq_addr[s][id], 2'(s), rq_unit[s][id]);
+      matched = data == want;
+      if (!matched && key_uncertain[keyid]) begin
+        want = block_masks(key_candidate[keyid], keyid, rq_addr[s][id], 2'(s), rq_unit[s][id]);
+        if (data == want) begin
+          key_table[keyid] = key_candidate[keyid];
+          matched = 1;
+        end
+      end
+      if (matched)
+        key_uncertain[keyid] = 0;
+      if (!matched && rq_key[s][id] != key_table[keyid])
+        matched = data == block_masks(rq_key[s][id], keyid, rq_addr[s][id], 2'(s), rq_unit[s][id]);
+      if (!matched)
+        fail($sformatf("slice %0d masks of id %0d (KeyID %h, address %h, unit %0d) differ from K*(T0 xor b): got %h",
+                       s, id, keyid, rq_addr[s][id], rq_unit[s][id], data[127:0]));
+    end
+    if (capture_on)
+      mask_capture.push_back(data);
+    rq_mask_done[s][id] = 1;
+    rq_mask_edge[s][id] = edge_now;
+    rq_due[s][id] = edge_now + (rq_delay[s][id] >= 0 ? rq_delay[s][id]
+                                                     : urand(cph_delay_min, cph_delay_max) + cph_delay_extra[s]);
+    if (rq_write[s][id])
+      wmac_pool[s].push_back(id);
+    else
+      line_pool[s].push_back(id);
+  endfunction
+
+  function automatic void remove_line(int s, int id);
+    for (int i = 0; i < line_pool[s].size(); i++)
+      if (line_pool[s][i] == id) begin
+        line_pool[s].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void remove_wmac(int s, int id);
+    for (int i = 0; i < wmac_pool[s].size(); i++)
+      if (wmac_pool[s][i] == id) begin
+        wmac_pool[s].delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void line_transfer(int s, longint edge_now);
+    int id;
+    bit [30:0] line;
+    id = int'(cph_line_id[6*s +: 6]);
+    remove_line(s, id);
+    rq_ret_done[s][id] = 1;
+    rq_line_edge[s][id] = edge_now;
+    line = tag_line(tag_base_model, rq_addr[s][id]);
+    if (rq_mode[s][id] == MODE_CHECKED)
+      rq_eligible[s][id] = rq_eligible[s][id] && edge_now >= rq_mask_edge[s][id] + 30 && set_lines(s, line) <= 2;
+    rq_eligible[s][id] = rq_eligible[s][id] && measure_on && edge_now >= last_line_edge[s] + 2;
+    last_line_edge[s] = edge_now;
+  endfunction
+
+  function automatic void wmac_transfer(int s, longint edge_now);
+    int id;
+    id = int'(cph_wmac_id[6*s +: 6]);
+    remove_wmac(s, id);
+    if (rq_mode[s][id] == MODE_CHECKED) begin
+      pend_writes[s]--;
+      last_wmac_edge[s] = edge_now;
+    end
+    rq_busy[s][id] = 0;
+    rq_accepted[s][id] = 0;
+    busy_count--;
+  endfunction
+
+  // Fabric
+
+  function automatic void fab_present(int p, longint edge_now);
+    bit [7:0] tag;
+    int s;
+    int id;
+    int latency;
+    tag = fab_id[8*p +: 8];
+    s = int'(tag[7:6]);
+    id = int'(tag[5:0]);
+    if (s / 2 != p) begin
+      fail($sformatf("fab_ port %0d carries a line of slice %0d", p, s));
+      return;
+    end
+    if (!rq_busy[s][id] || !rq_accepted[s][id] || rq_write[s][id] || !rq_ret_done[s][id]) begin
+      fail($sformatf("fab_ port %0d offers id %0d.%0d before its decrypted line arrived", p, s, id));
+      return;
+    end
+    latency = int'(edge_now - rq_line_edge[s][id]);
+    if (rq_eligible[s][id] && fab_ready_low_edge[p] < rq_line_edge[s][id] - 8) begin
+      lat_count++;
+      if (latency > lat_max)
+        lat_max = latency;
+      if (latency > 6)
+        fail($sformatf("direct line %0d.%0d left %0d cycles after its cph_line_ transfer", s, id, latency));
+    end
+  endfunction
+
+  function automatic void fab_transfer(int p, longint edge_now);
+    bit [7:0] tag;
+    int s;
+    int id;
+    tag = fab_id[8*p +: 8];
+    s = int'(tag[7:6]);
+    id = int'(tag[5:0]);
+    if (s / 2 != p || !rq_busy[s][id] || !rq_accepted[s][id] || rq_write[s][id] || !rq_ret_done[s][id])
+      return;
+    fab_count++;
+    if (fab_data[512*p +: 512] != rq_data[s][id])
+      fail($sformatf("fab_ line %0d.%0d data differs from its cph_line_data", s, id));
+    if (fab_poison[p] != rq_poison[s][id])
+      fail($sformatf("fab_ line %0d.%0d poison %0d, expected %0d (mode %0d, slot %h, KeyID %h, MAC %h, address %h)",
+                     s, id, fab_poison[p], rq_poison[s][id], rq_mode[s][id], rq_slot[s][id], rq_keyid[s][id],
+                     rq_mac[s][id], rq_addr[s][id]));
+    if (fab_poison[p])
+      poison_count++;
+    if (log_on && s == log_slice)
+      fab_log.push_back(edge_now);
+    if (held_id == 64 * s + id) begin
+      held_out_edge = edge_now;
+      held_lines_passed = port_lines[p] - held_port_mark;
+    end
+    port_lines[p]++;
+    rq_busy[s][id] = 0;
+    rq_accepted[s][id] = 0;
+    busy_count--;
+  endfunction
+
+  // Request selection
+
+  function automatic int free_id(int s);
+    int start;
+    start = urand(0, 63);
+    for (int k = 0; k < 64; k++)
+      if (!rq_busy[s][(start + k) % 64])
+        return (start + k) % 64;
+    return -1;
+  endfunction
+
+  function automatic void present(int s, int id, bit write, bit [7:0] keyid, bit [30:0] addr,
+                                  int delay, bit hold, bit badmac);
+    rq_busy[s][id] = 1;
+    rq_accepted[s][id] = 0;
+    rq_write[s][id] = write;
+    rq_keyid[s][id] = keyid;
+    rq_addr[s][id] = addr;
+    rq_delay[s][id] = delay;
+    rq_hold[s][id] = hold;
+    rq_badmac[s][id] = badmac;
+    rq_mask_done[s][id] = 0;
+    rq_ret_done[s][id] = 0;
+    rq_poison[s][id] = 0;
+    rq_slot[s][id] = '0;
+    busy_count++;
+    nxt_req_valid = 1;
+    nxt_req_sub = 2'(s);
+    nxt_req_id = 6'(id);
+    nxt_req_write = write;
+    nxt_req_keyid = keyid;
+    nxt_req_addr = addr;
+  endfunction
+
+  // Pick a read KeyID that passes the check most of the time
+  function automatic bit [7:0] read_keyid(int s, bit [30:0] addr);
+    bit [63:0] value;
+    value = slot_latest(s, tag_line(tag_base_model, addr), addr[2:0]);
+    if (chance(gen_plain_pct))
+      return KID_PLAIN;
+    if (chance(gen_badkey_pct))
+      return value[63:56] == KID_A ? KID_B : KID_A;
+    if (policy[value[63:56]][1:0] == 2'b11 && key_block[value[63:56]] == 0)
+      return value[63:56];
+    return KID_A;
+  endfunction
+
+  function automatic void generate_request();
+    int s;
+    int id;
+    int pick;
+    bit write;
+    bit [7:0] keyid;
+    bit [30:0] addr;
+    int roll;
+    if (gen_subs == 0)
+      return;
+    if (gen_rotate) begin
+      s = gen_next_sub;
+      if (!gen_subs[s])
+        return;
+    end else begin
+      s = urand(0, 3);
+      while (!gen_subs[s])
+        s = (s + 1) % 4;
+    end
+    id = free_id(s);
+    if (id < 0)
+      return;
+    write = chance(gen_write_pct);
+    roll = urand(0, 99);
+    if (roll < gen_hot_pct)
+      addr = make_addr(urand(0, 1), urand(0, 1), urand(0, 7));
+    else if (roll < gen_hot_pct + gen_wide_pct)
+      addr = make_addr(urand(0, 23), urand(0, 15), urand(0, 7));
+    else begin
+      pick = urand(0, gen_warm_lines - 1);
+      addr = make_addr(0, SET_WARM + pick, urand(0, 7));
+    end
+    if (write) begin
+      pick = urand(0, 9);
+      keyid = pick < 4 ? KID_A : (pick < 7 ? KID_B : (pick < 9 ? KID_ZERO : KID_PLAIN));
+    end else begin
+      keyid = read_keyid(s, addr);
+    end
+    if (chance(gen_refuse_pct)) begin
+      if (chance(50))
+        keyid = KID_BAD;
+      else
+        addr = region_addr(urand(0, 15), urand(0, 7));
+    end
+    if (key_block[keyid] != 0)
+      return;
+    present(s, id, write, keyid, addr, -1, 1'b0, chance(gen_badmac_pct));
+    if (gen_rotate)
+      for (int k = 1; k <= 4; k++)
+        if (gen_subs[(gen_next_sub + k) % 4]) begin
+          gen_next_sub = (gen_next_sub + k) % 4;
+          break;
+        end
+  endfunction
+
+  function automatic void choose_request(longint edge_now);
+    dreq_t d;
+    int id;
+    nxt_req_valid = 0;
+    if (dir_queue.size() > 0) begin
+      d = dir_queue[0];
+      if (edge_now + 1 < last_dir_edge + d.gap || key_block[d.keyid] != 0)
+        return;
+      id = free_id(int'(d.sub));
+      if (id < 0)
+        return;
+      void'(dir_queue.pop_front());
+      dir_last_sub = int'(d.sub);
+      dir_last_id = id;
+      present(int'(d.sub), id, d.write, d.keyid, d.addr, d.delay, d.hold, d.badmac);
+    end else if (gen_on && chance(p_req)) begin
+      generate_request();
+    end
+  endfunction
+
+  // Output rules during core reset
+
+  // The top's port registers are reset by the third edge with rst_n low and the slices by the sixth
+  function automatic void check_quiet();
+    bit [6:0] active;
+    longint low_edge;
+    low_edge = cyc + 1 - rst_assert_edge;
+    active = '0;
+    if (walk_pending || low_edge > 3)
+      active |= {req_ready, 5'b0, fab_valid != 0};
+    if (walk_pending)
+      active |= {1'b0, tag_valid != 0, 1'b0, cph_mask_valid != 0, 3'b0};
+    else if (low_edge > 6)
+      active |= {1'b0, tag_valid != 0, rd_ready != 0, cph_mask_valid != 0, cph_line_ready != 0,
+                 cph_wmac_ready != 0, 1'b0};
+    if (active != 0 && !walk_pending) begin
+      quiet_active |= active;
+      quiet_last = int'(low_edge);
+    end
+    if (active != 0 && walk_pending)
+      quiet_walk_active |= active;
+  endfunction
+
+  function automatic void report_quiet();
+    if (quiet_active != 0)
+      fail($sformatf("outputs active at edge %0d with rst_n low (req_ready, tag_valid, rd_ready, mask_valid, line_ready, wmac_ready, fab_valid: %b)",
+                     quiet_last, quiet_active));
+    if (quiet_walk_active != 0)
+      fail($sformatf("outputs active during the walk (req_ready, tag_valid, rd_ready, mask_valid, line_ready, wmac_ready, fab_valid: %b)",
+                     quiet_walk_active));
+    quiet_active = 0;
+    quiet_walk_active = 0;
+  endfunction
+
+  function automatic void quiet_inputs();
+    nxt_req_valid = 0;
+    nxt_tag_ready = '0;
+    nxt_rd_valid = '0;
+    nxt_cph_mask_ready = '0;
+    nxt_cph_line_valid = '0;
+    nxt_cph_wmac_valid = '0;
+    nxt_fab_ready = '0;
+  endfunction
+
+  // Output stability
+
+  function automatic void check_held_outputs();
+    for (int p = 0; p < 2; p++) begin
+      if (fab_pending[p] && (!fab_valid[p] || fab_id[8*p +: 8] != fab_held_id[p]
+          || fab_poison[p] != fab_held_poison[p] || fab_data[512*p +: 512] != fab_held_data[p]))
+        fail($sformatf("fab_ port %0d changed its line before the transfer", p));
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (tag_pending[s] && (!tag_valid[s] || {tag_write[s], tag_tid[4*s +: 4], tag_addr[31*s +: 31]} != tag_held_cmd[s]
+          || (tag_write[s] && tag_data[512*s +: 512] != tag_held_data[s])))
+        fail($sformatf("tag_ channel %0d changed its command before the transfer", s));
+      if (mask_pending[s] && (!cph_mask_valid[s]
+          || {cph_mask_write[s], cph_mask_abort[s], cph_mask_id[6*s +: 6]} != mask_held_cmd[s]
+          || cph_mask_data[512*s +: 512] != mask_held_data[s]))
+        fail($sformatf("cph_mask_ channel %0d changed its masks before the transfer", s));
+    end
+  endfunction
+
+  function automatic void record_held_outputs();
+    for (int p = 0; p < 2; p++) begin
+      fab_pending[p] = fab_valid[p] && !fab_ready[p];
+      fab_held_id[p] = fab_id[8*p +: 8];
+      fab_held_poison[p] = fab_poison[p];
+      fab_held_data[p] = fab_data[512*p +: 512];
+    end
+    for (int s = 0; s < 4; s++) begin
+      tag_pending[s] = tag_valid[s] && !tag_ready[s];
+      tag_held_cmd[s] = {tag_write[s], tag_tid[4*s +: 4], tag_addr[31*s +: 31]};
+      tag_held_data[s] = tag_data[512*s +: 512];
+      mask_pending[s] = cph_mask_valid[s] && !cph_mask_ready[s];
+      mask_held_cmd[s] = {cph_mask_write[s], cph_mask_abort[s], cph_mask_id[6*s +: 6]};
+      mask_held_data[s] = cph_mask_data[512*s +: 512];
+    end
+  endfunction
+
+  // Next inputs of the links
+
+  function automatic void choose_links(longint edge_now);
+    int candidates [$];
+    int pick;
+    int id;
+    for (int s = 0; s < 4; s++) begin
+      // Memory side
+      nxt_tag_ready[s] = !tag_block[s] && chance(p_tag_ready);
+      if (rd_valid[s] && !rd_ready[s]) begin
+        nxt_rd_valid[s] = 1;
+      end else begin
+        nxt_rd_valid[s] = 0;
+        candidates.delete();
+        for (int t = 0; t < 16; t++)
+          if (f_busy[s][t] && f_due[s][t] <= edge_now && !(rd_valid[s] && rd_tid[4*s +: 4] == 4'(t)))
+            candidates.push_back(t);
+        if (!mem_hold[s] && candidates.size() > 0 && chance(p_rd_valid)) begin
+          pick = candidates[urand(0, candidates.size() - 1)];
+          nxt_rd_valid[s] = 1;
+          nxt_rd_tid[4*s +: 4] = 4'(pick);
+          nxt_rd_uerr[s] = f_uerr[s][pick];
+          nxt_rd_data[512*s +: 512] = f_data[s][pick];
+        end
+      end
+
+      // Cipher side
+      nxt_cph_mask_ready[s] = chance(p_mask_ready);
+      if (cph_line_valid[s] && !cph_line_ready[s]) begin
+        nxt_cph_line_valid[s] = 1;
+      end else begin
+        nxt_cph_line_valid[s] = 0;
+        candidates.delete();
+        for (int i = 0; i < line_pool[s].size(); i++) begin
+          id = line_pool[s][i];
+          if (rq_due[s][id] <= edge_now && !rq_hold[s][id] && !(cph_line_valid[s] && cph_line_id[6*s +: 6] == 6'(id)))
+            candidates.push_back(id);
+        end
+        if (!cph_hold[s] && candidates.size() > 0 && chance(p_line_valid)) begin
+          id = candidates[urand(0, candidates.size() - 1)];
+          nxt_cph_line_valid[s] = 1;
+          nxt_cph_line_id[6*s +: 6] = 6'(id);
+          nxt_cph_line_mac[56*s +: 56] = rq_mac[s][id];
+          nxt_cph_line_data[512*s +: 512] = rq_data[s][id];
+        end
+      end
+      if (cph_wmac_valid[s] && !cph_wmac_ready[s]) begin
+        nxt_cph_wmac_valid[s] = 1;
+      end else begin
+        nxt_cph_wmac_valid[s] = 0;
+        candidates.delete();
+        for (int i = 0; i < wmac_pool[s].size(); i++) begin
+          id = wmac_pool[s][i];
+          if (rq_due[s][id] <= edge_now && !rq_hold[s][id] && !(cph_wmac_valid[s] && cph_wmac_id[6*s +: 6] == 6'(id)))
+            candidates.push_back(id);
+        end
+        if (!cph_hold[s] && candidates.size() > 0 && chance(p_wmac_valid)) begin
+          id = candidates[urand(0, candidates.size() - 1)];
+          nxt_cph_wmac_valid[s] = 1;
+          nxt_cph_wmac_id[6*s +: 6] = 6'(id);
+          nxt_cph_wmac_mac[56*s +: 56] = rq_mac[s][id];
+        end
+      end
+    end
+    for (int p = 0; p < 2; p++)
+      nxt_fab_ready[p] = chance(p_fab_ready);
+  endfunction
+
+  // One clk cycle of the environment, sampled at the falling edge
+
+  function automatic void dump_busy();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 64; i++)
+        if (rq_busy[s][i])
+          $display("  id %0d.%0d write %0d accepted %0d masks %0d returned %0d mode %0d address %h",
+                   s, i, rq_write[s][i], rq_accepted[s][i], rq_mask_done[s][i], rq_ret_done[s][i],
+                   rq_mode[s][i], rq_addr[s][i]);
+  endfunction
+
+  function automatic void engine_step();
+    longint edge_now;
+    edge_now = cyc + 1;
+
+    // Print the ids still in use after a timeout
+    if (dump_request) begin
+      dump_request = 0;
+      if (errors < 60)
+        dump_busy();
+    end
+
+    // Start a requested core reset
+    if (rst_request && !rst_active) begin
+      rst_request = 0;
+      rst_active = 1;
+      rst_assert_edge = edge_now;
+      rst_assert_hcyc = hcyc;
+      walk_pending = 0;
+      quiet_active = 0;
+      quiet_walk_active = 0;
+      nxt_rst_n = 0;
+      model_core_reset();
+      quiet_inputs();
+      return;
+    end
+
+    // Hold rst_n low for its length
+    if (rst_active) begin
+      if (!power_on)
+        check_quiet();
+      if (!rst_n && cyc - rst_assert_edge >= rst_length - 1) begin
+        nxt_rst_n = 1;
+        rst_active = 0;
+        walk_pending = 1;
+        power_on = 0;
+        walk_first_edge = cyc + 2;
+      end
+      quiet_inputs();
+      return;
+    end
+
+    // Wait for the policy walk
+    if (walk_pending) begin
+      if (req_ready) begin
+        walk_pending = 0;
+        walk_cycles_last = int'(cyc - walk_first_edge);
+        report_quiet();
+        if (walk_cycles_last < 256)
+          fail($sformatf("req_ready rose %0d cycles after rst_n, before the 256-cycle walk", walk_cycles_last));
+      end else begin
+        check_quiet();
+        if (cyc - walk_first_edge > 600) begin
+          fail("req_ready did not rise after the core reset");
+          walk_pending = 0;
+          end
+      end
+    end
+
+    // Transfers on the coming edge
+    check_held_outputs();
+    for (int p = 0; p < 2; p++) begin
+      if (fab_valid[p] && !fab_seen[p])
+        fab_present(p, cyc);
+      if (!fab_ready[p])
+        fab_ready_low_edge[p] = edge_now;
+    end
+    for (int s = 0; s < 4; s++)
+      if (cph_mask_valid[s] && mask_order[s].size() == 0 && !walk_pending)
+        fail($sformatf("cph_mask_valid[%0d] high with no request waiting", s));
+    if (req_valid && req_ready)
+      accept_request(edge_now);
+    for (int s = 0; s < 4; s++) begin
+      if (tag_valid[s] && tag_ready[s])
+        tag_command(s, edge_now);
+      if (rd_valid[s] && rd_ready[s]) begin
+        if (held_id >= 0 && held_id / 64 == s && held_fill_edge == 0
+            && f_line[s][int'(rd_tid[4*s +: 4])] == tag_line(tag_base_model, rq_addr[s][held_id % 64])) begin
+          held_fill_edge = edge_now;
+          held_port_mark = port_lines[s / 2];
+        end
+        f_busy[s][int'(rd_tid[4*s +: 4])] = 0;
+        fetched_edge[line_key(s, f_line[s][int'(rd_tid[4*s +: 4])])] = edge_now;
+        tag_block[s] = 0;
+      end
+      if (cph_mask_valid[s] && cph_mask_ready[s])
+        mask_transfer(s, edge_now);
+      if (cph_line_valid[s] && cph_line_ready[s])
+        line_transfer(s, edge_now);
+      if (cph_wmac_valid[s] && cph_wmac_ready[s])
+        wmac_transfer(s, edge_now);
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (fab_valid[p] && fab_ready[p])
+        fab_transfer(p, edge_now);
+      fab_seen[p] = fab_valid[p] && !fab_ready[p];
+    end
+    record_held_outputs();
+
+    // Next inputs
+    if (req_valid && !req_ready)
+      nxt_req_valid = 1;
+    else
+      choose_request(edge_now);
+    choose_links(edge_now);
+  endfunction
+
+  always @(negedge clk)
+    if (engine_on)
+      engine_step();
+
+  always @(posedge clk) begin
+    if (engine_on) begin
+      cyc <= cyc + 1;
+      rst_n <= nxt_rst_n;
+      req_valid <= nxt_req_valid;
+      req_sub <= nxt_req_sub;
+      req_id <= nxt_req_id;
+      req_write <= nxt_req_write;
+      req_keyid <= nxt_req_keyid;
+      req_addr <= nxt_req_addr;
+      tag_ready <= nxt_tag_ready;
+      rd_valid <= nxt_rd_valid;
+      rd_tid <= nxt_rd_tid;
+      rd_uerr <= nxt_rd_uerr;
+      rd_data <= nxt_rd_data;
+      cph_mask_ready <= nxt_cph_mask_ready;
+      cph_line_valid <= nxt_cph_line_valid;
+      cph_line_id <= nxt_cph_line_id;
+      cph_line_mac <= nxt_cph_line_mac;
+      cph_line_data <= nxt_cph_line_data;
+      cph_wmac_valid <= nxt_cph_wmac_valid;
+      cph_wmac_id <= nxt_cph_wmac_id;
+      cph_wmac_mac <= nxt_cph_wmac_mac;
+      fab_ready <= nxt_fab_ready;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (engine_on) begin
+      hcyc <= hcyc + 1;
+      hresetn <= nxt_hresetn;
+      ahb_hsel <= nxt_hsel;
+      ahb_haddr <= nxt_haddr;
+      ahb_htrans <= nxt_htrans;
+      ahb_hwrite <= nxt_hwrite;
+      ahb_hsize <= nxt_hsize;
+      ahb_hwdata <= nxt_hwdata;
+      hready_low <= !nxt_hready;
+    end
+  end
+
+  // AHB-Lite master
+
+  // Run every access in one process, because Verilator copies a task body into each call site
+  task automatic ahb_serve();
+    bit [31:0] rdata;
+    int resp;
+    int waits;
+    forever begin
+      while (!ahb_request)
+        @(ahb_request);
+      ahb_bus_cycle(ahb_request_write, ahb_request_addr, ahb_request_wdata, ahb_request_size,
+                    ahb_request_immediate, rdata, resp, waits);
+      ahb_reply_data = rdata;
+      ahb_reply_resp = resp;
+      ahb_reply_waits = waits;
+      ahb_judge();
+      ahb_request = 0;
+    end
+  endtask
+
+  function automatic bit hclk_register(bit [11:0] addr);
+    return addr == REG_ID || addr == REG_STATUS || addr == REG_HOLD || addr == REG_POLICY_INDEX
+           || (addr >= REG_KEY_DATA0 && addr <= REG_KEY_DATA0 + 12'hC);
+  endfunction
+
+  // Check the response of a register access against its kind
+  function automatic void ahb_judge();
+    bit [11:0] addr;
+    bit [31:0] data;
+    addr = ahb_request_addr;
+    data = ahb_reply_data;
+    if (ahb_request_kind == AHB_KIND_ERROR) begin
+      if (ahb_reply_resp != AHB_ERROR)
+        fail($sformatf("%s (address %h, size %0d, write %0d) ended with response %0d, not ERROR",
+                       ahb_request_what, addr, ahb_request_size, ahb_request_write, ahb_reply_resp));
+      else if (ahb_request_decode && ahb_reply_waits != 1)
+        fail($sformatf("%s: ERROR took %0d cycles before its last cycle", ahb_request_what, ahb_reply_waits));
+    end else if (ahb_request_kind != AHB_KIND_RAW) begin
+      if (ahb_reply_resp != AHB_OKAY)
+        fail($sformatf("%s of register %h (data %h) ended with response %0d",
+                       ahb_request_write ? "write" : "read", addr, ahb_request_wdata, ahb_reply_resp));
+      if (hclk_register(addr) && ahb_reply_waits != 0)
+        fail($sformatf("access to hclk register %h took %0d wait states", addr, ahb_reply_waits));
+      if (!ahb_request_write && addr == REG_STATUS && data[31:5] != 0)
+        fail($sformatf("STATUS reserved bits read %h", data));
+      if (ahb_request_kind == AHB_KIND_EXPECT && (data & ahb_request_mask) != (ahb_request_expected & ahb_request_mask))
+        fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, ahb_request_expected,
+                       ahb_request_mask));
+    end
+  endfunction
+
+  task automatic ahb_post(int kind, bit write, bit [11:0] addr, bit [31:0] wdata, bit [2:0] size, bit immediate);
+    ahb_request_kind = kind;
+    ahb_request_write = write;
+    ahb_request_addr = addr;
+    ahb_request_wdata = wdata;
+    ahb_request_size = size;
+    ahb_request_immediate = immediate;
+    ahb_request = 1;
+    while (ahb_request)
+      @(ahb_request);
+  endtask
+
+  task automatic ahb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                            input bit [2:0] size, input bit immediate,
+                            output bit [31:0] rdata, output int resp, output int waits);
+    ahb_post(AHB_KIND_RAW, write, addr, wdata, size, immediate);
+    rdata = ahb_reply_data;
+    resp = ahb_reply_resp;
+    waits = ahb_reply_waits;
+  endtask
+
+  task automatic ahb_bus_cycle(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                               input bit [2:0] size, input bit immediate,
+                               output bit [31:0] rdata, output int resp, output int waits);
+    bit error_first;
+    if (!immediate) begin
+      @(negedge hclk);
+      while (!hresetn || !nxt_hresetn)
+        @(negedge hclk);
+    end
+
+    // Address phase, held while HREADY is low
+    nxt_hsel = 1;
+    nxt_htrans = 2'b10;
+    nxt_haddr = addr;
+    nxt_hwrite = write;
+    nxt_hsize = size;
+    nxt_hready = 1;
+    waits = 0;
+    @(negedge hclk);
+    while (!ahb_hready) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("HREADY stayed low before the access to %h", addr));
+        break;
+      end
+    end
+    address_hold_cycles = waits;
+
+    // Data phase
+    nxt_hsel = 0;
+    nxt_htrans = 2'b00;
+    nxt_hwdata = wdata;
+    rdata = '0;
+    resp = AHB_OKAY;
+    waits = 0;
+    error_first = 0;
+    forever begin
+      @(negedge hclk);
+      if (!hresetn) begin
+        resp = AHB_ABORT;
+        break;
+      end
+      if (ahb_hreadyout) begin
+        ahb_done_hcyc = hcyc;
+        rdata = ahb_hrdata;
+        if (ahb_hresp) begin
+          resp = AHB_ERROR;
+          if (!error_first)
+            fail($sformatf("AHB access to %h ended with a one-cycle ERROR", addr));
+        end else if (error_first) begin
+          fail($sformatf("AHB access to %h dropped hresp before the end of the ERROR", addr));
+        end
+        break;
+      end
+      if (error_first)
+        fail($sformatf("AHB ERROR to %h is longer than two cycles", addr));
+      error_first = ahb_hresp;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("AHB access to %h never completed", addr));
+        resp = AHB_ABORT;
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    ahb_post(AHB_KIND_CHECK, 1'b1, addr, data, 3'd2, 1'b0);
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    ahb_post(AHB_KIND_CHECK, 1'b0, addr, 32'h0, 3'd2, 1'b0);
+    data = ahb_reply_data;
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask);
+    ahb_request_expected = expected;
+    ahb_request_mask = mask;
+    ahb_post(AHB_KIND_EXPECT, 1'b0, addr, 32'h0, 3'd2, 1'b0);
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] addr, bit [2:0] size, string what, bit decode = 1);
+    ahb_request_what = what;
+    ahb_request_decode = decode;
+    ahb_post(AHB_KIND_ERROR, write, addr, 32'hFFFF_FFFF, size, 1'b0);
+  endtask
+
+  // Clock-domain waits
+
+  task automatic clk_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cyc;
+    while (busy_count != 0 || dir_queue.size() != 0 || req_valid || walk_pending || rst_active) begin
+      @(negedge clk);
+      if (cyc - start > limit) begin
+        fail($sformatf("traffic not done after %0d cycles: %0d ids in use, %0d directed requests waiting",
+                       limit, busy_count, dir_queue.size()));
+        dump_request = 1;
+        break;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic(int limit);
+    gen_on = 0;
+    wait_idle(limit);
+  endtask
+
+  // Register sequences
+
+  task automatic wait_status(int bit_index, bit value, int limit_hclk, string what);
+    bit [31:0] data;
+    longint start;
+    start = hcyc;
+    forever begin
+      reg_read(REG_STATUS, data);
+      if (data[bit_index] == value)
+        break;
+      if (hcyc - start > limit_hclk) begin
+        fail($sformatf("STATUS bit %0d did not become %0d (%s)", bit_index, value, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    wait_status(CORE_READY, 1'b1, 2000, "core ready");
+  endtask
+
+  task automatic set_policy(bit [7:0] keyid, bit [31:0] word);
+    key_block[keyid]++;
+    clk_cycles(8);
+    reg_write(REG_POLICY_INDEX, {24'h0, keyid});
+    reg_write(REG_POLICY_DATA, word);
+    policy[keyid] = word;
+    clk_cycles(2);
+    key_block[keyid]--;
+  endtask
+
+  task automatic load_key(bit [7:0] keyid, bit [127:0] key);
+    key_block[keyid]++;
+    clk_cycles(8);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_KEY_DATA0 + 12'(4 * n), key[32*n +: 32]);
+    end
+    reg_write(REG_KEY_LOAD, {24'h0, keyid});
+    key_table[keyid] = key;
+    key_uncertain[keyid] = 0;
+    clk_cycles(2);
+    key_block[keyid]--;
+  endtask
+
+  task automatic set_unit(bit [2:0] unit);
+    reg_write(REG_UNIT, {29'h0, unit});
+    unit_model = unit;
+  endtask
+
+  task automatic set_tag_base(bit [2:0] base);
+    reg_write(REG_TAG_BASE, {29'h0, base});
+    tag_base_model = base;
+  endtask
+
+  task automatic bring_up();
+    wait_core_ready();
+    for (int k = 0; k < 5; k++)
+      if (!key_loaded[TRAFFIC_KEYS[k]]) begin
+        load_key(TRAFFIC_KEYS[k], rand128());
+        key_loaded[TRAFFIC_KEYS[k]] = 1;
+      end
+    set_policy(KID_ZERO, 32'h0000_0003);
+    set_policy(KID_A, {30'($urandom), 2'b11});
+    set_policy(KID_B, 32'h0000_0003);
+    set_policy(KID_PLAIN, 32'hA5A5_0001);
+    set_policy(KID_BAD, 32'h0000_0002);
+  endtask
+
+  // Core and fabric resets
+
+  task automatic core_reset(int length);
+    rst_length = length;
+    rst_request = 1;
+    while (!rst_active) @(negedge clk);
+    while (rst_active) @(negedge clk);
+  endtask
+
+  // Leave the caller at the falling edge before the first hclk edge with hresetn high
+  task automatic fabric_reset_edges(int length);
+    @(negedge hclk);
+    nxt_hresetn = 0;
+    nxt_hsel = 0;
+    nxt_htrans = 2'b00;
+    repeat (length)
+      @(negedge hclk);
+    if (ahb_hreadyout)
+      fail("ahb_hreadyout high during hresetn");
+    nxt_hresetn = 1;
+  endtask
+
+  task automatic fabric_reset(int length);
+    fabric_reset_edges(length);
+    @(negedge hclk);
+  endtask
+
+  // Directed request helpers
+
+  function automatic void push_request(int s, bit write, bit [7:0] keyid, bit [30:0] addr,
+                                       int gap = 0, int delay = -1, bit hold = 0, bit badmac = 0);
+    dreq_t d;
+    d.sub = 2'(s);
+    d.write = write;
+    d.keyid = keyid;
+    d.addr = addr;
+    d.gap = gap;
+    d.delay = delay;
+    d.hold = hold;
+    d.badmac = badmac;
+    dir_queue.push_back(d);
+  endfunction
+
+  function automatic bit [7:0] good_keyid(int s, bit [30:0] addr);
+    bit [63:0] value;
+    value = slot_latest(s, tag_line(tag_base_model, addr), addr[2:0]);
+    return value[63:56];
+  endfunction
+
+  function automatic void release_holds(int s);
+    for (int i = 0; i < 64; i++)
+      rq_hold[s][i] = 0;
+  endfunction
+
+  // Fast environment with every ready high
+  task automatic knobs_fast(int cph_delay);
+    p_req = 100;
+    p_tag_ready = 100;
+    p_rd_valid = 100;
+    p_mask_ready = 100;
+    p_line_valid = 100;
+    p_wmac_valid = 100;
+    p_fab_ready = 100;
+    mem_delay_min = 4;
+    mem_delay_max = 8;
+    cph_delay_min = cph_delay;
+    cph_delay_max = cph_delay;
+  endtask
+
+  task automatic knobs_random();
+    p_req = urand(30, 100);
+    p_tag_ready = urand(40, 100);
+    p_rd_valid = urand(40, 100);
+    p_mask_ready = urand(40, 100);
+    p_line_valid = urand(40, 100);
+    p_wmac_valid = urand(40, 100);
+    p_fab_ready = urand(40, 100);
+    mem_delay_min = urand(0, 10);
+    mem_delay_max = mem_delay_min + urand(0, 120);
+    cph_delay_min = urand(0, 10);
+    cph_delay_max = cph_delay_min + urand(0, 80);
+  endtask
+
+  // Return latency of direct lines
+
+  task automatic latency_probe();
+    bit [30:0] addr;
+    note("latency probe");
+    stop_traffic(20000);
+    knobs_fast(40);
+    for (int s = 0; s < 4; s++)
+      push_request(s, 1'b0, good_keyid(s, make_addr(0, SET_PROBE + s, 0)), make_addr(0, SET_PROBE + s, 0));
+    wait_idle(4000);
+    clk_cycles(40);
+    measure_on = 1;
+    for (int round = 0; round < 4; round++)
+      for (int slot = 0; slot < 8; slot++)
+        for (int s = 0; s < 4; s++) begin
+          addr = make_addr(0, SET_PROBE + s, slot);
+          if (slot == 6)
+            push_request(s, 1'b0, KID_PLAIN, addr);
+          else if (slot == 7)
+            push_request(s, 1'b0, KID_BAD, addr);
+          else
+            push_request(s, 1'b0, good_keyid(s, addr), addr);
+        end
+    wait_idle(8000);
+    measure_on = 0;
+  endtask
+
+  // Status bits
+
+  task automatic check_sticky(bit check_fail, bit refused, string what);
+    bit [31:0] data;
+    clk_cycles(600);
+    reg_read(REG_STATUS, data);
+    if (data[CHECK_FAIL] != check_fail || data[REFUSED] != refused)
+      fail($sformatf("%s: STATUS %h, expected CHECK_FAIL %0d and REFUSED %0d", what, data, check_fail, refused));
+  endtask
+
+  task automatic clear_sticky();
+    reg_write(REG_STATUS, 32'h0000_001C);
+  endtask
+
+  // Tests
+
+  task automatic test_directed();
+    bit [30:0] addr;
+    bit [511:0] masks [$];
+
+    // Check reset values
+    note("register reset values");
+    wait_core_ready();
+    reg_expect(REG_ID, ID_VALUE, '1);
+    reg_expect(REG_HOLD, 32'h0, '1);
+    reg_expect(REG_POLICY_INDEX, 32'h0, 32'hFF);
+    reg_expect(REG_UNIT, 32'h0, 32'h7);
+    reg_expect(REG_TAG_BASE, 32'h7, 32'h7);
+    reg_expect(REG_STATUS, 32'h1, '1);
+
+    // Write read-only registers
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_HOLD, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFE3);
+    reg_expect(REG_ID, ID_VALUE, '1);
+    reg_expect(REG_HOLD, 32'h0, '1);
+    reg_expect(REG_STATUS, 32'h1, '1);
+
+    // Read write-only registers
+    for (int n = 0; n < 4; n++)
+      reg_expect(REG_KEY_DATA0 + 12'(4 * n), 32'h0, '1);
+    reg_expect(REG_KEY_LOAD, 32'h0, '1);
+    reg_expect(REG_FLUSH, 32'h0, '1);
+
+    // Read back policy words with reserved bits
+    bring_up();
+    for (int k = 0; k < 4; k++) begin
+      bit [7:0] keyid;
+      keyid = k == 0 ? KID_A : (k == 1 ? KID_PLAIN : (k == 2 ? KID_BAD : KID_ZERO));
+      reg_write(REG_POLICY_INDEX, {24'h0, keyid});
+      reg_expect(REG_POLICY_INDEX, {24'h0, keyid}, 32'hFF);
+      reg_expect(REG_POLICY_DATA, policy[keyid], '1);
+    end
+    reg_write(REG_UNIT, 32'h0000_0005);
+    reg_expect(REG_UNIT, 32'h5, 32'h7);
+    reg_write(REG_UNIT, 32'h0000_0000);
+
+    // Write then read each slice
+    note("write then read");
+    knobs_fast(6);
+    for (int s = 0; s < 4; s++)
+      for (int slot = 0; slot < 8; slot++) begin
+        addr = make_addr(3, SET_WARM + 2 * slot, slot);
+        push_request(s, 1'b1, slot[0] ? KID_A : KID_B, addr);
+        push_request(s, 1'b0, slot[0] ? KID_A : KID_B, addr, 0);
+      end
+    wait_idle(6000);
+
+    // Masks of one address differ across slices and units
+    note("masks across slices and units");
+    capture_on = 1;
+    mask_capture.delete();
+    addr = make_addr(5, SET_WARM + 20, 3);
+    for (int s = 0; s < 4; s++)
+      push_request(s, 1'b0, KID_ZERO, addr);
+    wait_idle(4000);
+    set_unit(3'd6);
+    push_request(0, 1'b0, KID_ZERO, addr);
+    push_request(3, 1'b0, KID_ZERO, addr);
+    wait_idle(4000);
+    capture_on = 0;
+    masks = mask_capture;
+    if (masks.size() != 6)
+      fail($sformatf("captured %0d mask sets, expected 6", masks.size()));
+    for (int i = 0; i < masks.size(); i++)
+      for (int j = i + 1; j < masks.size(); j++)
+        if (masks[i] == masks[j])
+          fail($sformatf("masks %0d and %0d of one address are equal", i, j));
+    set_unit(3'd0);
+
+    // Write then read at fixed gaps
+    foreach (GAPS[g]) begin
+      note($sformatf("write then read at a gap of %0d cycles", GAPS[g]));
+      for (int s = 0; s < 4; s++) begin
+        addr = make_addr(7 + g, SET_WARM + 4 + s, urand(0, 7));
+        push_request(s, 1'b1, KID_B, addr, 0, urand(0, 60));
+        push_request(s, 1'b0, KID_B, addr, GAPS[g]);
+        wait_idle(4000);
+        addr = make_addr(7 + g, SET_WARM + 4 + s, urand(0, 7));
+        push_request(s, 1'b1, KID_A, addr, 0, 3);
+        push_request(s, 1'b0, KID_A, addr, GAPS[g]);
+        wait_idle(4000);
+      end
+    end
+
+    // Write MACs returned in reverse order
+    note("two writes with MACs in reverse order");
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(11, SET_WARM + 8 + s, s);
+      push_request(s, 1'b1, KID_A, addr, 0, 150);
+      push_request(s, 1'b1, KID_B, addr, 2, 10);
+      push_request(s, 1'b0, KID_B, addr, 2);
+      push_request(s, 1'b0, KID_B, addr, 200);
+    end
+    wait_idle(6000);
+
+    // Read miss, then a write whose MAC beats the fill
+    note("read miss with a later write merged before the fill");
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(13, SET_COLD + s, 5);
+      mem_hold[s] = 1;
+      push_request(s, 1'b0, good_keyid(s, addr), addr, 0, 2);
+      push_request(s, 1'b1, KID_A, addr, 2, 3);
+      while (dir_queue.size() != 0) @(negedge clk);
+      clk_cycles(120);
+      mem_hold[s] = 0;
+      push_request(s, 1'b0, KID_A, addr, 0);
+      wait_idle(4000);
+    end
+
+    // Fill waits for its victim writeback
+    note("tag_ready low after each fetch");
+    block_after_fetch = 1;
+    gen_write_pct = 50;
+    gen_hot_pct = 20;
+    gen_wide_pct = 80;
+    gen_subs = 4'b1111;
+    knobs_random();
+    p_tag_ready = 100;
+    gen_on = 1;
+    clk_cycles(4000);
+    stop_traffic(20000);
+    block_after_fetch = 0;
+
+    // No sticky bits from clean traffic
+    check_sticky(1'b0, 1'b0, "clean traffic");
+
+    // Move the tag region
+    note("tag base moved");
+    set_tag_base(3'd2);
+    reg_expect(REG_TAG_BASE, 32'h2, 32'h7);
+    knobs_fast(8);
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(2, SET_WARM + 30, s);
+      push_request(s, 1'b1, KID_A, addr);
+      push_request(s, 1'b0, KID_A, addr);
+      push_request(s, 1'b1, KID_A, region_addr(SET_WARM + 30, s));
+      push_request(s, 1'b0, KID_A, region_addr(SET_WARM + 30, s));
+      push_request(s, 1'b0, good_keyid(s, {3'd7, addr[27:0]}), {3'd7, addr[27:0]});
+    end
+    wait_idle(6000);
+    set_tag_base(3'd7);
+    check_sticky(1'b0, 1'b1, "refused in the tag region");
+    clear_sticky();
+    check_sticky(1'b0, 1'b0, "after clearing");
+  endtask
+
+  task automatic test_random();
+    int phases;
+    phases = 10;
+    gen_subs = 4'b1111;
+    for (int phase = 0; phase < phases; phase++) begin
+      knobs_random();
+      case (seed % 3)
+        1: begin
+          gen_hot_pct = urand(10, 40);
+          gen_wide_pct = urand(30, 60);
+          gen_write_pct = urand(20, 60);
+        end
+        2: begin
+          gen_hot_pct = urand(50, 90);
+          gen_wide_pct = 100 - gen_hot_pct;
+          gen_write_pct = urand(40, 70);
+        end
+        default: begin
+          gen_hot_pct = urand(0, 20);
+          gen_wide_pct = urand(50, 90);
+          gen_write_pct = urand(20, 50);
+          gen_badmac_pct = 3;
+          gen_badkey_pct = 3;
+        end
+      endcase
+      gen_refuse_pct = urand(0, 4);
+      gen_plain_pct = urand(0, 10);
+      block_after_fetch = chance(30);
+      gen_rotate = chance(30);
+      gen_on = 1;
+      note($sformatf("random phase %0d: hot %0d wide %0d write %0d ready %0d/%0d/%0d/%0d block %0d",
+                     phase, gen_hot_pct, gen_wide_pct, gen_write_pct, p_tag_ready, p_mask_ready,
+                     p_fab_ready, p_req, block_after_fetch));
+      if (seed % 3 == 0) begin
+        for (int k = 0; k < 3; k++) begin
+          reg_expect(REG_ID, ID_VALUE, '1);
+          set_policy(KID_SPARE, $urandom);
+          reg_expect(REG_POLICY_DATA, policy[KID_SPARE], '1);
+          load_key(KID_SPARE, rand128());
+          reg_expect(REG_UNIT, {29'h0, unit_model}, 32'h7);
+        end
+      end
+      clk_cycles(5000);
+      if (phase % 2 == 1)
+        stop_traffic(30000);
+    end
+    stop_traffic(30000);
+    block_after_fetch = 0;
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] data;
+    bit [30:0] addr;
+    bit [30:0] line;
+
+    // Decode and size errors
+    note("AHB error responses");
+    reg_write(REG_POLICY_INDEX, 32'h0000_0042);
+    foreach (BAD_SIZES[i]) begin
+      expect_error(1'b1, REG_POLICY_INDEX, BAD_SIZES[i], "hclk write of a size other than word");
+      expect_error(1'b0, REG_ID, BAD_SIZES[i], "hclk read of a size other than word");
+      expect_error(1'b1, REG_UNIT, BAD_SIZES[i], "core write of a size other than word");
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b1, REG_POLICY_INDEX + 12'(offset), 3'd2, "unaligned hclk write");
+      expect_error(1'b0, REG_STATUS + 12'(offset), 3'd2, "unaligned read");
+      expect_error(1'b1, REG_TAG_BASE + 12'(offset), 3'd2, "unaligned core write");
+    end
+    foreach (UNMAPPED[i]) begin
+      expect_error(1'b0, UNMAPPED[i], 3'd2, "read of an unmapped address");
+      expect_error(1'b1, UNMAPPED[i], 3'd2, "write of an unmapped address");
+    end
+    reg_expect(REG_POLICY_INDEX, 32'h42, 32'hFF);
+    reg_expect(REG_TAG_BASE, 32'h7, 32'h7);
+    reg_expect(REG_UNIT, 32'h0, 32'h7);
+
+    // Address phases that are not accesses
+    note("AHB idle, busy and hready-low address phases");
+    for (int kind = 0; kind < 4; kind++) begin
+      @(negedge hclk);
+      nxt_hsel = kind != 3;
+      nxt_htrans = kind == 0 ? 2'b00 : (kind == 1 ? 2'b01 : 2'b10);
+      nxt_hready = kind != 2;
+      nxt_haddr = REG_POLICY_INDEX;
+      nxt_hwrite = 1;
+      nxt_hsize = 3'd2;
+      @(negedge hclk);
+      nxt_hsel = 0;
+      nxt_htrans = 2'b00;
+      nxt_hready = 1;
+      nxt_hwdata = 32'h0000_00E7;
+      @(negedge hclk);
+      reg_expect(REG_POLICY_INDEX, 32'h42, 32'hFF);
+    end
+
+    // Core accesses during the walk
+    note("core accesses before CORE_READY");
+    bring_up();
+    knobs_fast(8);
+    addr = make_addr(1, SET_WARM + 1, 2);
+    push_request(0, 1'b1, KID_A, addr);
+    wait_idle(4000);
+    rst_length = 20;
+    rst_request = 1;
+    while (!rst_active) @(negedge clk);
+    hclk_cycles(6);
+    reg_read(REG_STATUS, data);
+    if (data[CORE_READY])
+      fail("CORE_READY still set during core reset");
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_KEY_DATA0 + 12'(4 * n), $urandom);
+    expect_error(1'b1, REG_TAG_BASE, 3'd2, "TAG_BASE write before CORE_READY", 1'b0);
+    expect_error(1'b0, REG_UNIT, 3'd2, "UNIT read before CORE_READY", 1'b0);
+    expect_error(1'b1, REG_KEY_LOAD, 3'd2, "KEY_LOAD before CORE_READY", 1'b0);
+    expect_error(1'b1, REG_POLICY_DATA, 3'd2, "POLICY_DATA write before CORE_READY", 1'b0);
+    expect_error(1'b0, REG_POLICY_DATA, 3'd2, "POLICY_DATA read before CORE_READY", 1'b0);
+    expect_error(1'b1, REG_FLUSH, 3'd2, "FLUSH before CORE_READY", 1'b0);
+    while (rst_active) @(negedge clk);
+    wait_core_ready();
+    reg_expect(REG_TAG_BASE, 32'h7, 32'h7);
+    reg_expect(REG_POLICY_DATA, 32'h0, '1);
+    bring_up();
+    set_policy(KID_LAST, 32'h0000_0001);
+    push_request(0, 1'b0, KID_A, addr);
+    push_request(0, 1'b0, good_keyid(0, addr), addr);
+    for (int s = 0; s < 4; s++)
+      push_request(s, 1'b0, KID_LAST, addr);
+    wait_idle(4000);
+    check_sticky(1'b1, 1'b0, "KeyID mismatch after reset");
+    clear_sticky();
+
+    // Refused requests
+    note("refused writes and reads of their tag lines");
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(2, SET_WARM + 40, 0);
+      for (int slot = 0; slot < 8; slot++)
+        push_request(s, 1'b1, KID_A, {addr[30:3], 3'(slot)});
+      push_request(s, 1'b1, KID_BAD, {addr[30:3], 3'd3});
+      push_request(s, 1'b1, KID_PLAIN, {addr[30:3], 3'd4});
+      push_request(s, 1'b1, KID_A, region_addr(SET_WARM + 40, 5));
+      line = tag_line(tag_base_model, addr);
+      push_request(s, 1'b1, KID_A, line);
+      push_request(s, 1'b0, KID_BAD, {addr[30:3], 3'd3});
+      for (int slot = 0; slot < 8; slot++)
+        push_request(s, 1'b0, KID_A, {addr[30:3], 3'(slot)}, 4);
+    end
+    wait_idle(8000);
+    check_sticky(1'b0, 1'b1, "refused requests");
+    clear_sticky();
+    check_sticky(1'b0, 1'b0, "after clearing REFUSED");
+
+    // Wrong MACs and KeyIDs
+    note("MAC and KeyID mismatches");
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(4, SET_WARM + 41, 1);
+      push_request(s, 1'b1, KID_B, addr);
+      push_request(s, 1'b0, KID_B, addr, 0, -1, 0, 1);
+      push_request(s, 1'b0, KID_A, addr);
+      push_request(s, 1'b0, KID_PLAIN, addr, 0, -1, 0, 1);
+    end
+    wait_idle(6000);
+    check_sticky(1'b1, 1'b0, "poisoned checked reads");
+    clear_sticky();
+
+    // Uncorrectable tag lines
+    note("uncorrectable tag lines");
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(6, SET_UERR, 0);
+      line = tag_line(tag_base_model, addr);
+      uerr_lines[s].push_back(line);
+      push_request(s, 1'b0, good_keyid(s, addr), addr);
+      push_request(s, 1'b1, KID_A, {addr[30:3], 3'd2});
+      for (int slot = 0; slot < 8; slot++)
+        push_request(s, 1'b0, good_keyid(s, {addr[30:3], 3'(slot)}), {addr[30:3], 3'(slot)}, 2);
+      push_request(s, 1'b0, KID_PLAIN, {addr[30:3], 3'd6});
+    end
+    wait_idle(6000);
+
+    // Random traffic with every error input
+    note("random traffic with errors");
+    gen_subs = 4'b1111;
+    gen_hot_pct = 30;
+    gen_wide_pct = 50;
+    gen_write_pct = 40;
+    gen_refuse_pct = 5;
+    gen_badkey_pct = 5;
+    gen_badmac_pct = 5;
+    gen_plain_pct = 5;
+    knobs_random();
+    gen_on = 1;
+    clk_cycles(12000);
+    stop_traffic(30000);
+    gen_refuse_pct = 0;
+    gen_badkey_pct = 0;
+    gen_badmac_pct = 0;
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] data;
+    int resp;
+    int waits;
+    bit [127:0] key_last;
+
+    // Traffic and a flush before the reset
+    note("writes, flush, core reset, reads");
+    set_policy(KID_LAST, 32'h0000_0003);
+    key_last = key_table[KID_LAST];
+    set_unit(3'd3);
+    knobs_random();
+    gen_subs = 4'b1111;
+    gen_hot_pct = 20;
+    gen_wide_pct = 40;
+    gen_write_pct = 50;
+    gen_on = 1;
+    clk_cycles(3000);
+    stop_traffic(30000);
+    reg_write(REG_FLUSH, 32'h1);
+    wait_status(FLUSH_DONE, 1'b1, 4000, "flush before reset");
+    check_flushed();
+    reg_write(REG_STATUS, 32'h4);
+
+    // Mid-traffic reset with a core command in flight
+    gen_on = 1;
+    clk_cycles(1500);
+    reg_write(REG_POLICY_INDEX, {24'h0, KID_LAST});
+    fork
+      ahb_access(1'b1, REG_POLICY_DATA, 32'h0000_0003, 3'd2, 1'b0, data, resp, waits);
+      begin
+        hclk_cycles(4);
+        rst_length = 40;
+        rst_request = 1;
+      end
+    join
+    check_command_response(resp, "policy write in flight during rst_n");
+    while (!rst_active) @(negedge clk);
+    gen_on = 0;
+    hclk_cycles(6);
+    reg_read(REG_STATUS, data);
+    if (data[CORE_READY])
+      fail("CORE_READY set four hclk cycles after rst_n");
+
+    // First request after the walk is refused by the cleared table
+    push_request(1, 1'b0, KID_A, make_addr(1, SET_WARM + 3, 1));
+    push_request(2, 1'b1, KID_A, make_addr(1, SET_WARM + 3, 2));
+    while (rst_active) @(negedge clk);
+    while (walk_pending) @(negedge clk);
+    note($sformatf("walk took %0d cycles", walk_cycles_last));
+    wait_status(CORE_READY, 1'b1, 3000, "after rst_n");
+
+    // Policy write to KeyID 255 as the first access
+    reg_write(REG_POLICY_DATA, 32'h8000_0001);
+    policy[KID_LAST] = 32'h8000_0001;
+    reg_expect(REG_POLICY_DATA, 32'h8000_0001, '1);
+    reg_expect(REG_POLICY_INDEX, {24'h0, KID_LAST}, 32'hFF);
+    reg_expect(REG_UNIT, 32'h0, 32'h7);
+    reg_expect(REG_TAG_BASE, 32'h7, 32'h7);
+    knobs_fast(10);
+    for (int s = 0; s < 4; s++)
+      push_request(s, 1'b0, KID_LAST, make_addr(2, SET_WARM + 5, s));
+    wait_idle(4000);
+    if (key_table[KID_LAST] != key_last)
+      fail("key of KeyID 255 changed across rst_n");
+    check_sticky(1'b0, 1'b1, "refused first request after reset");
+
+    // Traffic again, reading the flushed lines
+    bring_up();
+    clear_sticky();
+    knobs_random();
+    gen_badkey_pct = 0;
+    gen_on = 1;
+    clk_cycles(3000);
+    stop_traffic(30000);
+
+    // Reset again right after a request
+    for (int k = 0; k < 3; k++) begin
+      gen_on = 1;
+      clk_cycles(urand(200, 900));
+      rst_length = urand(16, 40);
+      rst_request = 1;
+      while (!rst_active) @(negedge clk);
+      gen_on = 0;
+      push_request(urand(0, 3), 1'b0, KID_A, make_addr(1, SET_WARM + 3, 1));
+      while (rst_active) @(negedge clk);
+      wait_core_ready();
+      bring_up();
+    end
+    wait_idle(10000);
+  endtask
+
+  // A command still open four hclk cycles after rst_n must end with ERROR
+  task automatic check_command_response(int resp, string what);
+    if (resp == AHB_OKAY && ahb_done_hcyc > rst_assert_hcyc + 4)
+      fail($sformatf("%s ended OKAY %0d hclk cycles after rst_n", what, ahb_done_hcyc - rst_assert_hcyc));
+    if (resp == AHB_ABORT)
+      fail($sformatf("%s did not complete", what));
+  endtask
+
+  // Memory holds every merged slot once a flush is done
+  task automatic check_flushed();
+    int count;
+    count = 0;
+    foreach (slot_history[key]) begin
+      if (slot_history[key].size() == 0)
+        continue;
+      if (memory_slot(int'(key[35:34]), key[33:3], key[2:0]) != slot_history[key][slot_history[key].size() - 1]) begin
+        fail($sformatf("after the flush slice %0d line %h slot %0d holds %h, expected %h",
+                       key[35:34], key[33:3], key[2:0], memory_slot(int'(key[35:34]), key[33:3], key[2:0]),
+                       slot_history[key][slot_history[key].size() - 1]));
+      end
+      count++;
+    end
+    note($sformatf("flush checked %0d slots, %0d writebacks so far", count, writeback_count));
+  endtask
+
+  task automatic test_fabric_reset();
+    bit [31:0] data;
+    int resp;
+    int waits;
+    bit [127:0] key_old;
+    bit [127:0] key_new;
+
+    // Mid-traffic fabric reset with accesses in flight
+    note("hresetn during traffic");
+    knobs_random();
+    gen_subs = 4'b1111;
+    gen_hot_pct = 20;
+    gen_wide_pct = 50;
+    gen_write_pct = 40;
+    gen_refuse_pct = 0;
+    gen_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      clk_cycles(urand(300, 900));
+      reg_write(REG_POLICY_INDEX, {24'h0, KID_SPARE});
+      fork
+        ahb_access(1'b1, REG_POLICY_DATA, 32'h0000_0001 + 32'(k << 4), 3'd2, 1'b0, data, resp, waits);
+        begin
+          hclk_cycles(urand(1, 10));
+          fabric_reset_edges(urand(8, 20));
+        end
+      join
+
+      // Core access in the first cycle after hresetn
+      ahb_access(1'b0, REG_POLICY_DATA, 32'h0, 3'd2, 1'b1, data, resp, waits);
+      if (address_hold_cycles < 2)
+        fail($sformatf("access right after hresetn was held %0d cycles, expected two", address_hold_cycles));
+      if (resp == AHB_OKAY && data != policy[KID_ZERO])
+        fail($sformatf("first POLICY_DATA read after hresetn returned %h, expected %h", data, policy[KID_ZERO]));
+      if (resp == AHB_ABORT)
+        fail("first access after hresetn did not complete");
+      note($sformatf("first core read after hresetn ended with response %0d", resp));
+      reg_expect(REG_POLICY_INDEX, 32'h0, 32'hFF);
+      reg_read(REG_STATUS, data);
+      if (data[4:2] != 0)
+        fail($sformatf("STATUS sticky bits %b right after hresetn", data[4:2]));
+      wait_core_ready();
+      reg_write(REG_POLICY_INDEX, {24'h0, KID_SPARE});
+      reg_read(REG_POLICY_DATA, data);
+      if (data != policy[KID_SPARE] && data != 32'h0000_0001 + 32'(k << 4))
+        fail($sformatf("policy word after hresetn in flight reads %h", data));
+      policy[KID_SPARE] = data;
+    end
+    stop_traffic(30000);
+
+    // Core write in the first cycle after hresetn
+    note("core write in the first cycle after hresetn");
+    for (int k = 0; k < 2; k++) begin
+      fabric_reset_edges(8);
+      ahb_access(1'b1, REG_UNIT, {29'h0, 3'(k + 4)}, 3'd2, 1'b1, data, resp, waits);
+      wait_core_ready();
+      reg_read(REG_UNIT, data);
+      if (resp == AHB_OKAY && data[2:0] != 3'(k + 4))
+        fail($sformatf("UNIT write ended OKAY after hresetn but reads %0d", data[2:0]));
+      if (resp == AHB_ERROR && data[2:0] != unit_model)
+        fail($sformatf("UNIT write ended ERROR after hresetn but reads %0d", data[2:0]));
+      note($sformatf("first core write after hresetn ended with response %0d", resp));
+      unit_model = data[2:0];
+    end
+    set_unit(3'd0);
+
+    // hresetn at each hclk edge of a KEY_LOAD
+    note("hresetn at each edge of a key load");
+    set_policy(KID_SPARE, 32'h0000_0003);
+    if (!key_loaded[KID_SPARE]) begin
+      load_key(KID_SPARE, rand128());
+      key_loaded[KID_SPARE] = 1;
+    end
+    knobs_fast(6);
+    for (int edge_index = 0; edge_index < 16; edge_index++) begin
+      key_old = key_table[KID_SPARE];
+      key_new = rand128();
+      for (int n = 0; n < 4; n++)
+        reg_write(REG_KEY_DATA0 + 12'(4 * n), key_new[32*n +: 32]);
+      key_block[KID_SPARE]++;
+      fork
+        ahb_access(1'b1, REG_KEY_LOAD, {24'h0, KID_SPARE}, 3'd2, 1'b0, data, resp, waits);
+        begin
+          hclk_cycles(1 + edge_index);
+          fabric_reset_edges(8);
+        end
+      join
+      if (resp == AHB_OKAY) begin
+        key_table[KID_SPARE] = key_new;
+      end else begin
+        key_uncertain[KID_SPARE] = 1;
+        key_candidate[KID_SPARE] = key_new;
+      end
+      key_block[KID_SPARE]--;
+      wait_core_ready();
+      for (int s = 0; s < 4; s++)
+        push_request(s, 1'b0, KID_SPARE, make_addr(edge_index, SET_WARM + 7, s));
+      wait_idle(4000);
+      if (key_uncertain[KID_SPARE])
+        fail("no mask showed which key KeyID C4 holds");
+      key_uncertain[KID_SPARE] = 0;
+      load_key(KID_SPARE, rand128());
+      for (int s = 0; s < 4; s++)
+        push_request(s, 1'b0, KID_SPARE, make_addr(edge_index, SET_WARM + 8, s));
+      wait_idle(4000);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    bit [31:0] data;
+    int resp;
+    int waits;
+    bit [2:0] value;
+
+    // Each reset alone and both together at minimum length
+    note("minimum resets alone and together");
+    for (int k = 0; k < 3; k++) begin
+      knobs_random();
+      gen_subs = 4'b1111;
+      gen_hot_pct = 30;
+      gen_wide_pct = 40;
+      gen_write_pct = 40;
+      gen_on = 1;
+      clk_cycles(urand(200, 600));
+      case (k)
+        0: core_reset(16);
+        1: fabric_reset(8);
+        default: fork
+          core_reset(16);
+          fabric_reset(8);
+        join
+      endcase
+      gen_on = 0;
+      wait_core_ready();
+      if (k != 1)
+        bring_up();
+      stop_traffic(30000);
+      reg_expect(REG_ID, ID_VALUE, '1);
+    end
+
+    // Resets in each cycle of a core command
+    note("resets in each cycle of a command crossing");
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < (kind == 0 ? 40 : 16); offset++) begin
+        value = 3'(urand(1, 7));
+        fork
+          ahb_access(1'b1, REG_UNIT, {29'h0, value}, 3'd2, 1'b0, data, resp, waits);
+          begin
+            @(posedge hclk);
+            if (kind == 0) begin
+              clk_cycles(offset);
+              core_reset(16);
+            end else if (kind == 1) begin
+              hclk_cycles(offset);
+              fabric_reset(8);
+            end else begin
+              hclk_cycles(offset);
+              fork
+                core_reset(16);
+                fabric_reset(8);
+              join
+            end
+          end
+        join
+        if (kind == 0)
+          check_command_response(resp, $sformatf("UNIT write with rst_n at cycle %0d", offset));
+        wait_core_ready();
+        reg_read(REG_UNIT, data);
+        if (kind == 1) begin
+          if (resp == AHB_OKAY && data[2:0] != value)
+            fail($sformatf("UNIT write ended OKAY but reads %0d", data[2:0]));
+          if (data[2:0] != value && data[2:0] != unit_model)
+            fail($sformatf("UNIT reads %0d after hresetn, expected %0d or %0d", data[2:0], unit_model, value));
+        end else if (data[2:0] != 0 && data[2:0] != value) begin
+          fail($sformatf("UNIT reads %0d after rst_n, expected 0 or %0d", data[2:0], value));
+        end
+        unit_model = data[2:0];
+
+        // Next command must complete exactly
+        value = 3'(urand(0, 7));
+        set_unit(value);
+        reg_expect(REG_UNIT, {29'h0, value}, 32'h7);
+      end
+    set_unit(3'd0);
+    bring_up();
+  endtask
+
+  task automatic test_flush();
+    bit [31:0] data;
+    bit [30:0] addr;
+    for (int round = 0; round < 5; round++) begin
+      note($sformatf("flush round %0d", round));
+      knobs_random();
+      gen_subs = 4'b1111;
+      gen_hot_pct = 30;
+      gen_wide_pct = 60;
+      gen_write_pct = 60;
+      gen_on = 1;
+      clk_cycles(2500);
+      stop_traffic(30000);
+
+      // Writes whose MACs wait in the cipher
+      knobs_fast(6);
+      for (int s = 0; s < 4; s++)
+        for (int k = 0; k < 6; k++) begin
+          addr = make_addr(urand(0, 23), urand(0, 15), urand(0, 7));
+          push_request(s, 1'b1, KID_A, addr, 0, 6, 1'b1);
+        end
+      while (dir_queue.size() != 0) @(negedge clk);
+      while (req_valid) @(negedge clk);
+      clk_cycles(40);
+      reg_write(REG_FLUSH, 32'h1);
+      req_forbidden = 1;
+      push_request(round % 4, 1'b0, KID_A, make_addr(1, SET_WARM, 1));
+      reg_read(REG_STATUS, data);
+      if (data[FLUSH_DONE])
+        fail("FLUSH_DONE set while write MACs are outstanding");
+      clk_cycles(300);
+      reg_read(REG_STATUS, data);
+      if (!data[FLUSH_BUSY])
+        fail("FLUSH_BUSY clear while the flush waits on write MACs");
+      if (data[FLUSH_DONE])
+        fail("FLUSH_DONE set while write MACs are outstanding");
+      req_forbidden = 0;
+      for (int s = 0; s < 4; s++)
+        release_holds(s);
+      wait_status(FLUSH_DONE, 1'b1, 4000, "flush");
+      check_flushed();
+      reg_write(REG_STATUS, 32'h4);
+      reg_expect(REG_STATUS, 32'h1, 32'h7);
+      wait_idle(8000);
+    end
+
+    // Flush with nothing dirty
+    reg_write(REG_FLUSH, 32'h1);
+    wait_status(FLUSH_DONE, 1'b1, 4000, "clean flush");
+    check_flushed();
+    reg_write(REG_STATUS, 32'h4);
+  endtask
+
+  task automatic test_hold();
+    bit [31:0] data;
+    bit [30:0] addr;
+    int count;
+    longint release_edge;
+    longint stream_end_edge;
+
+    // Held lines counted in HOLD
+    note("held lines in HOLD");
+    knobs_fast(8);
+    for (int s = 0; s < 4; s++) begin
+      mem_hold[s] = 1;
+      count = s + 2;
+      for (int k = 0; k < count; k++) begin
+        addr = make_addr(2, SET_COLD + 4 * s + k, k);
+        push_request(s, 1'b0, good_keyid(s, addr), addr);
+      end
+    end
+    while (dir_queue.size() != 0) @(negedge clk);
+    clk_cycles(400);
+    reg_read(REG_HOLD, data);
+    for (int s = 0; s < 4; s++)
+      if (data[8*s +: 7] != 7'(s + 2))
+        fail($sformatf("HOLD of slice %0d reads %0d, expected %0d", s, data[8*s +: 7], s + 2));
+    for (int s = 0; s < 4; s++)
+      mem_hold[s] = 0;
+    wait_idle(4000);
+    clk_cycles(400);
+    reg_expect(REG_HOLD, 32'h0, '1);
+
+    // Held line while its port is saturated by direct lines
+    note("held line under a saturated port");
+    gen_warm_lines = 16;
+    knobs_fast(6);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < gen_warm_lines; k++)
+        push_request(s, 1'b0, good_keyid(s, make_addr(0, SET_WARM + k, 0)), make_addr(0, SET_WARM + k, 0));
+    wait_idle(8000);
+    for (int p = 0; p < 2; p++) begin
+      knobs_fast(30);
+      mem_hold[2 * p] = 1;
+      addr = make_addr(9, SET_COLD + 20 + p, 4);
+      push_request(2 * p, 1'b0, good_keyid(2 * p, addr), addr, 0, 2);
+      while (dir_queue.size() != 0) @(negedge clk);
+      clk_cycles(4);
+      held_id = 64 * 2 * p + dir_last_id;
+      held_out_edge = 0;
+      held_fill_edge = 0;
+      gen_hot_pct = 0;
+      gen_wide_pct = 0;
+      gen_write_pct = 0;
+      gen_plain_pct = 30;
+      gen_subs = 4'b0011 << (2 * p);
+      gen_rotate = 1;
+      gen_next_sub = 2 * p;
+      gen_on = 1;
+      clk_cycles(300);
+      reg_read(REG_HOLD, data);
+      if (data[16*p +: 7] == 0)
+        fail($sformatf("HOLD shows no held line in slice %0d", 2 * p));
+      mem_hold[2 * p] = 0;
+      release_edge = cyc;
+      clk_cycles(1500);
+      gen_on = 0;
+      stream_end_edge = cyc;
+      if (held_out_edge == 0 || held_fill_edge == 0)
+        fail($sformatf("held line of slice %0d did not leave in 1500 cycles of a saturated port", 2 * p));
+      else if (held_out_edge - held_fill_edge > 200)
+        fail($sformatf("held line of slice %0d starved for %0d cycles after its fill behind %0d direct lines",
+                       2 * p, held_out_edge - held_fill_edge, held_lines_passed));
+      if (held_out_edge != 0 && held_fill_edge != 0)
+        note($sformatf("tag line filled %0d cycles after its release, held line left %0d cycles after the fill behind %0d lines of its port, stream stopped %0d cycles after the release",
+                       held_fill_edge - release_edge, held_out_edge - held_fill_edge, held_lines_passed,
+                       stream_end_edge - release_edge));
+      stop_traffic(20000);
+      held_id = -1;
+      gen_rotate = 0;
+      gen_plain_pct = 0;
+    end
+  endtask
+
+  task automatic test_workload();
+    bit [30:0] addr;
+    real interval;
+    int count;
+
+    // Warm the lines of every slice
+    note("warm-up");
+    gen_warm_lines = 32;
+    knobs_fast(6);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < gen_warm_lines; k++)
+        push_request(s, 1'b1, KID_A, make_addr(0, SET_WARM + k, k % 8));
+    wait_idle(10000);
+    clk_cycles(60);
+
+    // Request interval of one slice
+    note("request stream into slice 0");
+    gen_hot_pct = 0;
+    gen_wide_pct = 0;
+    gen_write_pct = 0;
+    gen_subs = 4'b0001;
+    knobs_fast(4);
+    log_on = 1;
+    log_slice = 0;
+    accept_log.delete();
+    fab_log.delete();
+    gen_on = 1;
+    clk_cycles(1200);
+    gen_on = 0;
+    log_on = 0;
+    wait_idle(4000);
+    count = accept_log.size();
+    if (count > 300) begin
+      interval = real'(accept_log[count - 51] - accept_log[100]) / real'(count - 151);
+      $display("FIGURE request_interval_cycles %0.2f", interval);
+      note($sformatf("%0d requests accepted, window from request 100 to %0d", count, count - 51));
+      if (interval > 2.05)
+        note("slice takes requests slower than one every two cycles");
+    end else begin
+      fail($sformatf("only %0d requests accepted into slice 0", count));
+    end
+
+    // Verify interval with lines offered every cycle
+    note("line stream into slice 0");
+    cph_hold[0] = 1;
+    for (int k = 0; k < 60; k++) begin
+      addr = make_addr(0, SET_WARM + (k % gen_warm_lines), k % 8);
+      push_request(0, 1'b0, good_keyid(0, addr), addr, 0, 0);
+    end
+    while (dir_queue.size() != 0) @(negedge clk);
+    while (line_pool[0].size() != 60) @(negedge clk);
+    clk_cycles(40);
+    log_on = 1;
+    fab_log.delete();
+    cph_hold[0] = 0;
+    wait_idle(4000);
+    log_on = 0;
+    count = fab_log.size();
+    if (count == 60) begin
+      interval = real'(fab_log[54] - fab_log[5]) / 49.0;
+      $display("FIGURE verify_interval_cycles %0.2f", interval);
+    end else begin
+      fail($sformatf("%0d of 60 lines left slice 0", count));
+    end
+
+    // Both slices of each port in phase with a miss in the stream
+    for (int p = 0; p < 2; p++) begin
+      note($sformatf("slices %0d and %0d at full rate with a tag miss", 2 * p, 2 * p + 1));
+      knobs_fast(36);
+      mem_delay_min = 60;
+      mem_delay_max = 60;
+      cph_delay_extra[2 * p] = 1;
+      measure_on = 1;
+      gen_subs = 4'b0011 << (2 * p);
+      gen_rotate = 1;
+      gen_next_sub = 2 * p;
+      gen_plain_pct = 10;
+      gen_on = 1;
+      clk_cycles(500);
+      gen_on = 0;
+      while (req_valid) @(negedge clk);
+      addr = make_addr(5, SET_COLD + 30 + p, 2);
+      push_request(2 * p, 1'b0, good_keyid(2 * p, addr), addr);
+      while (dir_queue.size() != 0) @(negedge clk);
+      gen_on = 1;
+      clk_cycles(800);
+      stop_traffic(8000);
+      cph_delay_extra[2 * p] = 0;
+
+      // Release a batch of lines on both slices at once
+      cph_hold[2 * p] = 1;
+      cph_hold[2 * p + 1] = 1;
+      for (int k = 0; k < 40; k++)
+        for (int s = 2 * p; s < 2 * p + 2; s++) begin
+          if (k == 20 && s == 2 * p)
+            addr = make_addr(6, SET_COLD + 32 + p, 1);
+          else
+            addr = make_addr(0, SET_WARM + (k % gen_warm_lines), (k + s) % 8);
+          push_request(s, 1'b0, good_keyid(s, addr), addr, 0, 0);
+        end
+      while (dir_queue.size() != 0) @(negedge clk);
+      while (line_pool[2 * p].size() + line_pool[2 * p + 1].size() != 80) @(negedge clk);
+      clk_cycles(40);
+      cph_hold[2 * p] = 0;
+      cph_hold[2 * p + 1] = 0;
+      wait_idle(4000);
+      measure_on = 0;
+      gen_rotate = 0;
+      gen_plain_pct = 0;
+    end
+
+    // Mixed traffic for activity
+    note("mixed traffic on every slice");
+    knobs_fast(12);
+    gen_write_pct = 30;
+    gen_on = 1;
+    clk_cycles(8000);
+    stop_traffic(8000);
+  endtask
+
+  // Start-up
+
+  initial begin
+    // Read the run settings
+    $timeformat(-9, 1, " ns", 0);
+    test_name = "directed";
+    seed = 1;
+    clk_period = 0.892;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($urandom(seed * 7919 + test_name.len()));
+    hclk_jitter = test_name == "random" && seed % 3 == 0;
+    hclk_phase = 0.371 + 0.113 * (seed % 5);
+    watchdog_ns = 400_000;
+
+    // Clear the bench state before any clock edge
+    errors = 0;
+    cyc = 0;
+    hcyc = 0;
+    engine_on = 0;
+    rst_n = 0;
+    hresetn = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    req_valid = 0;
+    req_sub = '0;
+    req_id = '0;
+    req_write = 0;
+    req_keyid = '0;
+    req_addr = '0;
+    tag_ready = '0;
+    rd_valid = '0;
+    rd_tid = '0;
+    rd_uerr = '0;
+    rd_data = '0;
+    cph_mask_ready = '0;
+    cph_line_valid = '0;
+    cph_line_id = '0;
+    cph_line_mac = '0;
+    cph_line_data = '0;
+    cph_wmac_valid = '0;
+    cph_wmac_id = '0;
+    cph_wmac_mac = '0;
+    fab_ready = '0;
+    ahb_hsel = 0;
+    ahb_haddr = '0;
+    ahb_htrans = '0;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    hready_low = 0;
+    address_hold_cycles = 0;
+    nxt_rst_n = 0;
+    nxt_req_valid = 0;
+    nxt_req_sub = '0;
+    nxt_req_id = '0;
+    nxt_req_write = 0;
+    nxt_req_keyid = '0;
+    nxt_req_addr = '0;
+    nxt_tag_ready = '0;
+    nxt_rd_valid = '0;
+    nxt_rd_tid = '0;
+    nxt_rd_uerr = '0;
+    nxt_rd_data = '0;
+    nxt_cph_mask_ready = '0;
+    nxt_cph_line_valid = '0;
+    nxt_cph_line_id = '0;
+    nxt_cph_line_mac = '0;
+    nxt_cph_line_data = '0;
+    nxt_cph_wmac_valid = '0;
+    nxt_cph_wmac_id = '0;
+    nxt_cph_wmac_mac = '0;
+    nxt_fab_ready = '0;
+    nxt_hresetn = 0;
+    nxt_hsel = 0;
+    nxt_haddr = '0;
+    nxt_htrans = '0;
+    nxt_hwrite = 0;
+    nxt_hsize = 3'd2;
+    nxt_hwdata = '0;
+    nxt_hready = 1;
+    ahb_request = 0;
+    dump_request = 0;
+    quiet_active = 0;
+    quiet_last = 0;
+    quiet_walk_active = 0;
+    for (int k = 0; k < 256; k++) begin
+      policy[k] = '0;
+      key_table[k] = '0;
+      key_uncertain[k] = 0;
+      key_candidate[k] = '0;
+      key_block[k] = 0;
+      key_loaded[k] = 0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      mem_hold[s] = 0;
+      cph_hold[s] = 0;
+      cph_delay_extra[s] = 0;
+      tag_block[s] = 0;
+      last_wmac_edge[s] = -1000;
+      last_line_edge[s] = -1000;
+      for (int i = 0; i < 64; i++) begin
+        rq_busy[s][i] = 0;
+        rq_accepted[s][i] = 0;
+        rq_hold[s][i] = 0;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      fab_ready_low_edge[p] = 0;
+      fab_seen[p] = 0;
+    end
+    model_core_reset();
+    unit_model = 0;
+    tag_base_model = 3'd7;
+    busy_count = 0;
+    gen_on = 0;
+    gen_rotate = 0;
+    gen_next_sub = 0;
+    gen_subs = 4'b1111;
+    gen_write_pct = 30;
+    gen_refuse_pct = 0;
+    gen_badkey_pct = 0;
+    gen_badmac_pct = 0;
+    gen_plain_pct = 0;
+    gen_hot_pct = 20;
+    gen_wide_pct = 60;
+    gen_warm_lines = 32;
+    measure_on = 0;
+    req_forbidden = 0;
+    block_after_fetch = 0;
+    capture_on = 0;
+    log_on = 0;
+    log_slice = 0;
+    lat_max = 0;
+    lat_count = 0;
+    held_id = -1;
+    held_out_edge = 0;
+    held_fill_edge = 0;
+    held_port_mark = 0;
+    held_lines_passed = 0;
+    port_lines[0] = 0;
+    port_lines[1] = 0;
+    last_dir_edge = 0;
+    dir_last_sub = -1;
+    dir_last_id = -1;
+    fetch_count = 0;
+    writeback_count = 0;
+    fab_count = 0;
+    poison_count = 0;
+    rst_request = 0;
+    rst_active = 1;
+    power_on = 1;
+    rst_assert_edge = 0;
+    rst_assert_hcyc = 0;
+    ahb_done_hcyc = 0;
+    walk_pending = 0;
+    walk_first_edge = 0;
+    walk_cycles_last = 0;
+    rst_length = test_name == "reset_sweep" ? 16 : 24;
+    knobs_fast(8);
+    clk = 0;
+    hclk = 0;
+    note($sformatf("seed %0d, clk period %0.3f ns, hclk phase %0.3f ns%s", seed, clk_period, hclk_phase,
+                   hclk_jitter ? " with jitter" : ""));
+    engine_on = 1;
+
+    // Clocks
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase);
+        forever begin
+          hclk = 1;
+          #(hclk_jitter ? 1.25 + 0.001 * $urandom_range(0, 60) - 0.030 : 1.25);
+          hclk = 0;
+          #(hclk_jitter ? 1.25 + 0.001 * $urandom_range(0, 60) - 0.030 : 1.25);
+        end
+      end
+      ahb_serve();
+      begin
+        #(watchdog_ns * 1.0);
+        $display("BENCH FAIL watchdog after %0d ns in %s", watchdog_ns, test_name);
+        $finish;
+      end
+    join_none
+
+    // Release hresetn, at its minimum length in the reset sweep
+    repeat (test_name == "reset_sweep" ? 7 : 11)
+      @(negedge hclk);
+    nxt_hresetn = 1;
+    while (rst_active) @(negedge clk);
+    while (walk_pending) @(negedge clk);
+    note($sformatf("out of reset, walk took %0d cycles", walk_cycles_last));
+
+    // Run the test
+    if (test_name != "directed") begin
+      bring_up();
+      clear_sticky();
+    end
+    case (test_name)
+      "directed":     test_directed();
+      "random":       test_random();
+      "errors":       test_errors();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_sweep":  test_reset_sweep();
+      "flush":        test_flush();
+      "hold":         test_hold();
+      "workload":     test_workload();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    bring_up();
+    latency_probe();
+
+    // Verdict
+    stop_traffic(20000);
+    note($sformatf("%0d lines returned, %0d poisoned, %0d fetches, %0d writebacks, %0d direct lines timed",
+                   fab_count, poison_count, fetch_count, writeback_count, lat_count));
+    if (lat_count == 0)
+      fail("no direct line was timed");
+    $display("FIGURE return_latency_cycles %0d", lat_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule

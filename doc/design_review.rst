@@ -42,8 +42,8 @@ Findings on the plan
      - Pending-write table from request to merge. Reads that meet a reserved
        slot wait, merges to one slot follow request order, no victim with a
        reserved slot, writes stall while the table is full.
-     - ``test=ordering`` (write then read at gaps of 2, 10 and 40 cycles, two
-       writes with reversed MACs, eviction sequence); Murphi pipeline model
+     - ``test=directed`` (write then read at gaps of 2, 10 and 40 cycles, two
+       writes with reversed MACs, victim choice); Murphi pipeline model
    * - R3
      - A fetch issues before the writeback of its dirty victim. The fill
        overwrites the victim way, then the writeback reads it and writes the
@@ -52,8 +52,9 @@ Findings on the plan
      - A fill waits on ``rd_ready`` until its way's writeback has read the data
        out. The memory side accepts ``tag_`` commands without waiting for
        ``rd_``.
-     - ``test=ordering`` (``tag_ready`` held low after a fetch until its
-       ``rd_`` returns); ``run_tag_engine.sh``; Murphi message model
+     - ``test=directed`` (a fill waits for its victim's writeback);
+       ``run_tag_engine.sh`` (``tag_ready`` held low after a fetch until its
+       ``rd_`` returns); Murphi message model
    * - R4
      - A write to the tag region, or with an invalid KeyID, cannot be refused
        without stalling every subchannel, stalling the cipher or letting the
@@ -80,9 +81,9 @@ Findings on the plan
      - high
      - No core command is taken until the walk ends. Such accesses end with
        ERROR until ``STATUS.CORE_READY`` is set.
-     - ``test=keys`` (policy write to KeyID 255 in the first ``hclk`` cycle
-       after ``CORE_READY``, read back, then a request with that KeyID);
-       ``test=resets``
+     - ``test=core_reset`` (policy write to KeyID 255 as the first access after
+       ``CORE_READY``, read back, then a request with that KeyID);
+       ``test=reset_sweep``
    * - R7
      - The nets that the two respin changes reuse would be swept in the base:
        the hold-buffer count has no load, the reserved status bit reads a
@@ -97,8 +98,8 @@ Findings on the plan
        KeyID while the core side captures them, so a mixed key is written.
      - medium
      - Only the handshake flags are reset, never the held command and data.
-     - ``test=keys`` (``hresetn`` at each ``hclk`` edge of a key load, key
-       checked through the masks)
+     - ``test=fabric_reset`` (``hresetn`` at each ``hclk`` edge of a key load,
+       key checked through the masks)
    * - R9
      - A mirrored slice puts its M3 and M5 pins off the top's tracks, because
        the tracks sit a quarter pitch off the origin.
@@ -123,7 +124,7 @@ Findings on the plan
        addresses in different subchannels and units.
      - medium
      - T0 includes the slice number and a unit number from a register.
-     - ``python3 model/gf128.py``; ``test=keys`` (equal addresses across
+     - ``python3 model/gf128.py``; ``test=directed`` (equal addresses across
        slices and units)
    * - R13
      - The top's own cells pass 12,000 once port buffers and the spine's flops
@@ -161,7 +162,7 @@ Findings on the specification
      - Requests of a line that has a fetch in the tracker wait on it in request
        order, and a write merges only after its own lookup, which follows
        every earlier read of the line.
-     - ``test=ordering``; ``run_tag_engine.sh``; Murphi pipeline model
+     - ``test=directed``; ``run_tag_engine.sh``; Murphi pipeline model
    * - S2
      - A dirty tag line is written back and its tracker entry freed. A later
        miss fetches the line, and a memory scheduler that serves reads first
@@ -187,7 +188,7 @@ Findings on the specification
      - After four direct lines in a row a waiting held line gets the next turn,
        in the slice and in the spine. Direct lines still meet the six-cycle
        bound.
-     - ``test=starvation``
+     - ``test=hold``
    * - S5
      - A fetch with tag id 0 is outstanding when ``rst_n`` alone is pulsed.
        After the walk a new fetch uses tag id 0, and the old return is taken as
@@ -195,7 +196,7 @@ Findings on the specification
      - high
      - Integration must make the memory side and the cipher partition discard
        this unit's outstanding transfers on ``rst_n`` (interface document).
-     - ``test=resets`` (long return delays across a core reset)
+     - ``test=core_reset`` (mid-traffic core reset with returns outstanding)
    * - S6
      - Reads and writes share a subchannel's 64 ids, and a write's id is free
        again once its MAC is accepted. A pending-write table indexed by id
@@ -204,7 +205,7 @@ Findings on the specification
      - medium
      - Entries are allocated in request order and hold the MAC. The MAC port
        finds its entry by id only among entries still waiting for a MAC.
-     - ``test=ordering``; ``run_tag_engine.sh``
+     - ``test=random``; ``run_tag_engine.sh``
    * - S7
      - A tag line returned with ``rd_uerr`` has no defined effect on reads that
        hit it later, so the bench cannot predict poison.
@@ -212,3 +213,27 @@ Findings on the specification
      - The line is installed marked uncorrectable, and every checked read that
        takes its tag from it while it is resident is poisoned.
      - ``test=errors``
+   * - S8
+     - A flush command arrives in the cycle in which a slice takes a request
+       into its input register. The request waits there until the flush ends,
+       so a write accepted before the flush is not covered by it.
+     - high
+     - The slice stops taking requests, dispatches the one it holds and only
+       then starts the tag engine's flush. The top drains its own buffers
+       into the slices before it pulses the flush.
+     - ``test=flush``; ``run_slice_smoke.sh``
+   * - S9
+     - The hold buffer is exactly one line wide and the register file holds the
+       expected tag, so a line that arrives before its tag has nowhere to keep
+       its own MAC.
+     - high
+     - The held line's MAC is written into the register file at its id, and
+       one poison bit per id keeps the compare's result once the tag arrives.
+     - ``test=hold``; ``run_verify_unit.sh``
+   * - S10
+     - ``fab_ready`` steered the spine's arbiter and its 512-bit data select, a
+       path that placement missed by 211 ps with the 490 ps input budget.
+     - medium
+     - The spine grants from a two-entry output queue's own state, so
+       ``fab_ready`` only moves the read pointer.
+     - Top placement run; ``test=workload`` (latency and rate unchanged)

@@ -138,6 +138,8 @@ module mee_tb;
   localparam int SET_PROBE = 100;
   localparam int SET_COLD  = 104;
   localparam int SET_UERR  = 120;
+  localparam int SET_BURST = 60;
+  localparam int SET_VICTIM = 84;
 
   localparam int GAPS [3] = '{2, 10, 40};
   localparam bit [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd5};
@@ -262,6 +264,9 @@ module mee_tb;
   longint     fetched_edge [bit [32:0]];
   bit [30:0]  touched [bit [8:0]][$];
   bit [30:0]  uerr_lines [4][$];
+  bit         tag_log_on;
+  bit [31:0]  tag_log [4][$];
+  int         fetch_peak [4];
 
   // Slot history per {slice, tag line, slot}
   bit [63:0]  slot_history [bit [35:0]][$];
@@ -580,6 +585,40 @@ module mee_tb;
 
   // Memory side
 
+  function automatic int fetches_out(int s);
+    int count;
+    count = 0;
+    for (int t = 0; t < 16; t++)
+      count += int'(f_busy[s][t]);
+    return count;
+  endfunction
+
+  function automatic string tag_list(bit [31:0] commands [$]);
+    string text;
+    text = "";
+    foreach (commands[i])
+      text = {text, $sformatf(" %s %h", commands[i][31] ? "writeback" : "fetch", commands[i][30:0])};
+    return commands.size() == 0 ? " none" : text;
+  endfunction
+
+  function automatic void tag_log_start();
+    for (int s = 0; s < 4; s++)
+      tag_log[s].delete();
+    tag_log_on = 1;
+  endfunction
+
+  // Compare the logged tag_ commands of a slice with a set, in any order
+  function automatic void tag_log_expect(int s, bit [31:0] expected [$], string what);
+    bit [31:0] got [$];
+    bit [31:0] want [$];
+    got = tag_log[s];
+    want = expected;
+    got.sort();
+    want.sort();
+    if (got != want)
+      fail($sformatf("%s: slice %0d issued%s, expected%s", what, s, tag_list(tag_log[s]), tag_list(expected)));
+  endfunction
+
   function automatic void tag_command(int s, longint edge_now);
     int tid;
     bit [30:0] line;
@@ -592,6 +631,8 @@ module mee_tb;
     data = tag_data[512*s +: 512];
     if (f_busy[s][tid])
       fail($sformatf("slice %0d issued tag id %0d while its fetch is in flight", s, tid));
+    if (tag_log_on)
+      tag_log[s].push_back({tag_write[s], line});
     if (tag_write[s]) begin
       writeback_count++;
       for (int t = 0; t < 16; t++)
@@ -620,7 +661,11 @@ module mee_tb;
       tag_memory[line_key(s, line)] = data;
     end else begin
       fetch_count++;
+      if (fetches_out(s) >= 16)
+        fail($sformatf("slice %0d issued a 17th fetch (line %h) with 16 in flight", s, line));
       f_busy[s][tid] = 1;
+      if (fetches_out(s) > fetch_peak[s])
+        fetch_peak[s] = fetches_out(s);
       f_line[s][tid] = line;
       f_data[s][tid] = tag_memory.exists(line_key(s, line)) ? tag_memory[line_key(s, line)] : '0;
       f_uerr[s][tid] = is_uerr_line(s, line);
@@ -1609,6 +1654,202 @@ module mee_tb;
     reg_write(REG_STATUS, 32'h0000_001C);
   endtask
 
+  // Victim choice
+
+  // Run one request alone and compare its tag_ commands with up to two expected ones
+  task automatic victim_step(int s, bit write, bit [30:0] addr, int count, bit [31:0] first, bit [31:0] second,
+                             string what);
+    bit [31:0] expected [$];
+    int busy_before;
+    longint start;
+    if (count > 0)
+      expected.push_back(first);
+    if (count > 1)
+      expected.push_back(second);
+    busy_before = busy_count;
+    tag_log_start();
+    if (write)
+      push_request(s, 1'b1, KID_A, addr);
+    else
+      push_request(s, 1'b0, good_keyid(s, addr), addr);
+
+    // Wait for this request only, because a held write may stay in flight
+    start = cyc;
+    while (dir_queue.size() != 0 || req_valid || busy_count > busy_before) begin
+      @(negedge clk);
+      if (cyc - start > 4000) begin
+        fail($sformatf("%s: request in slice %0d not done after 4000 cycles", what, s));
+        break;
+      end
+    end
+    clk_cycles(60);
+    tag_log_on = 0;
+    tag_log_expect(s, expected, what);
+  endtask
+
+  // Lines A to D share one set that starts with both ways invalid
+  task automatic victim_sequence(int s, int set);
+    bit [30:0] addr [6];
+    bit [31:0] fetch [6];
+    bit [31:0] writeback [6];
+    bit [31:0] expected [$];
+    for (int k = 0; k < 6; k++) begin
+      addr[k] = make_addr(24 + k, set, k);
+      fetch[k] = {1'b0, tag_line(tag_base_model, addr[k])};
+      writeback[k] = {1'b1, tag_line(tag_base_model, addr[k])};
+    end
+    victim_step(s, 1'b0, addr[0], 1, fetch[0], 0, "read A into an empty set");
+    victim_step(s, 1'b1, addr[1], 1, fetch[1], 0, "write B into the invalid way");
+    victim_step(s, 1'b0, addr[0], 0, 0, 0, "read hit on A");
+    victim_step(s, 1'b0, addr[2], 2, writeback[1], fetch[2], "read C evicts dirty B, the LRU way");
+    victim_step(s, 1'b0, addr[0], 0, 0, 0, "read hit on A after the fill of C");
+    victim_step(s, 1'b0, addr[1], 1, fetch[1], 0, "read B evicts clean C, the LRU way");
+    victim_step(s, 1'b0, addr[2], 1, fetch[2], 0, "read C evicts A, older than the fill of B");
+    victim_step(s, 1'b1, addr[1], 0, 0, 0, "write hit on B");
+    victim_step(s, 1'b0, addr[0], 1, fetch[0], 0, "read A evicts C, older than the hit on B");
+    victim_step(s, 1'b0, addr[3], 2, writeback[1], fetch[3], "read D evicts dirty B");
+
+    // Pass over a way reserved by a write whose MAC is held
+    tag_log_start();
+    push_request(s, 1'b1, KID_A, {addr[0][30:3], 3'd5}, 0, -1, 1'b1);
+    clk_cycles(100);
+    tag_log_on = 0;
+    tag_log_expect(s, expected, "write hit on A with its MAC held");
+    victim_step(s, 1'b0, addr[3], 0, 0, 0, "read hit on D");
+    victim_step(s, 1'b0, addr[2], 1, fetch[2], 0, "read C passes over A, reserved by a pending write");
+    victim_step(s, 1'b0, addr[3], 1, fetch[3], 0, "read D evicts C while A stays reserved");
+    release_holds(s);
+    wait_idle(4000);
+    clk_cycles(60);
+    victim_step(s, 1'b0, addr[2], 2, writeback[0], fetch[2], "read C evicts A, dirty after its merge");
+
+    // Pass over a way whose fetch is in flight
+    mem_hold[s] = 1;
+    tag_log_start();
+    push_request(s, 1'b0, good_keyid(s, addr[4]), addr[4]);
+    clk_cycles(100);
+    tag_log_on = 0;
+    expected.push_back(fetch[4]);
+    tag_log_expect(s, expected, "read E evicts D with its return held");
+    victim_step(s, 1'b0, addr[2], 0, 0, 0, "read hit on C while E is in flight");
+    tag_log_start();
+    push_request(s, 1'b0, good_keyid(s, addr[5]), addr[5]);
+    clk_cycles(100);
+    tag_log_on = 0;
+    expected.delete();
+    expected.push_back(fetch[5]);
+    tag_log_expect(s, expected, "read F evicts C, the way of E is in flight");
+    mem_hold[s] = 0;
+    wait_idle(4000);
+    clk_cycles(60);
+    victim_step(s, 1'b0, addr[4], 0, 0, 0, "read hit on E");
+    victim_step(s, 1'b0, addr[2], 1, fetch[2], 0, "read C evicts F, the LRU way");
+  endtask
+
+  // Misses to distinct sets with the memory side holding every return
+  task automatic fetch_burst(int s);
+    bit [30:0] addr;
+    longint last_change;
+    int count;
+    note($sformatf("20 misses into slice %0d with tag_ready and rd_ held", s));
+    fetch_peak[s] = 0;
+    tag_block[s] = 1;
+    mem_hold[s] = 1;
+    for (int k = 0; k < 20; k++) begin
+      addr = make_addr(30 + k, SET_BURST + k, k % 8);
+      if (k % 3 == 2)
+        push_request(s, 1'b1, KID_B, addr);
+      else
+        push_request(s, 1'b0, good_keyid(s, addr), addr);
+    end
+    clk_cycles(300);
+
+    // Take fetches until no new one comes, then return them in random order
+    tag_block[s] = 0;
+    count = 0;
+    last_change = cyc;
+    while (cyc - last_change < 200) begin
+      @(negedge clk);
+      if (fetches_out(s) != count) begin
+        count = fetches_out(s);
+        last_change = cyc;
+      end
+    end
+    note($sformatf("%0d fetches in flight with every return held", count));
+    if (count == 0)
+      fail($sformatf("slice %0d issued no fetch for 20 misses", s));
+    mem_delay_min = 0;
+    mem_delay_max = 0;
+    mem_hold[s] = 0;
+    wait_idle(8000);
+    note($sformatf("peak of %0d fetches in flight in slice %0d", fetch_peak[s], s));
+    knobs_fast(6);
+  endtask
+
+  // Every line of every slice dirty, then two flushes and a read of each line
+  task automatic flush_every_line();
+    bit [30:0] addr;
+    bit [32:0] key;
+    int seen [bit [32:0]];
+    bit [31:0] none [$];
+    note("256 dirty lines per slice, flushed twice");
+    knobs_fast(6);
+    for (int set = 0; set < 128; set++)
+      for (int way = 0; way < 2; way++)
+        for (int s = 0; s < 4; s++)
+          push_request(s, 1'b1, way == 0 ? KID_A : KID_B, make_addr(40 + way, set, urand(0, 7)));
+    wait_idle(20000);
+    clk_cycles(100);
+
+    // Write back each line exactly once
+    tag_log_start();
+    reg_write(REG_FLUSH, 32'h1);
+    wait_status(FLUSH_DONE, 1'b1, 8000, "flush of every line");
+    tag_log_on = 0;
+    for (int s = 0; s < 4; s++) begin
+      seen.delete();
+      foreach (tag_log[s][i]) begin
+        key = line_key(s, tag_log[s][i][30:0]);
+        if (!tag_log[s][i][31])
+          fail($sformatf("slice %0d fetched line %h during the flush", s, tag_log[s][i][30:0]));
+        else if (seen.exists(key))
+          fail($sformatf("slice %0d wrote back line %h twice in one flush", s, tag_log[s][i][30:0]));
+        seen[key] = 1;
+      end
+      for (int set = 0; set < 128; set++)
+        for (int way = 0; way < 2; way++) begin
+          key = line_key(s, tag_line(tag_base_model, make_addr(40 + way, set, 0)));
+          if (!seen.exists(key))
+            fail($sformatf("slice %0d did not write back dirty line %h", s, key[30:0]));
+        end
+    end
+    check_flushed();
+    reg_write(REG_STATUS, 32'h4);
+    reg_expect(REG_STATUS, 32'h1, 32'h7);
+
+    // Second flush finds every line clean
+    tag_log_start();
+    reg_write(REG_FLUSH, 32'h1);
+    wait_status(FLUSH_DONE, 1'b1, 8000, "second flush");
+    tag_log_on = 0;
+    for (int s = 0; s < 4; s++)
+      tag_log_expect(s, none, "second flush with nothing written");
+    reg_write(REG_STATUS, 32'h4);
+
+    // Lines stay valid after the flush
+    tag_log_start();
+    for (int set = 0; set < 128; set++)
+      for (int way = 0; way < 2; way++)
+        for (int s = 0; s < 4; s++) begin
+          addr = make_addr(40 + way, set, urand(0, 7));
+          push_request(s, 1'b0, good_keyid(s, addr), addr);
+        end
+    wait_idle(20000);
+    tag_log_on = 0;
+    for (int s = 0; s < 4; s++)
+      tag_log_expect(s, none, "reads of flushed lines");
+  endtask
+
   // Tests
 
   task automatic test_directed();
@@ -1651,6 +1892,14 @@ module mee_tb;
     reg_write(REG_UNIT, 32'h0000_0005);
     reg_expect(REG_UNIT, 32'h5, 32'h7);
     reg_write(REG_UNIT, 32'h0000_0000);
+
+    // Victim choice in one set of each slice
+    knobs_fast(6);
+    for (int s = 0; s < 4; s++) begin
+      note($sformatf("victim choice in slice %0d", s));
+      victim_sequence(s, SET_VICTIM + s);
+    end
+    fetch_burst(2);
 
     // Write then read each slice
     note("write then read");
@@ -2309,10 +2558,16 @@ module mee_tb;
     end
 
     // Flush with nothing dirty
+    tag_log_start();
     reg_write(REG_FLUSH, 32'h1);
     wait_status(FLUSH_DONE, 1'b1, 4000, "clean flush");
+    tag_log_on = 0;
+    for (int s = 0; s < 4; s++)
+      if (tag_log[s].size() != 0)
+        fail($sformatf("flush with nothing dirty: slice %0d issued%s", s, tag_list(tag_log[s])));
     check_flushed();
     reg_write(REG_STATUS, 32'h4);
+    flush_every_line();
   endtask
 
   task automatic test_hold();
@@ -2665,6 +2920,9 @@ module mee_tb;
     dir_last_id = -1;
     fetch_count = 0;
     writeback_count = 0;
+    tag_log_on = 0;
+    for (int s = 0; s < 4; s++)
+      fetch_peak[s] = 0;
     fab_count = 0;
     poison_count = 0;
     rst_request = 0;

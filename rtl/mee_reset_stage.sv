@@ -1,5 +1,8 @@
 // Reset pipeline stage
 
+// Keep the stage's hierarchy, so that flat synthesis does not merge the
+// four copies into one flop
+(* keep_hierarchy *)
 module mee_reset_stage (
   input  logic clk,
   input  logic reset_in_n,

@@ -15,9 +15,7 @@ module mee_reset_tree (
     stage2 <= stage1;
   end
 
-  // Keep one last-stage flop per slice, placed by its north edge. The stage
-  // is a module of its own, kept through synthesis, because identical flops
-  // are otherwise merged into one.
+  // Keep one last-stage flop per slice, placed by its north edge
   for (genvar s = 0; s < 4; s++) begin : g_slice
     mee_reset_stage u_stage (
       .clk         (clk),

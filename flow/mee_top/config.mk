@@ -16,9 +16,10 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/mee_top/mee_top.func.sdc
 
 # Macros
 # The slice's memories are listed too, because slang elaborates their wrappers even though the slice is a black box.
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/mee_slice.lef \
+# Without the slice's views yet (as in CI), the stub stays a black box.
+export ADDITIONAL_LEFS = $(wildcard $(SLICE_VIEWS)/mee_slice.lef) \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/mee_slice_SS.lib \
+export ADDITIONAL_LIBS = $(wildcard $(SLICE_VIEWS)/mee_slice_SS.lib) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
@@ -30,5 +31,3 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT
 export SYNTH_HIERARCHICAL = 0
 
-# Keep the four last-stage reset flops apart
-export SYNTH_KEEP_MODULES = mee_reset_stage

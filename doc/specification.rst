@@ -138,7 +138,12 @@ with every entry and allocates in the same cycle.
   The way must stay protected until that replay has decided, and it does,
   because only one lookup issues per two-cycle frame and its compare is
   followed straight by its decision.
-* A lookup waits while the tracker or the queue of waiting requests is full.
+* A lookup waits while the tracker or the queue of waiting requests (eight
+  entries) is full. Each fetch in flight keeps at least one waiting request,
+  so at most eight fetches are in flight, and the other tracker entries serve
+  writebacks.
+* A way becomes the most recently used when a lookup hits it or a miss
+  allocates it for a fill.
 
 A fill lands only after the writeback of its way has read its data out, and
 otherwise waits on ``rd_ready``. This cannot deadlock, because the memory side

@@ -595,10 +595,17 @@ module mee_tb;
 
   function automatic string tag_list(bit [31:0] commands [$]);
     string text;
-    text = "";
-    foreach (commands[i])
-      text = {text, $sformatf(" %s %h", commands[i][31] ? "writeback" : "fetch", commands[i][30:0])};
-    return commands.size() == 0 ? " none" : text;
+    string kind;
+    text = commands.size() == 0 ? " none" : "";
+    foreach (commands[i]) begin
+      if (i == 6) begin
+        text = {text, $sformatf(" and %0d more", commands.size() - 6)};
+        break;
+      end
+      kind = commands[i][31] ? "writeback" : "fetch";
+      text = {text, $sformatf(" %s %h", kind, commands[i][30:0])};
+    end
+    return text;
   endfunction
 
   function automatic void tag_log_start();
@@ -831,7 +838,8 @@ module mee_tb;
       poison_count++;
     if (log_on && s == log_slice)
       fab_log.push_back(edge_now);
-    if (held_id == 64 * s + id) begin
+    // Record the held read's own departure, not a later reuse of its id
+    if (held_id == 64 * s + id && held_fill_edge != 0 && held_out_edge == 0) begin
       held_out_edge = edge_now;
       held_lines_passed = port_lines[p] - held_port_mark;
     end

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Slice flow through global placement, for CI
+set -uo pipefail
+
+threads=${THREADS:-4}
+here=$(cd "$(dirname "$0")" && pwd)
+project=$(dirname "$here")
+logs=$project/build/mee_slice/logs/stages
+start=$(date +%s)
+status=0
+
+echo "Running the slice flow through global placement on $threads threads"
+make -C "$here/mee_slice" THREADS="$threads" gplace || exit 1
+
+echo "Keeping the global placement for the early sign-off run"
+mkdir -p "$project/build/mee_slice/ci"
+cp "$project/build/mee_slice/stages/gplace.odb" "$project/build/mee_slice/ci/placed.odb"
+
+echo "Running the placement checks"
+make -C "$here/mee_slice" THREADS="$threads" ci-checks || status=1
+
+echo "Scanning the logs for constraints that match nothing"
+if grep -E '\[WARNING STA-[0-9]+\].* not found' "$logs"/{floorplan,gplace,ci_checks}.log; then
+  echo "FAIL: an SDC constraint matches nothing"
+  status=1
+fi
+if grep -E 'unconstrained endpoints' "$logs/ci_checks.log"; then
+  echo "FAIL: unconstrained endpoints"
+  status=1
+fi
+
+echo "Running the floorplan check on the global placement"
+CHECK_ODB=$project/build/mee_slice/ci/placed.odb CHECK_STAGE=global \
+  openroad -threads "$threads" -exit -no_init -no_splash "$project/scripts/check_floorplan.tcl" || status=1
+
+echo "CI placement finished in $(( $(date +%s) - start )) s, $([ $status -eq 0 ] && echo passed || echo failed)"
+exit $status

@@ -1,0 +1,84 @@
+# Slice flow
+
+include config.mk
+
+THREADS   ?= 4
+WORK      ?= $(PROJECT_DIR)/build/mee_slice
+ORFS_OUT   = $(WORK)/results/asap7/mee_slice/base
+STAGES     = $(WORK)/stages
+LOGS       = $(WORK)/logs/stages
+REPORTS    = $(WORK)/reports/stages
+
+export WORK STAGES REPORTS THREADS
+export SYNTH_ODB = $(ORFS_OUT)/1_synth.odb
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export COMMON_DIR = $(PROJECT_DIR)/flow/common
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_DIR)/config.mk WORK_HOME=$(WORK) \
+       NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
+
+COMMON = $(COMMON_DIR)/libraries.tcl $(COMMON_DIR)/stage.tcl config.mk mee_slice.func.sdc mee_slice.ports.sdc
+
+# Run an openroad stage and keep its log
+define stage
+	@mkdir -p $(STAGES) $(LOGS) $(REPORTS)
+	@echo "== $(1): openroad $(1).tcl"
+	@start=$$(date +%s); \
+	openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
+	status=$${PIPESTATUS[0]}; \
+	echo "== $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+endef
+
+SHELL = /bin/bash
+
+.PHONY: all synth floorplan pdn spares scan gplace place image abstract check ci-checks clean-stages
+all: place
+
+synth: $(SYNTH_ODB)
+$(SYNTH_ODB): $(VERILOG_FILES) config.mk mee_slice.synth.sdc
+	@echo "== synth: ORFS synthesis at WC"
+	@start=$$(date +%s); $(ORFS) synth; status=$$?; \
+	echo "== synth: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+floorplan: $(STAGES)/floorplan.odb
+$(STAGES)/floorplan.odb: $(SYNTH_ODB) floorplan.tcl $(COMMON)
+	$(call stage,floorplan)
+
+pdn: $(STAGES)/pdn.odb
+$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb pdn.tcl $(COMMON)
+	$(call stage,pdn)
+
+spares: $(STAGES)/spares.odb
+$(STAGES)/spares.odb: $(STAGES)/pdn.odb spares.tcl $(COMMON)
+	$(call stage,spares)
+
+scan: $(STAGES)/scan.odb
+$(STAGES)/scan.odb: $(STAGES)/spares.odb scan.tcl $(COMMON)
+	$(call stage,scan)
+
+gplace: $(STAGES)/gplace.odb
+$(STAGES)/gplace.odb: $(STAGES)/scan.odb gplace.tcl $(COMMON)
+	$(call stage,gplace)
+
+place: $(STAGES)/place.odb
+$(STAGES)/place.odb: $(STAGES)/gplace.odb place.tcl $(COMMON)
+	$(call stage,place)
+
+image: $(WORK)/mee_slice_placed.png
+$(WORK)/mee_slice_placed.png: $(STAGES)/place.odb image.py
+	@echo "== image: DEF from openroad, picture from klayout"
+	echo 'read_db $(STAGES)/place.odb; write_def $(WORK)/place.def' | openroad -threads $(THREADS) -exit -no_init -no_splash
+	$(PYTHON_EXE) image.py $(WORK)/place.def $@
+
+abstract: $(STAGES)/place.odb abstract.tcl
+	$(call stage,abstract)
+
+ci-checks: $(STAGES)/gplace.odb
+	$(call stage,ci_checks)
+
+check: $(STAGES)/place.odb
+	openroad -threads $(THREADS) -exit -no_init -no_splash $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+clean-stages:
+	rm -rf $(STAGES) $(LOGS) $(REPORTS)

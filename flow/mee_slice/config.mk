@@ -1,0 +1,59 @@
+# Slice flow settings
+
+export DESIGN_NAME     = mee_slice
+export DESIGN_NICKNAME = mee_slice
+export PLATFORM        = asap7
+
+export SLICE_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(realpath $(SLICE_DIR)/../..)
+
+# Sources and constraints
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export SDC_FILE            = $(SLICE_DIR)/mee_slice.synth.sdc
+export FUNC_SDC_FILE       = $(SLICE_DIR)/mee_slice.func.sdc
+export SHIFT_SDC_FILE      = $(SLICE_DIR)/mee_slice.shift.sdc
+
+# Macros
+export SLICE_MACROS    = fakeram_256x128 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LIBS = $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis. SLVT is left out of mapping and offered to setup repair only,
+# which keeps its share far below the 25% limit; its LEF rides along above.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 892
+
+# The platform file overwrites DONT_USE_CELLS, so the slice's list is passed on
+# make's command line. DFFHQx4 goes because it has no scan twin.
+export SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Floorplan
+export CORE_WIDTH      ?= 262.44
+export CORE_HEIGHT     ?= 174.96
+export CORE_MARGIN      = 2.16
+export MACRO_CHANNEL    = 20.0
+export MACRO_HALO_X     = 1.08
+export MACRO_HALO_Y     = 0.54
+export TAP_DISTANCE     = 25
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export RESERVED_TRACK_LAYER  = M6
+export RESERVED_TRACK_PERIOD = 3
+
+# Spares and scan
+export SPARE_AREA_PERCENT = 3
+export SCAN_CHAINS        = 4
+
+# Placement
+export PLACE_DENSITY = 0.50
+export REPAIR_VT     = SLVT

@@ -127,8 +127,8 @@ module mee_tb;
   localparam bit [7:0] KID_ZERO  = 8'h00;
   localparam bit [7:0] KID_A     = 8'h11;
   localparam bit [7:0] KID_B     = 8'h5A;
-  localparam bit [7:0] KID_PLAIN = 8'h23;
-  localparam bit [7:0] KID_BAD   = 8'h80;
+  localparam bit [7:0] KID_PLAIN = 8'h5B;
+  localparam bit [7:0] KID_BAD   = 8'h10;
   localparam bit [7:0] KID_LAST  = 8'hFF;
   localparam bit [7:0] KID_SPARE = 8'hC4;
   localparam bit [7:0] TRAFFIC_KEYS [5] = '{KID_ZERO, KID_A, KID_B, KID_PLAIN, KID_LAST};
@@ -140,6 +140,7 @@ module mee_tb;
   localparam int SET_UERR  = 120;
   localparam int SET_BURST = 60;
   localparam int SET_VICTIM = 84;
+  localparam int SET_FILL   = 16;
 
   localparam int GAPS [3] = '{2, 10, 40};
   localparam bit [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd5};
@@ -684,6 +685,16 @@ module mee_tb;
 
   // Cipher side
 
+  // Checked writes past their masks whose MACs have not been transferred
+  function automatic int writes_in_table(int s);
+    int count;
+    count = 0;
+    for (int id = 0; id < 64; id++)
+      count += int'(rq_busy[s][id] && rq_accepted[s][id] && rq_write[s][id] && rq_mask_done[s][id]
+                    && rq_mode[s][id] == MODE_CHECKED);
+    return count;
+  endfunction
+
   function automatic void mask_transfer(int s, longint edge_now);
     int id;
     int expected;
@@ -716,6 +727,8 @@ module mee_tb;
     if (cph_mask_abort[s] != (rq_mode[s][id] == MODE_REFUSED))
       fail($sformatf("slice %0d masks of id %0d: abort %0d, expected %0d", s, id, cph_mask_abort[s],
                      rq_mode[s][id] == MODE_REFUSED));
+    if (rq_write[s][id] && rq_mode[s][id] == MODE_CHECKED && writes_in_table(s) >= 16)
+      fail($sformatf("slice %0d sent masks for write %0d while 16 earlier writes wait for their MACs", s, id));
     if (rq_mode[s][id] != MODE_REFUSED) begin
       keyid = rq_keyid[s][id];
       want = block_masks(key_table[keyid], keyid, rq_addr[s][id], 2'(s), rq_unit[s][id]);
@@ -1717,7 +1730,12 @@ module mee_tb;
     victim_step(s, 1'b0, addr[0], 1, fetch[0], 0, "read A evicts C, older than the hit on B");
     victim_step(s, 1'b0, addr[3], 2, writeback[1], fetch[3], "read D evicts dirty B");
 
-    // Pass over a way reserved by a write whose MAC is held
+    // Pass over a way reserved by a write whose MAC is held, with eleven
+    // other held writes ahead of it in the pending-write table
+    for (int k = 0; k < 11; k++)
+      push_request(s, 1'b1, KID_B, make_addr(60, k, k % 8), 0, -1, 1'b1);
+    while (dir_queue.size() != 0 || req_valid) @(negedge clk);
+    clk_cycles(200);
     tag_log_start();
     push_request(s, 1'b1, KID_A, {addr[0][30:3], 3'd5}, 0, -1, 1'b1);
     clk_cycles(100);
@@ -1731,8 +1749,15 @@ module mee_tb;
     clk_cycles(60);
     victim_step(s, 1'b0, addr[2], 2, writeback[0], fetch[2], "read C evicts A, dirty after its merge");
 
-    // Pass over a way whose fetch is in flight
+    // Pass over a way whose fetch is in flight, behind five other held fetches
     mem_hold[s] = 1;
+    for (int k = 0; k < 5; k++) begin
+      bit [30:0] other;
+      other = make_addr(61, 11 + k, k);
+      push_request(s, 1'b0, good_keyid(s, other), other);
+    end
+    while (dir_queue.size() != 0 || req_valid) @(negedge clk);
+    clk_cycles(100);
     tag_log_start();
     push_request(s, 1'b0, good_keyid(s, addr[4]), addr[4]);
     clk_cycles(100);
@@ -1752,6 +1777,69 @@ module mee_tb;
     clk_cycles(60);
     victim_step(s, 1'b0, addr[4], 0, 0, 0, "read hit on E");
     victim_step(s, 1'b0, addr[2], 1, fetch[2], 0, "read C evicts F, the LRU way");
+  endtask
+
+  // A miss to another line and a hit behind it go on while a writeback waits on tag_ready
+  task automatic miss_past_writeback(int s, int set);
+    bit [30:0] dirty_line;
+    bit [30:0] newer_line;
+    bit [30:0] evicting;
+    bit [30:0] cold;
+    bit [30:0] warm;
+    bit [31:0] expected [$];
+    int busy_before;
+    dirty_line = make_addr(24, set, 0);
+    newer_line = make_addr(25, set, 1);
+    evicting = make_addr(26, set, 2);
+    cold = make_addr(27, set + 4, 3);
+    warm = make_addr(28, set + 8, 4);
+    push_request(s, 1'b1, KID_A, dirty_line);
+    push_request(s, 1'b1, KID_B, newer_line);
+    push_request(s, 1'b0, good_keyid(s, warm), warm);
+    wait_idle(4000);
+    clk_cycles(60);
+
+    tag_block[s] = 1;
+    busy_before = busy_count;
+    tag_log_start();
+    push_request(s, 1'b0, good_keyid(s, evicting), evicting);
+    push_request(s, 1'b0, good_keyid(s, cold), cold);
+    push_request(s, 1'b0, good_keyid(s, warm), warm);
+    while (dir_queue.size() != 0 || req_valid) @(negedge clk);
+    clk_cycles(200);
+    if (busy_count != busy_before + 2)
+      fail($sformatf("slice %0d: %0d requests in flight with tag_ready low, expected only the 2 misses",
+                     s, busy_count - busy_before));
+    tag_block[s] = 0;
+    wait_idle(4000);
+    clk_cycles(60);
+    tag_log_on = 0;
+    expected.push_back({1'b1, tag_line(tag_base_model, dirty_line)});
+    expected.push_back({1'b0, tag_line(tag_base_model, evicting)});
+    expected.push_back({1'b0, tag_line(tag_base_model, cold)});
+    tag_log_expect(s, expected, "writeback held by tag_ready, then two misses and a hit");
+  endtask
+
+  // Sixteen writes with held MACs fill the pending-write table, so a 17th waits
+  task automatic fill_pending_writes(int s);
+    bit [30:0] addr [17];
+    note($sformatf("pending-write table of slice %0d filled", s));
+    for (int k = 0; k < 17; k++)
+      addr[k] = make_addr(50, SET_FILL + k, k % 8);
+    for (int k = 0; k < 16; k++)
+      push_request(s, 1'b1, k % 2 ? KID_A : KID_B, addr[k], 0, -1, 1'b1);
+    push_request(s, 1'b1, KID_A, addr[16]);
+    while (dir_queue.size() != 0 || req_valid) @(negedge clk);
+    clk_cycles(300);
+    if (writes_in_table(s) != 16)
+      fail($sformatf("slice %0d has %0d writes past their masks, expected 16 with held MACs",
+                     s, writes_in_table(s)));
+    release_holds(s);
+    wait_idle(6000);
+    clk_cycles(60);
+    for (int k = 0; k < 17; k++)
+      push_request(s, 1'b0, good_keyid(s, addr[k]), addr[k]);
+    wait_idle(6000);
   endtask
 
   // Misses to distinct sets with the memory side holding every return
@@ -1784,14 +1872,44 @@ module mee_tb;
       end
     end
     note($sformatf("%0d fetches in flight with every return held", count));
-    if (count == 0)
-      fail($sformatf("slice %0d issued no fetch for 20 misses", s));
+    if (count != 8)
+      fail($sformatf("slice %0d issued %0d fetches for 20 misses with returns held, expected 8", s, count));
     mem_delay_min = 0;
     mem_delay_max = 0;
     mem_hold[s] = 0;
     wait_idle(8000);
     note($sformatf("peak of %0d fetches in flight in slice %0d", fetch_peak[s], s));
     knobs_fast(6);
+  endtask
+
+  // One slice holds most dirty lines and its writebacks wait on tag_ready
+  task automatic flush_led_by(int lead);
+    bit [31:0] data;
+    note($sformatf("flush led by slice %0d", lead));
+    knobs_fast(6);
+    for (int k = 0; k < 32; k++)
+      push_request(lead, 1'b1, k % 2 ? KID_A : KID_B, make_addr(44 + lead, k, k % 8));
+    for (int s = 0; s < 4; s++)
+      if (s != lead)
+        for (int k = 0; k < 2; k++)
+          push_request(s, 1'b1, KID_A, make_addr(44 + lead, 40 + k, k));
+    wait_idle(8000);
+    clk_cycles(60);
+
+    tag_block[lead] = 1;
+    reg_write(REG_FLUSH, 32'h1);
+    for (int poll = 0; poll < 6; poll++) begin
+      clk_cycles(100);
+      reg_read(REG_STATUS, data);
+      if (data[FLUSH_DONE])
+        fail($sformatf("FLUSH_DONE set while slice %0d has dirty lines and tag_ready low", lead));
+      if (!data[FLUSH_BUSY])
+        fail($sformatf("FLUSH_BUSY clear while slice %0d has dirty lines and tag_ready low", lead));
+    end
+    tag_block[lead] = 0;
+    wait_status(FLUSH_DONE, 1'b1, 8000, "flush led by one slice");
+    check_flushed();
+    reg_write(REG_STATUS, 32'h4);
   endtask
 
   // Every line of every slice dirty, then two flushes and a read of each line
@@ -1890,9 +2008,9 @@ module mee_tb;
 
     // Read back policy words with reserved bits
     bring_up();
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       bit [7:0] keyid;
-      keyid = k == 0 ? KID_A : (k == 1 ? KID_PLAIN : (k == 2 ? KID_BAD : KID_ZERO));
+      keyid = k == 0 ? KID_A : (k == 1 ? KID_PLAIN : (k == 2 ? KID_BAD : (k == 3 ? KID_ZERO : KID_B)));
       reg_write(REG_POLICY_INDEX, {24'h0, keyid});
       reg_expect(REG_POLICY_INDEX, {24'h0, keyid}, 32'hFF);
       reg_expect(REG_POLICY_DATA, policy[keyid], '1);
@@ -1906,8 +2024,11 @@ module mee_tb;
     for (int s = 0; s < 4; s++) begin
       note($sformatf("victim choice in slice %0d", s));
       victim_sequence(s, SET_VICTIM + s);
+      miss_past_writeback(s, SET_VICTIM + 4 + s);
+      fill_pending_writes(s);
     end
-    fetch_burst(2);
+    for (int s = 0; s < 4; s++)
+      fetch_burst(s);
 
     // Write then read each slice
     note("write then read");
@@ -2218,6 +2339,7 @@ module mee_tb;
 
   task automatic test_core_reset();
     bit [31:0] data;
+    bit [30:0] addr;
     int resp;
     int waits;
     bit [127:0] key_last;
@@ -2306,6 +2428,37 @@ module mee_tb;
       bring_up();
     end
     wait_idle(10000);
+
+    // One miss at a time leaves every entry of the waiting queue naming tag id 0
+    note("victim choice right after rst_n");
+    knobs_fast(6);
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        addr = make_addr(56 + k, SET_VICTIM + s, k);
+        push_request(s, 1'b0, good_keyid(s, addr), addr);
+      end
+      wait_idle(4000);
+    end
+    core_reset(20);
+    while (rst_active || walk_pending) @(negedge clk);
+    wait_core_ready();
+    bring_up();
+    knobs_fast(6);
+    for (int s = 0; s < 4; s++)
+      reset_victim_steps(s, SET_VICTIM + 4 + s);
+  endtask
+
+  // The cache and the miss tracker start empty after rst_n, so the least recently used way is evicted
+  task automatic reset_victim_steps(int s, int set);
+    bit [30:0] addr [3];
+    bit [31:0] fetch [3];
+    for (int k = 0; k < 3; k++) begin
+      addr[k] = make_addr(64 + k, set, k);
+      fetch[k] = {1'b0, tag_line(tag_base_model, addr[k])};
+    end
+    victim_step(s, 1'b0, addr[0], 1, fetch[0], 0, "read A after rst_n");
+    victim_step(s, 1'b1, addr[1], 1, fetch[1], 0, "write B into the other way");
+    victim_step(s, 1'b0, addr[2], 1, fetch[2], 0, "read C evicts A, the LRU way");
   endtask
 
   // A command still open four hclk cycles after rst_n must end with ERROR
@@ -2575,6 +2728,8 @@ module mee_tb;
         fail($sformatf("flush with nothing dirty: slice %0d issued%s", s, tag_list(tag_log[s])));
     check_flushed();
     reg_write(REG_STATUS, 32'h4);
+    for (int lead = 0; lead < 4; lead++)
+      flush_led_by(lead);
     flush_every_line();
   endtask
 

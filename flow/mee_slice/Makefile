@@ -71,8 +71,14 @@ $(WORK)/mee_slice_placed.png: $(STAGES)/place.odb image.py
 	echo 'read_db $(STAGES)/place.odb; write_def $(WORK)/place.def' | openroad -threads $(THREADS) -exit -no_init -no_splash
 	$(PYTHON_EXE) image.py $(WORK)/place.def $@
 
-abstract: $(STAGES)/place.odb abstract.tcl
+abstract: $(STAGES)/place.odb abstract.tcl timing_view.tcl
 	$(call stage,abstract)
+	@for corner in SS TT FF; do \
+	  echo "== timing view $$corner"; \
+	  SLICE_VIEW_CORNER=$$corner VIEW_STAGE=$${VIEW_STAGE:-place} openroad -threads $(THREADS) -exit -no_init -no_splash \
+	    $(SLICE_DIR)/timing_view.tcl > $(LOGS)/timing_view_$$corner.log 2>&1 || exit 1; \
+	  tail -n 1 $(LOGS)/timing_view_$$corner.log; \
+	done
 
 ci-checks: $(STAGES)/gplace.odb
 	$(call stage,ci_checks)

@@ -3,7 +3,11 @@
 source /opt/signoff/sdc.tcl
 
 # Drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for the top leave the driver out, because a view would
+# otherwise count the driving cell into every arc.
+if {![info exists ::env(SLICE_VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -1,0 +1,26 @@
+# Slice timing view for one corner
+
+set corner $::env(SLICE_VIEW_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# Read one corner only, because with several loaded the fast view takes the
+# slow clock-to-output delays
+read_db $::env(STAGES)/$::env(VIEW_STAGE).odb
+foreach vt [concat $::env(ASAP7_USE_VT) $::env(REPAIR_VT)] {
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $family $vt $corner]
+  }
+}
+foreach macro $::env(SLICE_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+read_sdc $::env(FUNC_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view
+file mkdir $::env(WORK)/abstract
+set view_file $::env(WORK)/abstract/mee_slice_$corner.lib
+write_timing_model -library_name mee_slice_$corner $view_file
+puts "Wrote $view_file"

@@ -1,0 +1,74 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is
+setup slack at the SS corner in ``func`` mode with 27 ps of uncertainty and 5%
+derates (10% on the typical-only SRAM views), estimated from placement with
+ideal clocks, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``slice-synth-1``
+     - slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,258 (76,645 cells)
+   * - ``slice-place-1``
+     - slice
+     - global placement
+     - -298
+     - -156,917
+     - not run
+     - not run
+     - not run
+     - 21,670 with macros
+   * - ``slice-place-2``
+     - slice
+     - detailed placement
+     - -2.8
+     - -13.1
+     - not run
+     - not run
+     - not run
+     - 22,344 with macros
+   * - ``top-place-1``
+     - top
+     - detailed placement, temporary slice view
+     - -232.1
+     - -165,600
+     - -8.8
+     - not run
+     - not run
+     - 
+   * - ``top-place-2``
+     - top
+     - detailed placement, temporary slice view
+     - -161.6
+     - -129,600
+     - -8.8
+     - not run
+     - not run
+     - 
+   * - ``top-place-3``
+     - top
+     - detailed placement, temporary slice view
+     - -210.9
+     - -166,500
+     - -8.8
+     - not run
+     - not run
+     - 

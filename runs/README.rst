@@ -29,9 +29,9 @@ ideal clocks, so every figure here is an estimate.
      - 9,258 (76,645 cells)
    * - ``slice-place-1``
      - slice
-     - global placement
-     - -298
-     - -156,917
+     - global placement (detailed placement failed)
+     - -295
+     - -288,598
      - not run
      - not run
      - not run

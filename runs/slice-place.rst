@@ -9,8 +9,10 @@ slice-place-1
 -------------
 
 The first outline at 48% utilization was 264.06 by 176.04 um. Global placement
-ended at -298 ps, and the worst paths all ended at the write data and address
-of the tag engine's SRAMs:
+ended at -295 ps (TNS -288,598 ps), and detailed placement failed with
+``DPL-0036``. A later global placement of a trial floorplan, read with
+``report_checks``, showed where the worst paths end, at the write data and
+address of the tag engine's SRAMs:
 
 .. code-block:: text
 
@@ -20,9 +22,6 @@ of the tag engine's SRAMs:
 The path starts at the fill's tag id register, selects a tracker entry, forms
 the fill enable and steers 512 write-data multiplexers into the data memories.
 Before repair, one AO221 gate on it drove four loads with a 324 ps slew.
-Detailed placement of an earlier trial of this outline also failed
-(``DPL-0036``), which the next floorplan's wider channels at the macro pin
-edges removed.
 
 slice-place-2
 -------------
@@ -58,7 +57,7 @@ gates, and detailed placement ended within the target of -45 ps.
      - failed
      - 48.66%
    * - WNS at global placement (ps)
-     - -298
+     - -295
      - -298
    * - WNS placed (ps)
      - failed

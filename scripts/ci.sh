@@ -29,14 +29,15 @@ step() {
 flow_steps() {
   step slice_place bash flow/ci_place.sh
   step slice_early signoff run signoff/mee_slice.toml -j 4 --early build/mee_slice/stages/gplace.odb --out build/ci/slice_early
+  step slice_views make -C flow/mee_slice THREADS=4 ci-views
+  step top_synth make -f flow/mee_top/Makefile THREADS=4 synth
+  step top_early signoff run signoff/mee_top.toml -j 4 --early build/mee_top/results/asap7/mee_top/base/1_2_yosys.v --out build/ci/top_early
 }
 
 # Functional sign-off of both levels
 function_steps() {
   step slice_function signoff run signoff/mee_slice.toml -j 8 --only lock,design,bench,mutants --out build/ci/slice_function
   step top_function signoff run signoff/mee_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/top_function
-  step top_synth make -f flow/mee_top/Makefile THREADS=4 synth SLICE_STUB_ONLY=1
-  step top_early signoff run signoff/mee_top.toml -j 4 --early build/mee_top/results/asap7/mee_top/base/1_2_yosys.v --out build/ci/top_early
 }
 
 step lock signoff lock

@@ -49,3 +49,48 @@ reason = "chains are stitched on the placed database, and scan_out is tied low i
 what = "constant_output"
 names = ["spare_out*"]
 reason = "spare outputs are driven by tie cells in the base and are reconnected to spare logic by the metal-only respin"
+
+# Port budgets, derived from the top's in flow/mee_slice/README.rst
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tag_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cph_*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# North ports face top registers, half a cycle each way
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.446]
+output_ns = [0.0, 0.446]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

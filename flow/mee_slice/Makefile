@@ -80,6 +80,14 @@ abstract: $(STAGES)/place.odb abstract.tcl timing_view.tcl
 	  tail -n 1 $(LOGS)/timing_view_$$corner.log; \
 	done
 
+# Views of the globally placed slice, so that CI can synthesize the top
+ci-views: $(STAGES)/gplace.odb abstract.tcl timing_view.tcl
+	@mkdir -p $(LOGS)
+	ABSTRACT_STAGE=gplace openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/abstract.tcl > $(LOGS)/ci_abstract.log 2>&1
+	SLICE_VIEW_CORNER=SS VIEW_STAGE=gplace openroad -threads $(THREADS) -exit -no_init -no_splash \
+	  $(SLICE_DIR)/timing_view.tcl > $(LOGS)/ci_timing_view.log 2>&1
+	tail -n 1 $(LOGS)/ci_abstract.log $(LOGS)/ci_timing_view.log
+
 ci-checks: $(STAGES)/gplace.odb
 	$(call stage,ci_checks)
 

@@ -262,4 +262,115 @@ Sizes
 
 ``TWEAK_DIGIT`` is 32, the smallest width that meets the request rate. Widths
 above 32 shorten the multiply only at 43 and 64, and every larger width adds
-cells.
+cells. Since the slice is far above its estimate at 32, no larger width is
+considered.
+
+The planned sizes were 25,000 cells for a slice (33,000 in the plan's own
+tally) and 12,000 for the top's own logic. The first synthesis (run
+``slice-synth-1``) measured the slice at 76,645 cells, of which 8,977 are
+flip-flops and 7,430 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Two digit-serial multipliers
+     - 22,382
+   * - Tag engine, own logic
+     - 17,379
+   * - Pending-write table
+     - 10,263
+   * - Miss tracker
+     - 8,953
+   * - Verify unit
+     - 9,438
+   * - Tweak unit, own logic
+     - 5,197
+   * - Queues, tag mapper, slice top
+     - 3,020
+
+The multipliers are close to the plan's tally. The rest of the difference is
+in logic that the tally left out: the 512-bit port registers of the tag engine
+and verify unit, the 16 stored MACs and tag line addresses of the pending-write
+table, the tag line compares of the tracker and the table against every lookup
+and both victim candidates, and 896 line-state flip-flops. The planned slice
+size is therefore corrected to the measured 77,000 cells. The top's own logic
+synthesizes to 17,900 cells (run ``top-place-4``), of which 3,213 are
+flip-flops and 3,134 buffers. The spine's two-entry output queues take 2,048 of
+the flip-flops, so the top's planned size is corrected to 18,000 cells.
+
+Floorplan
+---------
+
+The slice core is a 3:2 rectangle at 48% utilization, counting cells, taps,
+spares and macros over the core. Its nine macros cover 10,730 um2. The placed
+cells, with scan, taps, spares, port buffers and setup repair, take about
+11,600 um2, so the core needs about 46,300 um2. The outline is 262.44 by
+174.96 um with a 2.16 um margin, whose height keeps the north macros' pins on
+the M4 tracks. It is fixed at RTL freeze from the placed cell area. Run
+``slice-place-2`` placed it at 48.66%.
+
+The macros sit along the north edge, as the data flow puts them: the four tag
+data memories as two facing pairs in the north-west with the tag memory below
+the first, the key memory next to them with its pins facing east toward the
+tweak unit, and the two hold buffer memories stacked in the north-east with
+their pins facing west, over the expected-tag register file. The tag engine and
+tracker fill the west and south-west near the ``tag_`` and ``rd_`` pins, the
+tweak unit the centre, and the verify unit the east above the cipher line
+pins. The south edge carries the memory-side and cipher pins, west to east
+``tag_``, ``rd_``, ``cph_mask_``, ``cph_line_`` and ``cph_wmac_``, on M3 and
+M5. The north edge carries the status and spare outputs, configuration,
+``sreq_``, ``key_`` and ``ret_``. The slice routes on M1 to M6 and leaves
+every third M6 track free for the top. Its power grid is M1 rails with M5 and
+M6 straps, and its supply pins are the M6 straps, 0.032 um wide so that they
+fit between the reserved tracks. Spares take 3% of the cell area in 165
+groups on a regular grid, and four scan chains of about 2,444 flip-flops each
+are stitched by location, spare flip-flops included.
+
+The top places the four slices R0 in one row along its south edge, 6.48 um
+apart, under a strip of rows for its own logic. A mirrored slice would put its
+M3 and M5 pins off the top's tracks. The top routes on M1 to M7 and joins the
+slices' M6 straps from M7 straps.
+
+Clocking and port budgets
+-------------------------
+
+``clk`` is 892 ps with 27 ps of setup and 8 ps of hold uncertainty, and
+``hclk`` 2.5 ns with 75 ps and 8 ps. They are asynchronous. In ``shift`` both
+run at 10 ns. Every port budget counts from the mean clock arrival at the
+registers. Every crossing between the clocks is bounded by a maximum delay of
+its own clock's period with the clock latency ignored, and has no hold check.
+
+The slice's ``tag_``, ``rd_`` and ``cph_`` ports are joined to the top ports of
+the same names by wire, without a buffer, so each slice budget is the top's
+budget plus 20 ps (5 ps of wire and 15 ps between the two levels' mean clock
+arrivals). The north ports face top registers, and each side gets half the
+cycle. The slice's reset comes from the top's last reset stage by its north
+edge, which leaves the slice about 600 ps for its own reset fanout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Top budget (ps)
+     - Slice budget (ps)
+   * - ``tag_``, ``rd_``
+     - 360
+     - 380
+   * - ``cph_``
+     - 400
+     - 420
+   * - ``sreq_``, ``key_``, ``ret_``, ``cfg_``, ``sts_``, ``spare_out``, scan
+     - 
+     - 446
+   * - ``rst_n``
+     - 
+     - 250
+   * - ``scan_en`` in ``shift``
+     - 
+     - 2,000
+
+Sign-off holds the SRAMs' typical-only views to a 10% derate against the
+cells' 5%. An SRAM read takes about 240 ps with that derate and feeds at most
+a compare and a multiplexer before a register.

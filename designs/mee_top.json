@@ -13,6 +13,7 @@
     "rtl/mee_reset_stage.sv",
     "rtl/mee_reset_sync.sv",
     "rtl/mee_reset_tree.sv",
+    "rtl/mee_return_landing.sv",
     "rtl/mee_return_spine.sv",
     "rtl/mee_slice.sv",
     "rtl/mee_sram_128x64.sv",

@@ -22,6 +22,14 @@ module mee_return_spine #(
 
   localparam logic [2:0] HELD_TURN_AFTER = 3'd4;
 
+  // Landing queue heads
+  logic [1:0]   head_valid;
+  logic [5:0]   head_id [2];
+  logic [1:0]   head_poison;
+  logic [1:0]   head_held;
+  logic [511:0] head_data [2];
+  logic [1:0]   head_pop;
+
   logic [1:0]   direct;
   logic [1:0]   held;
   logic         held_due;
@@ -42,8 +50,29 @@ module mee_return_spine #(
   logic         space;
   logic         pop;
 
-  assign direct   = ret_valid & ~ret_held;
-  assign held     = ret_valid & ret_held;
+  // Land each slice's lines next to its pins, so that arbitration works from
+  // the top's own registers
+  for (genvar slice = 0; slice < 2; slice++) begin : g_landing
+    mee_return_landing u_landing (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .ret_valid   (ret_valid[slice]),
+      .ret_ready   (ret_ready[slice]),
+      .ret_id      (ret_id[6*slice +: 6]),
+      .ret_poison  (ret_poison[slice]),
+      .ret_held    (ret_held[slice]),
+      .ret_data    (ret_data[512*slice +: 512]),
+      .head_valid  (head_valid[slice]),
+      .head_id     (head_id[slice]),
+      .head_poison (head_poison[slice]),
+      .head_held   (head_held[slice]),
+      .head_data   (head_data[slice]),
+      .head_pop    (head_pop[slice])
+    );
+  end
+
+  assign direct   = head_valid & ~head_held;
+  assign held     = head_valid & head_held;
   assign held_due = held != 2'b00 && direct_run == HELD_TURN_AFTER;
 
   // Pick direct lines first
@@ -56,12 +85,12 @@ module mee_return_spine #(
     end
   end
 
-  // Grant from the queue's own state, so that fab_ready reaches only the
-  // read side and never the slices' ready inputs
-  assign space        = reset_n && !entry_valid[write_pointer];
-  assign any_grant    = space && ret_valid != 2'b00;
-  assign ret_ready[0] = any_grant && !pick_slice;
-  assign ret_ready[1] = any_grant && pick_slice;
+  // Grant from the output queue's own state, so that fab_ready reaches only
+  // the read side
+  assign space       = reset_n && !entry_valid[write_pointer];
+  assign any_grant   = space && head_valid != 2'b00;
+  assign head_pop[0] = any_grant && !pick_slice;
+  assign head_pop[1] = any_grant && pick_slice;
 
   // Track turns and direct runs
   always_ff @(posedge clk) begin
@@ -84,7 +113,7 @@ module mee_return_spine #(
     end
   end
 
-  // Move the queue pointers
+  // Move the output queue pointers
   assign pop = fab_valid && fab_ready;
 
   always_ff @(posedge clk) begin
@@ -107,9 +136,9 @@ module mee_return_spine #(
   // Write the granted line
   always_ff @(posedge clk) begin
     if (any_grant) begin
-      entry_id[write_pointer]     <= {1'(PORT), pick_slice, ret_id[6*pick_slice +: 6]};
-      entry_poison[write_pointer] <= ret_poison[pick_slice];
-      entry_data[write_pointer]   <= ret_data[512*pick_slice +: 512];
+      entry_id[write_pointer]     <= {1'(PORT), pick_slice, head_id[pick_slice]};
+      entry_poison[write_pointer] <= head_poison[pick_slice];
+      entry_data[write_pointer]   <= head_data[pick_slice];
     end
   end
 

@@ -68,15 +68,30 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
 
-# Scan chains, half a cycle of their clock
+# Scan chains, half a cycle of their clock in shift and a tenth in func,
+# where they carry no chain data
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_pct = [0.0, 50.0]
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 10.0]
 load_ff = 5.0
 
 # Shift mode, every other port at the tightest functional budget

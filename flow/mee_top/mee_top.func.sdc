@@ -18,4 +18,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Ports, derates and crossings
+set scan_share 0.1
 source flow/mee_top/mee_top.interfaces.sdc

@@ -54,10 +54,12 @@ set_input_delay {*}$hclk_edge -min 0 $ahb_inputs
 set_output_delay {*}$hclk_edge -max 1250 $ahb_outputs
 set_output_delay {*}$hclk_edge -min 0 $ahb_outputs
 
-# Scan ports, half a cycle
-# Chains 0 to 17 shift on clk and chain 18 on hclk.
-set clk_half [expr {[get_property [get_clocks clk] period] / 2}]
-set hclk_half [expr {[get_property [get_clocks hclk] period] / 2}]
+# Scan ports, a share of the cycle set by the mode
+# Chains 0 to 17 shift on clk and chain 18 on hclk. Shift gives them half the
+# cycle. In func they carry no chain data, and a tenth leaves the slices'
+# chain ends, which lie anywhere along the chain, the rest of the cycle.
+set clk_half [expr {[get_property [get_clocks clk] period] * $scan_share}]
+set hclk_half [expr {[get_property [get_clocks hclk] period] * $scan_share}]
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {

@@ -647,7 +647,7 @@ module top_unit_tb;
         start = core_cycle;
         @(posedge fab_valid[0]);
         $display("  direct line reaches fab_valid %0d cycle after the slice offers it", core_cycle - start);
-        check(core_cycle - start <= 1, "spine adds only the output register");
+        check(core_cycle - start <= 2, "spine adds only its landing and output registers");
       end
     join_none
     dut.u_slice1.lines.push_back({1'b0, 1'b0, 6'd9, 512'h9});

@@ -354,7 +354,9 @@ stream of direct lines, a held line that is waiting gets the next turn after
 four direct lines in a row. A direct line leaves on ``fab_`` at most six
 ``clk`` cycles after its ``cph_line_`` transfer, counted to the cycle in which
 ``fab_valid`` rises, while ``fab_ready`` is high and each slice receives at
-most one line every two cycles. A held line has no fixed bound, but it is not
+most one line every two cycles. It takes four cycles when no other line
+competes. A direct line that follows a held line's turn in its own slice can
+take seven, which is an open fault of this revision. A held line has no fixed bound, but it is not
 starved.
 
 Lines of different ids can leave in any order. The data returned is the

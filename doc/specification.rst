@@ -223,10 +223,13 @@ waiting held line gets the next turn, and the direct line behind it leaves the
 slice three cycles after its transfer instead of two. ``hold_count`` is the
 number of lines in the hold buffer.
 
-The six-cycle bound from a ``cph_line_`` transfer to ``fab_valid`` is made of
-two cycles in the slice (three behind a held line's turn), at most two cycles
-of arbitration in the spine (the sibling's direct line and one held turn) and
-the spine's output register.
+A direct line reaches ``fab_valid`` four cycles after its ``cph_line_``
+transfer when nothing competes: two cycles in the slice, one in the spine's
+landing queue and one in its output queue. A sibling's direct line adds a
+cycle, and the bench's worst figure is five. The bound is six. A rarer case
+can take seven: a direct line that waits in its slice behind a held line's
+turn, and then in its landing queue behind that held line, the sibling's
+direct line and a held turn. That case is open.
 
 Top
 ---
@@ -246,11 +249,12 @@ buffer for the slice that ``req_sub`` names, with credits so that a request is
 read from the table only when its buffer has room. A policy write takes one
 table cycle from the request stream.
 
-The return spine merges slices 2p and 2p+1 into ``fab_`` port p with an arbiter
-in front of a two-entry output queue. The arbiter grants from the queue's own
-state, so ``fab_ready`` moves only the queue's read pointer and never reaches
-the slices' ``ret_ready`` inputs. A granted line is on ``fab_`` after the next
-edge, as with a single output register. Direct lines go ahead of held lines, the two
+The return spine merges slices 2p and 2p+1 into ``fab_`` port p. Each slice's
+lines land in a two-entry queue beside its ``ret_`` pins, whose ready is a
+flip-flop, so that no path runs from a slice's outputs through the arbiter
+back into the slice within a cycle. The arbiter works from the two landing
+queues' heads and writes a two-entry output queue. It grants from that queue's
+own state, so ``fab_ready`` moves only its read pointer. Direct lines go ahead of held lines, the two
 slices' direct lines take turns, and a waiting held line gets the next turn
 after four direct lines in a row.
 

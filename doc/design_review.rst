@@ -237,3 +237,11 @@ Findings on the specification
      - The spine grants from a two-entry output queue's own state, so
        ``fab_ready`` only moves the read pointer.
      - Top placement run; ``test=workload`` (latency and rate unchanged)
+   * - S11
+     - A held line takes its turn in a slice, and the direct line behind it
+       leaves the slice a cycle late. In the spine's landing queue it then waits
+       behind that held line, the sibling's direct line and a held turn, and
+       reaches ``fab_valid`` seven cycles after its transfer.
+     - medium
+     - None yet. The case is listed as open. The bench's worst figure is five.
+     - Reasoning only; no bench run reaches it

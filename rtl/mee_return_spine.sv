@@ -40,15 +40,19 @@ module mee_return_spine #(
   logic         held_turn;
   logic [2:0]   direct_run;
 
-  // Output queue
-  logic [1:0]   entry_valid;
-  logic [7:0]   entry_id [2];
-  logic [1:0]   entry_poison;
-  logic [511:0] entry_data [2];
-  logic         write_pointer;
-  logic         read_pointer;
-  logic         space;
+  // Output register and its skid register
+  logic         skid_valid;
+  logic [7:0]   skid_id;
+  logic         skid_poison;
+  logic [511:0] skid_data;
+  logic [7:0]   grant_id;
+  logic         grant_poison;
+  logic [511:0] grant_data;
   logic         pop;
+  logic         out_free;
+  logic         out_from_skid;
+  logic         out_from_grant;
+  logic         skid_load;
 
   // Land each slice's lines next to its pins, so that arbitration works from
   // the top's own registers
@@ -85,10 +89,11 @@ module mee_return_spine #(
     end
   end
 
-  // Grant from the output queue's own state, so that fab_ready reaches only
-  // the read side
-  assign space       = reset_n && !entry_valid[write_pointer];
-  assign any_grant   = space && head_valid != 2'b00;
+  // Grant only while the skid register is empty, which the arbiter knows
+  // from a flip-flop, so that fab_ready reaches only the output register's
+  // load enable. During reset the landing queues are empty, so nothing is
+  // granted.
+  assign any_grant   = !skid_valid && head_valid != 2'b00;
   assign head_pop[0] = any_grant && !pick_slice;
   assign head_pop[1] = any_grant && pick_slice;
 
@@ -113,39 +118,39 @@ module mee_return_spine #(
     end
   end
 
-  // Move the output queue pointers
-  assign pop = fab_valid && fab_ready;
+  // Select the granted line
+  assign grant_id     = {1'(PORT), pick_slice, head_id[pick_slice]};
+  assign grant_poison = head_poison[pick_slice];
+  assign grant_data   = head_data[pick_slice];
+
+  // Move lines into the output register, from the skid register first
+  assign pop            = fab_valid && fab_ready;
+  assign out_free       = !fab_valid || fab_ready;
+  assign out_from_skid  = skid_valid && out_free;
+  assign out_from_grant = any_grant && out_free;
+  assign skid_load      = any_grant && !out_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_valid   <= '0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      fab_valid  <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      if (any_grant) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
-      end
+      fab_valid  <= out_from_skid || out_from_grant || (fab_valid && !pop);
+      skid_valid <= skid_load || (skid_valid && !out_from_skid);
     end
   end
 
-  // Write the granted line
   always_ff @(posedge clk) begin
-    if (any_grant) begin
-      entry_id[write_pointer]     <= {1'(PORT), pick_slice, head_id[pick_slice]};
-      entry_poison[write_pointer] <= head_poison[pick_slice];
-      entry_data[write_pointer]   <= head_data[pick_slice];
+    if (out_free) begin
+      fab_id     <= skid_valid ? skid_id : grant_id;
+      fab_poison <= skid_valid ? skid_poison : grant_poison;
+      fab_data   <= skid_valid ? skid_data : grant_data;
+    end
+    if (skid_load) begin
+      skid_id     <= grant_id;
+      skid_poison <= grant_poison;
+      skid_data   <= grant_data;
     end
   end
-
-  // Drive the port from the queue head
-  assign fab_valid  = entry_valid[read_pointer];
-  assign fab_id     = entry_id[read_pointer];
-  assign fab_poison = entry_poison[read_pointer];
-  assign fab_data   = entry_data[read_pointer];
 
 endmodule

@@ -44,6 +44,7 @@
       "rtl/mee_reset_tree.sv",
       "rtl/mee_return_landing.sv",
       "rtl/mee_return_spine.sv",
+      "rtl/mee_spine_lane.sv",
       "rtl/mee_sram_256x32.sv",
       "rtl/mee_status_link.sv",
       "rtl/mee_sync2.sv",

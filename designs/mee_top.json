@@ -16,6 +16,7 @@
     "rtl/mee_return_landing.sv",
     "rtl/mee_return_spine.sv",
     "rtl/mee_slice.sv",
+    "rtl/mee_spine_lane.sv",
     "rtl/mee_sram_128x64.sv",
     "rtl/mee_sram_256x128.sv",
     "rtl/mee_sram_256x32.sv",

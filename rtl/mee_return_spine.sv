@@ -40,19 +40,17 @@ module mee_return_spine #(
   logic         held_turn;
   logic [2:0]   direct_run;
 
-  // Output register and its skid register
-  logic         skid_valid;
-  logic [7:0]   skid_id;
-  logic         skid_poison;
-  logic [511:0] skid_data;
-  logic [7:0]   grant_id;
-  logic         grant_poison;
-  logic [511:0] grant_data;
+  // Output queue
+  localparam int LANES = 16;
+  localparam int LANE_WIDTH = 512 / LANES;
+
+  logic [1:0]   entry_valid;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         space;
   logic         pop;
-  logic         out_free;
-  logic         out_from_skid;
-  logic         out_from_grant;
-  logic         skid_load;
+  logic [8:0]   grant_tag;
+  logic [511:0] grant_data;
 
   // Land each slice's lines next to its pins, so that arbitration works from
   // the top's own registers
@@ -89,11 +87,9 @@ module mee_return_spine #(
     end
   end
 
-  // Grant only while the skid register is empty, which the arbiter knows
-  // from a flip-flop, so that fab_ready reaches only the output register's
-  // load enable. During reset the landing queues are empty, so nothing is
-  // granted.
-  assign any_grant   = !skid_valid && head_valid != 2'b00;
+  // Grant from the output queue's own state
+  assign space       = !entry_valid[write_pointer];
+  assign any_grant   = space && head_valid != 2'b00;
   assign head_pop[0] = any_grant && !pick_slice;
   assign head_pop[1] = any_grant && pick_slice;
 
@@ -119,38 +115,58 @@ module mee_return_spine #(
   end
 
   // Select the granted line
-  assign grant_id     = {1'(PORT), pick_slice, head_id[pick_slice]};
-  assign grant_poison = head_poison[pick_slice];
-  assign grant_data   = head_data[pick_slice];
+  assign grant_tag  = {1'(PORT), pick_slice, head_id[pick_slice], head_poison[pick_slice]};
+  assign grant_data = head_data[pick_slice];
 
-  // Move lines into the output register, from the skid register first
-  assign pop            = fab_valid && fab_ready;
-  assign out_free       = !fab_valid || fab_ready;
-  assign out_from_skid  = skid_valid && out_free;
-  assign out_from_grant = any_grant && out_free;
-  assign skid_load      = any_grant && !out_free;
+  // Move the queue pointers
+  assign pop = fab_valid && fab_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fab_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid   <= '0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      fab_valid  <= out_from_skid || out_from_grant || (fab_valid && !pop);
-      skid_valid <= skid_load || (skid_valid && !out_from_skid);
+      if (any_grant) begin
+        entry_valid[write_pointer] <= 1'b1;
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      fab_id     <= skid_valid ? skid_id : grant_id;
-      fab_poison <= skid_valid ? skid_poison : grant_poison;
-      fab_data   <= skid_valid ? skid_data : grant_data;
-    end
-    if (skid_load) begin
-      skid_id     <= grant_id;
-      skid_poison <= grant_poison;
-      skid_data   <= grant_data;
-    end
+  assign fab_valid = entry_valid[read_pointer];
+
+  // Store the queue in lanes, each with its own copy of the read pointer, so
+  // that fab_ready drives a few pointer flops and each pin is one select away
+  // from its flops
+  mee_spine_lane #(
+    .WIDTH (9)
+  ) u_tag_lane (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .write_enable  (any_grant),
+    .write_pointer (write_pointer),
+    .write_data    (grant_tag),
+    .pop           (pop),
+    .read_data     ({fab_id, fab_poison})
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    mee_spine_lane #(
+      .WIDTH (LANE_WIDTH)
+    ) u_lane (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .write_enable  (any_grant),
+      .write_pointer (write_pointer),
+      .write_data    (grant_data[LANE_WIDTH*lane +: LANE_WIDTH]),
+      .pop           (pop),
+      .read_data     (fab_data[LANE_WIDTH*lane +: LANE_WIDTH])
+    );
   end
 
 endmodule

@@ -19,6 +19,7 @@ verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style 
   "$root/rtl/mee_policy_steer.sv" \
   "$root/rtl/mee_return_spine.sv" \
   "$root/rtl/mee_return_landing.sv" \
+  "$root/rtl/mee_spine_lane.sv" \
   "$root/rtl/mee_reset_tree.sv" \
   "$root/rtl/mee_reset_stage.sv" \
   "$root/rtl/mee_sync2.sv" \

@@ -83,7 +83,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the locked-limits comparison, the model self-tests, the unit tests,
 `signoff run --only lock,design,bench,mutants` at both levels, the slice flow
 through global placement with its checks and `signoff run --early` at both
-levels. It takes about 25 minutes on 15 cores.
+levels. It took 30 minutes on this machine's 15 cores in a clean clone.
 
 | Target | What it does |
 |---|---|

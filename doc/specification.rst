@@ -254,7 +254,10 @@ lines land in a two-entry queue beside its ``ret_`` pins, whose ready is a
 flip-flop, so that no path runs from a slice's outputs through the arbiter
 back into the slice within a cycle. The arbiter works from the two landing
 queues' heads and writes a two-entry output queue. It grants from that queue's
-own state, so ``fab_ready`` moves only its read pointer. Direct lines go ahead of held lines, the two
+own state, so ``fab_ready`` moves only its read pointer. The output queue is
+stored in sixteen lanes of 32 bits, each with its own copy of the read
+pointer, so that ``fab_ready`` drives a few flip-flops and every ``fab_data``
+pin is one select from its flip-flops. Direct lines go ahead of held lines, the two
 slices' direct lines take turns, and a waiting held line gets the next turn
 after four direct lines in a row.
 
@@ -300,9 +303,10 @@ and verify unit, the 16 stored MACs and tag line addresses of the pending-write
 table, the tag line compares of the tracker and the table against every lookup
 and both victim candidates, and 896 line-state flip-flops. The planned slice
 size is therefore corrected to the measured 77,000 cells. The top's own logic
-synthesizes to 17,900 cells (run ``top-place-4``), of which 3,213 are
-flip-flops and 3,134 buffers. The spine's two-entry output queues take 2,048 of
-the flip-flops, so the top's planned size is corrected to 18,000 cells.
+synthesizes to 35,936 cells (run ``top-place-7``), of which 7,433 are
+flip-flops and 2,919 buffers. The spines' landing and output queues, which
+timing needs (see "Top"), take 6,144 of the flip-flops, so the top's planned
+size is corrected to 36,000 cells.
 
 Floorplan
 ---------
@@ -332,7 +336,7 @@ fit between the reserved tracks. Spares take 3% of the cell area in 165
 groups on a regular grid, and four scan chains of about 2,444 flip-flops each
 are stitched by location, spare flip-flops included.
 
-The top places the four slices R0 in one row along its south edge, 6.48 um
+The top places the four slices R0 in one row along its south edge, 6.264 um
 apart, under a strip of rows for its own logic. A mirrored slice would put its
 M3 and M5 pins off the top's tracks. The top routes on M1 to M7 and joins the
 slices' M6 straps from M7 straps.

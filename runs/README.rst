@@ -72,3 +72,39 @@ ideal clocks, so every figure here is an estimate.
      - not run
      - not run
      - 
+   * - ``top-place-4``
+     - top
+     - detailed placement
+     - -328.1
+     - -455,200
+     - 
+     - not run
+     - not run
+     - 
+   * - ``top-place-5``
+     - top
+     - detailed placement
+     - -115.7
+     - -68,900
+     - 
+     - not run
+     - not run
+     - 
+   * - ``top-place-6``
+     - top
+     - detailed placement
+     - -153.8
+     - -243,000
+     - 
+     - not run
+     - not run
+     - 
+   * - ``top-place-7``
+     - top
+     - detailed placement
+     - -20.2
+     - -208
+     - 
+     - not run
+     - not run
+     - 35,936 cells of its own

@@ -53,3 +53,8 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(ROOT)/flow/mee_top/pdn.tcl
 $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(ROOT)/flow/mee_top/place.tcl
 	cd $(ROOT) && $(OPENROAD) flow/mee_top/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
 	test -f $@
+
+# Picture of the placed top
+image: $(BUILD)/4_place.odb
+	echo 'read_db $(BUILD)/4_place.odb; write_def $(BUILD)/4_place.def' | $(OPENROAD)
+	SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON_EXE) $(ROOT)/flow/mee_top/image.py $(BUILD)/4_place.def $(BUILD)/mee_top_placed.png

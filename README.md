@@ -12,10 +12,15 @@ hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 
 ![Placed slice, run slice-place-2](runs/images/slice-place-2.png)
 
+![Placed top, run top-place-7](runs/images/top-place-7.png)
+
 The placed slice (run `slice-place-2`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,230 memory-side
-and cipher pins. The picture comes from `make -C flow/mee_slice image`.
+and cipher pins. Below it, the placed top (run `top-place-7`): four R0 slices
+in a row under the strip of the top's own logic, with the policy table in the
+middle. The pictures come from `make -C flow/mee_slice image` and
+`make -f flow/mee_top/Makefile image`.
 
 ## Targets and results
 
@@ -27,16 +32,16 @@ clocks and the SRAMs' typical-only views.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -2.8 ps placed (target for this stage: -45 ps) | `slice-place-2` |
-| Core clock at the top | 892 ps | TOP_WNS | `top-place-4` |
+| Core clock at the top | 892 ps | top WNS -20.2 ps placed (target for this stage: -45 ps) | `top-place-7` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
 | Slice utilization and aspect | 48%, 3:2 | 48.66%, 262.44 x 174.96 um core | `slice-place-2` |
 | SLVT share | at most 25% of cells | 0.4% in the slice | `slice-place-2` |
 | Spares | 3% of cell area, spread evenly | 3%, 165 groups on a grid, 330 spare flops in the chains | `slice-place-2` |
-| Channels between slices | at most 12 um | 6.48 um | `top-place-4` |
+| Channels between slices | at most 12 um | 6.264 um, every slice pin on a top track | `top-place-7` |
 | Slice size | 25,000 cells planned | 76,645 cells synthesized | `slice-synth-1` |
-| Top size, own logic | 12,000 cells planned | 17,900 cells synthesized | `top-place-4` |
+| Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Static IR drop | 2% slice, 1% top | not run | |

@@ -66,10 +66,13 @@ $(STAGES)/place.odb: $(STAGES)/gplace.odb place.tcl $(COMMON)
 	$(call stage,place)
 
 image: $(WORK)/mee_slice_placed.png
-$(WORK)/mee_slice_placed.png: $(STAGES)/place.odb image.py
+$(WORK)/mee_slice_placed.png: $(STAGES)/place.odb $(COMMON_DIR)/placement_image.py
 	@echo "== image: DEF from openroad, picture from klayout"
 	echo 'read_db $(STAGES)/place.odb; write_def $(WORK)/place.def' | openroad -threads $(THREADS) -exit -no_init -no_splash
-	$(PYTHON_EXE) image.py $(WORK)/place.def $@
+	$(PYTHON_EXE) $(COMMON_DIR)/placement_image.py $(WORK)/place.def $@ 2400 1600 \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,$(subst VT,,$(ASAP7_USE_VT) $(REPAIR_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 abstract: $(STAGES)/place.odb abstract.tcl timing_view.tcl
 	$(call stage,abstract)

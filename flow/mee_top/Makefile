@@ -57,4 +57,7 @@ $(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(ROOT)/flow/mee_top/place.tcl
 # Picture of the placed top
 image: $(BUILD)/4_place.odb
 	echo 'read_db $(BUILD)/4_place.odb; write_def $(BUILD)/4_place.def' | $(OPENROAD)
-	SLICE_VIEWS=$(SLICE_VIEWS) $(PYTHON_EXE) $(ROOT)/flow/mee_top/image.py $(BUILD)/4_place.def $(BUILD)/mee_top_placed.png
+	$(PYTHON_EXE) $(ROOT)/flow/common/placement_image.py $(BUILD)/4_place.def $(BUILD)/mee_top_placed.png 2400 520 \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(SLICE_VIEWS)/mee_slice.lef

@@ -1,23 +1,17 @@
-# Slice placement picture
+# Placement picture
 
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-platform = os.environ["PLATFORM_DIR"]
-def_file, png_file = sys.argv[1], sys.argv[2]
+def_file, png_file, width, height = sys.argv[1:5]
+lef_files = sys.argv[5:]
 
 # Read the placed DEF over the technology, cell and macro LEFs
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
-vts = [vt.replace("VT", "") for vt in (os.environ["ASAP7_USE_VT"] + " " + os.environ["REPAIR_VT"]).split()]
-config.lef_files = (
-    [f"{platform}/lef/asap7_tech_1x_201209.lef"]
-    + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts]
-    + [f"{platform}/lef/{macro}.lef" for macro in os.environ["SLICE_MACROS"].split()]
-)
+config.lef_files = lef_files
 config.produce_cell_outlines = True
 config.read_lef_with_def = False
 config.macro_resolution_mode = 1
@@ -25,7 +19,7 @@ layout = db.Layout()
 print(f"Reading {def_file}")
 layout.read(def_file, options)
 
-# Draw cell and macro outlines and signal pins
+# Draw cell and macro outlines and pins
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.clear_layers()
@@ -41,5 +35,5 @@ view.set_config("text-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.max_hier_levels = 2
 view.zoom_fit()
-view.save_image(png_file, 2400, 1600)
+view.save_image(png_file, int(width), int(height))
 print(f"Wrote {png_file}")

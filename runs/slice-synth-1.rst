@@ -3,6 +3,9 @@ slice-synth-1: first synthesis of the slice
 
 The first ORFS synthesis of ``mee_slice`` at the WC corner, with
 ``TWEAK_DIGIT`` at 32, hierarchical so that cells can be counted per module.
+It ran on the RTL of commit a264f25 with the tweak unit's body as it stood
+just before commit b44991b. The synthesis of run ``slice-place-2``, on the
+slice RTL as committed since b44991b, counted 77,124 cells.
 
 .. list-table::
    :header-rows: 1

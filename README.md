@@ -47,8 +47,9 @@ clocks and the SRAMs' typical-only views.
 | Static IR drop | 2% slice, 1% top | not run | |
 | Hold, routing, DRC, LVS | clean | not run | |
 
-The figures come from runs on the RTL as committed here; the runs are recorded
-in `runs/`.
+The slice figures come from runs on the slice RTL of commit b44991b, which has
+not changed since, and the top figures from the RTL of commit eacda89. The
+runs are recorded in `runs/`.
 
 ## Status
 

@@ -119,6 +119,8 @@ module mee_verify (
 
   // Output register control
   logic         ret_free;
+  logic         direct_pick;
+  logic         held_pick;
   logic         direct_load;
   logic         held_load;
 
@@ -151,12 +153,17 @@ module mee_verify (
       direct_poison = 1'b1;
   end
 
-  // Arbitrate the output register
+  // Arbitrate the output register. The pick is made from registered state
+  // alone, and ret_ready only gates the load at the end, because it arrives
+  // late from the top and the load enable fans out to every data bit.
   assign ret_free = !ret_valid | ret_ready;
   assign held_waiting = |release_candidates;
   assign held_turn = held_waiting & (direct_streak_q == 3'd4);
-  assign direct_load = ret_free & direct_ready & (commit_q | !held_turn);
-  assign held_load = ret_free & release_valid_q & !commit_q & !commit_now & (held_turn | !direct_ready);
+  assign direct_pick = direct_ready & (commit_q | !held_turn);
+  assign held_pick = release_valid_q & !commit_q & !(line_valid_q & line_first_q & direct_capable & !held_turn)
+                   & (held_turn | !direct_ready);
+  assign direct_load = ret_free & direct_pick;
+  assign held_load = ret_free & held_pick;
   assign line_leaves = direct_load | hold_commit;
 
   // Commit a new direct line to the output register two edges after its
@@ -371,16 +378,11 @@ module mee_verify (
   end
 
   always_ff @(posedge clk) begin
-    if (direct_load) begin
-      ret_id <= line_id_q;
-      ret_poison <= direct_poison;
-      ret_held <= 1'b0;
-      ret_data <= line_data_q;
-    end else if (held_load) begin
-      ret_id <= release_id_q;
-      ret_poison <= id_held_poison[release_id_q];
-      ret_held <= 1'b1;
-      ret_data <= {hold_high_data, hold_low_data};
+    if (ret_free & (direct_pick | held_pick)) begin
+      ret_id <= direct_pick ? line_id_q : release_id_q;
+      ret_poison <= direct_pick ? direct_poison : id_held_poison[release_id_q];
+      ret_held <= !direct_pick;
+      ret_data <= direct_pick ? line_data_q : {hold_high_data, hold_low_data};
     end
   end
 

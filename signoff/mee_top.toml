@@ -143,3 +143,9 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "in shift the reset synchronizer flops are chain members, so the pins reach them only through the scan mux data input, which scan_en deselects"
+
+# Return spine held-turn counter
+[[coverage.exclude]]
+module = "mee_return_spine"
+text = ["end else if (direct_run != HELD_TURN_AFTER) begin"]
+reason = "once direct_run reaches HELD_TURN_AFTER with a held line waiting, held_due forces the held turn, so a direct grant never meets a full count and the saturating arm is unreachable from any input"

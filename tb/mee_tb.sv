@@ -1369,7 +1369,6 @@ module mee_tb;
   task automatic ahb_bus_cycle(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                input bit [2:0] size, input bit immediate,
                                output bit [31:0] rdata, output int resp, output int waits);
-    bit error_first;
     if (!immediate) begin
       @(negedge hclk);
       while (!hresetn || !nxt_hresetn)
@@ -1394,10 +1393,15 @@ module mee_tb;
       end
     end
     address_hold_cycles = waits;
-
-    // Data phase
     nxt_hsel = 0;
     nxt_htrans = 2'b00;
+    ahb_data_phase(addr, wdata, rdata, resp, waits);
+  endtask
+
+  // Finish an access whose address phase is taken on the coming edge
+  task automatic ahb_data_phase(input bit [11:0] addr, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output int resp, output int waits);
+    bit error_first;
     nxt_hwdata = wdata;
     rdata = '0;
     resp = AHB_OKAY;
@@ -1431,6 +1435,62 @@ module mee_tb;
         break;
       end
     end
+  endtask
+
+  // Run two word accesses back to back. The second address phase is driven
+  // through the first data phase, so that the edge ending the first takes it.
+  task automatic ahb_pair(input bit write_first, input bit [11:0] addr_first, input bit [31:0] wdata_first,
+                          input bit write_second, input bit [11:0] addr_second, input bit [31:0] wdata_second,
+                          output bit [31:0] rdata, output int resp_first, output int resp_second,
+                          output int waits_second);
+    bit [31:0] rdata_first;
+    int waits_first;
+    @(negedge hclk);
+    while (!hresetn || !nxt_hresetn)
+      @(negedge hclk);
+
+    // Present the first address phase
+    nxt_hsel = 1;
+    nxt_htrans = 2'b10;
+    nxt_haddr = addr_first;
+    nxt_hwrite = write_first;
+    nxt_hsize = 3'd2;
+    nxt_hready = 1;
+    waits_first = 0;
+    @(negedge hclk);
+    while (!ahb_hready) begin
+      @(negedge hclk);
+      waits_first++;
+      if (waits_first > 400) begin
+        fail($sformatf("HREADY stayed low before the access to %h", addr_first));
+        break;
+      end
+    end
+
+    // Hold the second address through the first data phase
+    nxt_haddr = addr_second;
+    nxt_hwrite = write_second;
+    ahb_data_phase(addr_first, wdata_first, rdata_first, resp_first, waits_first);
+    nxt_hsel = 0;
+    nxt_htrans = 2'b00;
+    ahb_data_phase(addr_second, wdata_second, rdata, resp_second, waits_second);
+  endtask
+
+  // Run a back-to-back pair and check both responses and the second read's data
+  task automatic pair_expect(bit write_first, bit [11:0] addr_first, bit [31:0] wdata_first,
+                             bit write_second, bit [11:0] addr_second, bit [31:0] value, bit [31:0] mask,
+                             int resp_first_expected, int resp_second_expected, output int waits);
+    bit [31:0] data;
+    int resp_first;
+    int resp_second;
+    ahb_pair(write_first, addr_first, wdata_first, write_second, addr_second, value, data, resp_first,
+             resp_second, waits);
+    if (resp_first != resp_first_expected || resp_second != resp_second_expected)
+      fail($sformatf("accesses to %h and %h back to back ended with responses %0d and %0d, expected %0d and %0d",
+                     addr_first, addr_second, resp_first, resp_second, resp_first_expected, resp_second_expected));
+    else if (!write_second && resp_second == AHB_OKAY && (data & mask) != (value & mask))
+      fail($sformatf("register %h read right after an access to %h returns %h, expected %h under mask %h",
+                     addr_second, addr_first, data, value, mask));
   endtask
 
   task automatic reg_write(bit [11:0] addr, bit [31:0] data);
@@ -1981,6 +2041,9 @@ module mee_tb;
   task automatic test_directed();
     bit [30:0] addr;
     bit [511:0] masks [$];
+    int waits;
+    int pair_waits_min;
+    int pair_waits_max;
 
     // Check reset values
     note("register reset values");
@@ -2018,6 +2081,36 @@ module mee_tb;
     reg_write(REG_UNIT, 32'h0000_0005);
     reg_expect(REG_UNIT, 32'h5, 32'h7);
     reg_write(REG_UNIT, 32'h0000_0000);
+
+    // Run accesses back to back, the second taken on the edge that ends the first
+    note("back-to-back register accesses");
+    pair_expect(1'b1, REG_POLICY_INDEX, {24'h0, KID_SPARE}, 1'b0, REG_POLICY_INDEX, {24'h0, KID_SPARE}, 32'hFF,
+                AHB_OKAY, AHB_OKAY, waits);
+    if (waits != 0)
+      fail($sformatf("POLICY_INDEX read right after its write took %0d wait states", waits));
+    pair_expect(1'b1, REG_POLICY_DATA, 32'h5A5A_0002, 1'b0, REG_POLICY_DATA, 32'h5A5A_0002, '1,
+                AHB_OKAY, AHB_OKAY, waits);
+    policy[KID_SPARE] = 32'h5A5A_0002;
+    pair_expect(1'b0, REG_ID, 32'h0, 1'b0, REG_TAG_BASE, {29'h0, tag_base_model}, 32'h7, AHB_OKAY, AHB_OKAY, waits);
+    pair_expect(1'b1, REG_TAG_BASE, {29'h0, tag_base_model}, 1'b0, REG_ID, ID_VALUE, '1, AHB_OKAY, AHB_OKAY, waits);
+    if (waits != 0)
+      fail($sformatf("ID read right after a core write took %0d wait states", waits));
+    pair_expect(1'b0, UNMAPPED[0], 32'h0, 1'b0, REG_UNIT, {29'h0, unit_model}, 32'h7, AHB_ERROR, AHB_OKAY, waits);
+    pair_expect(1'b0, REG_UNIT, 32'h0, 1'b1, UNMAPPED[4], 32'h0, 32'h0, AHB_OKAY, AHB_ERROR, waits);
+
+    // Write then read a core register at each phase between the clocks,
+    // which repeats every five hclk cycles
+    pair_waits_min = 1000;
+    pair_waits_max = 0;
+    for (int k = 0; k < 10; k++) begin
+      hclk_cycles(k);
+      pair_expect(1'b1, REG_UNIT, 32'(k), 1'b0, REG_UNIT, 32'(k), 32'h7, AHB_OKAY, AHB_OKAY, waits);
+      unit_model = 3'(k);
+      pair_waits_min = waits < pair_waits_min ? waits : pair_waits_min;
+      pair_waits_max = waits > pair_waits_max ? waits : pair_waits_max;
+    end
+    note($sformatf("core read right after a core write took %0d to %0d wait states", pair_waits_min, pair_waits_max));
+    set_unit(3'd0);
 
     // Victim choice in one set of each slice
     knobs_fast(6);
@@ -2596,6 +2689,7 @@ module mee_tb;
   task automatic test_reset_sweep();
     bit [31:0] data;
     int resp;
+    int resp_first;
     int waits;
     bit [2:0] value;
 
@@ -2668,6 +2762,28 @@ module mee_tb;
         set_unit(value);
         reg_expect(REG_UNIT, {29'h0, value}, 32'h7);
       end
+
+    // Assert rst_n in each cycle of a core read that waits behind a write
+    note("rst_n across back-to-back core commands");
+    for (int offset = 0; offset < 24; offset++) begin
+      value = 3'(urand(1, 7));
+      fork
+        ahb_pair(1'b1, REG_UNIT, {29'h0, value}, 1'b0, REG_UNIT, 32'h0, data, resp_first, resp, waits);
+        begin
+          @(posedge hclk);
+          clk_cycles(8 + offset);
+          core_reset(16);
+        end
+      join
+      check_command_response(resp, $sformatf("UNIT read behind a write with rst_n at cycle %0d", 8 + offset));
+      if (resp == AHB_OKAY && data[2:0] != 0 && data[2:0] != value)
+        fail($sformatf("UNIT read behind a write of %0d returned %0d across rst_n", value, data[2:0]));
+      wait_core_ready();
+      reg_read(REG_UNIT, data);
+      if (data[2:0] != 0 && data[2:0] != value)
+        fail($sformatf("UNIT reads %0d after rst_n, expected 0 or %0d", data[2:0], value));
+      unit_model = data[2:0];
+    end
     set_unit(3'd0);
     bring_up();
   endtask

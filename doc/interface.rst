@@ -49,7 +49,8 @@ Clocks and resets
        the top's ``hclk`` chain
    * - ``scan_out[18:0]``
      - out
-     - Scan chain outputs, in the same order
+     - Scan chain outputs, in the same order. Chains 0 to 15 read 0 while
+       ``test_mode`` is 0
 
 Each reset pin enters a synchronizer in its own clock domain, so the clock must
 run while the reset is asserted. ``rst_n`` must be held low for at least 16

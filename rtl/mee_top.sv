@@ -303,6 +303,7 @@ module mee_top (
   logic [3:0]    ret_poison;
   logic [3:0]    ret_held;
   logic [2047:0] ret_data;
+  logic [15:0]   slice_scan_out;
 
   for (genvar p = 0; p < 2; p++) begin : g_spine
     mee_return_spine #(
@@ -324,8 +325,13 @@ module mee_top (
     );
   end
 
-  // Place the slices
+  // Hold the slices' chain ends low outside test mode. A chain end toggles
+  // with its flop in functional mode, and the route from the far slices to
+  // the scan_out ports is longer than a functional port budget allows.
+  assign scan_out[15:0] = slice_scan_out & {16{test_mode}};
   assign scan_out[18:16] = 3'b000;
+
+  // Place the slices
 
   mee_slice u_slice0 (
     .clk            (clk),
@@ -333,7 +339,7 @@ module mee_top (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0]),
+    .scan_out       (slice_scan_out[3:0]),
     .cfg_slice      (2'd0),
     .cfg_unit       (cfg_unit),
     .cfg_tag_base   (cfg_tag_base),
@@ -395,7 +401,7 @@ module mee_top (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4]),
+    .scan_out       (slice_scan_out[7:4]),
     .cfg_slice      (2'd1),
     .cfg_unit       (cfg_unit),
     .cfg_tag_base   (cfg_tag_base),
@@ -457,7 +463,7 @@ module mee_top (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8]),
+    .scan_out       (slice_scan_out[11:8]),
     .cfg_slice      (2'd2),
     .cfg_unit       (cfg_unit),
     .cfg_tag_base   (cfg_tag_base),
@@ -519,7 +525,7 @@ module mee_top (
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12]),
+    .scan_out       (slice_scan_out[15:12]),
     .cfg_slice      (2'd3),
     .cfg_unit       (cfg_unit),
     .cfg_tag_base   (cfg_tag_base),

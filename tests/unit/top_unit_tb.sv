@@ -886,7 +886,11 @@ module top_unit_tb;
     step("scan");
     scan_in = 19'h5A5A5;
     #1;
-    check(scan_out[15:0] == 16'hA5A5 && scan_out[18:16] == 3'b000, "slice chains reach scan_out");
+    check(scan_out == 19'h0, "chain ends held low outside test mode");
+    test_mode = 1'b1;
+    #1;
+    check(scan_out[15:0] == 16'hA5A5 && scan_out[18:16] == 3'b000, "slice chains reach scan_out in test mode");
+    test_mode = 1'b0;
 
     if (errors == 0) begin
       $display("TOP UNIT PASS");

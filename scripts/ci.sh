@@ -36,8 +36,8 @@ flow_steps() {
 
 # Functional sign-off of both levels
 function_steps() {
-  step slice_function signoff run signoff/mee_slice.toml -j 8 --only lock,design,bench,mutants --out build/ci/slice_function
-  step top_function signoff run signoff/mee_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/top_function
+  step slice_function signoff run signoff/mee_slice.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/slice_function
+  step top_function signoff run signoff/mee_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/top_function
 }
 
 step lock signoff lock

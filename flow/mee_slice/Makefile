@@ -17,7 +17,27 @@ export COMMON_DIR = $(PROJECT_DIR)/flow/common
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SLICE_DIR)/config.mk WORK_HOME=$(WORK) \
        NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
-COMMON = $(COMMON_DIR)/libraries.tcl $(COMMON_DIR)/stage.tcl config.mk mee_slice.func.sdc mee_slice.ports.sdc
+SHELL = /bin/bash
+STAMP_DIR = $(WORK)/stamps
+include $(COMMON_DIR)/stamp.mk
+
+# Stage inputs, by content
+COMMON = $(COMMON_DIR)/libraries.tcl $(COMMON_DIR)/stage.tcl mee_slice.func.sdc mee_slice.ports.sdc
+synth_INPUTS     = $(VERILOG_FILES) mee_slice.synth.sdc
+synth_SETTINGS   = SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE \
+                   ADDER_MAP_FILE SYNTH_ARGS ABC_CLOCK_PERIOD_IN_PS SLICE_DONT_USE SLICE_MACROS
+floorplan_INPUTS = floorplan.tcl $(COMMON)
+pdn_INPUTS       = pdn.tcl $(COMMON)
+spares_INPUTS    = spares.tcl $(COMMON)
+scan_INPUTS      = scan.tcl $(COMMON)
+gplace_INPUTS    = gplace.tcl $(COMMON)
+place_INPUTS     = place.tcl $(COMMON)
+cts_INPUTS       = cts.tcl $(COMMON)
+grt_INPUTS       = grt.tcl $(COMMON)
+route_INPUTS     = route.tcl $(COMMON)
+final_INPUTS     = final.tcl $(COMMON)
+gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
+views_INPUTS     = abstract.tcl timing_view.tcl $(COMMON)
 
 # Run an openroad stage and keep its log
 define stage
@@ -26,44 +46,89 @@ define stage
 	@start=$$(date +%s); \
 	openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
 	status=$${PIPESTATUS[0]}; \
-	echo "== $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "== $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.log; \
 	exit $$status
 endef
 
-SHELL = /bin/bash
-
-.PHONY: all synth floorplan pdn spares scan gplace place image abstract check ci-checks clean-stages
-all: place
+.PHONY: all synth floorplan pdn spares scan gplace place cts grt route final gds views image routed-image \
+        check ci-checks ci-views clean-stages
+all: gds views routed-image
 
 synth: $(SYNTH_ODB)
-$(SYNTH_ODB): $(VERILOG_FILES) config.mk mee_slice.synth.sdc
+$(SYNTH_ODB): $(call stamp,synth)
 	@echo "== synth: ORFS synthesis at WC"
 	@start=$$(date +%s); $(ORFS) synth; status=$$?; \
 	echo "== synth: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 floorplan: $(STAGES)/floorplan.odb
-$(STAGES)/floorplan.odb: $(SYNTH_ODB) floorplan.tcl $(COMMON)
+$(STAGES)/floorplan.odb: $(SYNTH_ODB) $(call stamp,floorplan)
 	$(call stage,floorplan)
 
 pdn: $(STAGES)/pdn.odb
-$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb pdn.tcl $(COMMON)
+$(STAGES)/pdn.odb: $(STAGES)/floorplan.odb $(call stamp,pdn)
 	$(call stage,pdn)
 
 spares: $(STAGES)/spares.odb
-$(STAGES)/spares.odb: $(STAGES)/pdn.odb spares.tcl $(COMMON)
+$(STAGES)/spares.odb: $(STAGES)/pdn.odb $(call stamp,spares)
 	$(call stage,spares)
 
 scan: $(STAGES)/scan.odb
-$(STAGES)/scan.odb: $(STAGES)/spares.odb scan.tcl $(COMMON)
+$(STAGES)/scan.odb: $(STAGES)/spares.odb $(call stamp,scan)
 	$(call stage,scan)
 
 gplace: $(STAGES)/gplace.odb
-$(STAGES)/gplace.odb: $(STAGES)/scan.odb gplace.tcl $(COMMON)
+$(STAGES)/gplace.odb: $(STAGES)/scan.odb $(call stamp,gplace)
 	$(call stage,gplace)
 
 place: $(STAGES)/place.odb
-$(STAGES)/place.odb: $(STAGES)/gplace.odb place.tcl $(COMMON)
+$(STAGES)/place.odb: $(STAGES)/gplace.odb $(call stamp,place)
 	$(call stage,place)
+
+cts: $(STAGES)/cts.odb
+$(STAGES)/cts.odb: $(STAGES)/place.odb $(call stamp,cts)
+	$(call stage,cts)
+
+grt: $(STAGES)/grt.odb
+$(STAGES)/grt.odb: $(STAGES)/cts.odb $(call stamp,grt)
+	$(call stage,grt)
+
+route: $(STAGES)/route.odb
+$(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
+	$(call stage,route)
+
+# Fill, final database, netlist, DEF and parasitics
+final: $(WORK)/final.odb
+$(WORK)/final.odb: $(STAGES)/route.odb $(call stamp,final)
+	$(call stage,final)
+
+gds: $(WORK)/final.gds
+$(WORK)/final.gds: $(WORK)/final.odb $(call stamp,gds)
+	@echo "== gds: DEF streamed with the cell GDS by klayout"
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' bash $(COMMON_DIR)/stream_gds.sh mee_slice $(WORK)/final.def $@ $(WORK)/gds \
+	  "$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(subst VT,,$(ASAP7_USE_VT) $(REPAIR_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  "$(foreach vt,$(subst VT,,$(ASAP7_USE_VT) $(REPAIR_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  2>&1 | tee $(LOGS)/gds.log; status=$${PIPESTATUS[0]}; \
+	echo "== gds: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.log; exit $$status
+
+# Views for the top: abstract LEF, then one Liberty view a session for each
+# corner, from the routed slice and its extracted parasitics
+views: $(WORK)/abstract/mee_slice_FF.lib
+$(WORK)/abstract/mee_slice_FF.lib: $(WORK)/final.odb $(call stamp,views)
+	@mkdir -p $(LOGS)
+	ABSTRACT_STAGE=final openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail $(LOGS)/abstract.log; exit 1; }
+	@tail -n 1 $(LOGS)/abstract.log
+	@for corner in SS TT FF; do \
+	  echo "== timing view $$corner"; \
+	  SLICE_VIEW_CORNER=$$corner VIEW_STAGE=final openroad -threads $(THREADS) -exit -no_init -no_splash \
+	    $(SLICE_DIR)/timing_view.tcl > $(LOGS)/timing_view_$$corner.log 2>&1 || { tail $(LOGS)/timing_view_$$corner.log; exit 1; }; \
+	  tail -n 1 $(LOGS)/timing_view_$$corner.log; \
+	done
+
+# Pictures of the placed and the routed slice
+routed-image: $(WORK)/mee_slice_routed.png
+$(WORK)/mee_slice_routed.png: $(WORK)/final.gds $(COMMON_DIR)/layout_image.py
+	$(PYTHON_EXE) $(COMMON_DIR)/layout_image.py $(WORK)/final.gds $@ 2400 1600
 
 image: $(WORK)/mee_slice_placed.png
 $(WORK)/mee_slice_placed.png: $(STAGES)/place.odb $(COMMON_DIR)/placement_image.py
@@ -73,15 +138,6 @@ $(WORK)/mee_slice_placed.png: $(STAGES)/place.odb $(COMMON_DIR)/placement_image.
 	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,$(subst VT,,$(ASAP7_USE_VT) $(REPAIR_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-
-abstract: $(STAGES)/place.odb abstract.tcl timing_view.tcl
-	$(call stage,abstract)
-	@for corner in SS TT FF; do \
-	  echo "== timing view $$corner"; \
-	  SLICE_VIEW_CORNER=$$corner VIEW_STAGE=$${VIEW_STAGE:-place} openroad -threads $(THREADS) -exit -no_init -no_splash \
-	    $(SLICE_DIR)/timing_view.tcl > $(LOGS)/timing_view_$$corner.log 2>&1 || exit 1; \
-	  tail -n 1 $(LOGS)/timing_view_$$corner.log; \
-	done
 
 # Views of the globally placed slice, so that CI can synthesize the top
 ci-views: $(STAGES)/gplace.odb abstract.tcl timing_view.tcl

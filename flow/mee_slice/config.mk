@@ -8,7 +8,9 @@ export SLICE_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)
 PROJECT_DIR := $(realpath $(SLICE_DIR)/../..)
 
 # Sources and constraints
-export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# The slice's own sources, as the sign-off design file lists them
+SLICE_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/mee_slice.json'))['files']))")
+export VERILOG_FILES      ?= $(addprefix $(PROJECT_DIR)/,$(SLICE_SOURCES))
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(SLICE_DIR)/mee_slice.synth.sdc
 export FUNC_SDC_FILE       = $(SLICE_DIR)/mee_slice.func.sdc

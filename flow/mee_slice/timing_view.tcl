@@ -15,9 +15,16 @@ foreach vt [concat $::env(ASAP7_USE_VT) $::env(REPAIR_VT)] {
 foreach macro $::env(SLICE_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
+# Count the port budgets from the tree's mean arrival once it is built
+set stage $::env(VIEW_STAGE)
+set ::clock_tree_built [expr {$stage in {cts grt route final}}]
 read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $::env(WORK)/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view
 file mkdir $::env(WORK)/abstract

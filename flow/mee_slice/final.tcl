@@ -1,0 +1,50 @@
+# Slice fill, final database, netlist and parasitics
+
+source $::env(COMMON_DIR)/stage.tcl
+load_stage $::env(STAGES)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set work $::env(WORK)
+set reports $::env(REPORTS)
+
+# Fill the rows
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+save_stage final
+
+# Rename nets that carry a port's name without reaching that port. Scan
+# stitching leaves the RTL's tie net of scan_out[0] on the spare outputs,
+# and a netlist read back would join it to the port.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    puts "Renaming net [$net getName], which does not reach its port"
+    $net rename [string map {[ _ ] _} [$net getName]]tie
+  }
+}
+
+# Write the hand-off files before extraction, which drops the router's patches
+file copy -force $::env(STAGES)/final.odb $work/final.odb
+write_def $work/final.def
+write_verilog $work/final.v
+write_verilog -include_pwr_gnd $work/final_pg.v
+
+# Extract. The kit has one set of extraction rules, so both corners read
+# the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $work/final.spef
+read_spef $work/final.spef
+
+# Timing on extracted parasitics, each corner
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_hold_paths.rpt
+foreach corner {ss ff} {
+  puts "Corner $corner"
+  report_worst_slack -max -corner $corner -digits 1
+  report_worst_slack -min -corner $corner -digits 1
+}
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

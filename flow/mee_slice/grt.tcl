@@ -1,0 +1,46 @@
+# Slice global routing
+
+source $::env(COMMON_DIR)/stage.tcl
+load_stage $::env(STAGES)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set reports $::env(REPORTS)
+
+# Reserve a quarter of each layer for the detailed router, and more of M2,
+# whose tracks the cell pins crowd
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Route
+pin_access
+global_route -congestion_iterations 60 -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Repair on routed parasitics, then route what legalization moved
+estimate_parasitics -global_routing
+puts "Before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# ASAP7's technology LEF has no antenna rules, so there is nothing to repair
+estimate_parasitics -global_routing
+check_placement -verbose
+save_stage grt
+
+# Worst paths and endpoints
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/grt_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/grt_hold_paths.rpt
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.rpt

@@ -26,7 +26,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+# Repair setup. The SRAM write-data paths, whose routes detour around the
+# macros' pin edges, stay beyond its reach on this pass.
+repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

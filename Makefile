@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 4
 
-.PHONY: ci units bench model slice-place top-place top-views early clean
+.PHONY: ci units bench model slice-place top-place early slice top signoff own-checks flat-timing clean
 
 # Landing checks
 ci:
@@ -34,6 +34,19 @@ top-place:
 early:
 	signoff run signoff/mee_slice.toml -j $(THREADS) --early build/mee_slice/stages/place.odb --out build/signoff/early_slice
 	signoff run signoff/mee_top.toml -j $(THREADS) --early build/mee_top/4_place.odb --out build/signoff/early_top
+
+# Slice from synthesis to GDS and its views for the top
+slice:
+	$(MAKE) -C flow/mee_slice THREADS=$(THREADS) all
+
+# Top from synthesis to GDS, on the slice's views
+top: slice
+	$(MAKE) -f flow/mee_top/Makefile THREADS=$(THREADS) all
+
+# Full sign-off: both levels to GDS, the command at each level, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+signoff: top
+	bash scripts/signoff.sh $(THREADS)
 
 clean:
 	rm -rf build/*

@@ -3,8 +3,11 @@ Runs
 
 Each run that decided something has a record beside this table. Timing is
 setup slack at the SS corner in ``func`` mode with 27 ps of uncertainty and 5%
-derates (10% on the typical-only SRAM views), estimated from placement with
-ideal clocks, so every figure here is an estimate.
+derates (10% on the typical-only SRAM views), and hold slack at the FF corner.
+Up to placement the clocks are ideal and the parasitics estimated from
+placement, and from the clock tree on the clocks are propagated, with
+parasitics estimated from placement or global routing until extraction. The
+SRAM views are typical only, so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +111,39 @@ ideal clocks, so every figure here is an estimate.
      - not run
      - not run
      - 35,936 cells of its own
+   * - ``slice-cts-1``
+     - slice
+     - clock tree, setup repair stopped
+     - -36 to -67
+     - 
+     - not run
+     - not run
+     - not run
+     - 
+   * - ``slice-cts-2``
+     - slice
+     - clock tree, repair at SS and FF
+     - -3.0
+     - -8.2
+     - +4.0
+     - not run
+     - not run
+     - 22,864 with macros (49.79%)
+   * - ``slice-grt-1``
+     - slice
+     - global routing, repair
+     - -129.9
+     - -892.9
+     - +4.0
+     - 0
+     - not run
+     - 22,976 with macros (50.04%)
+   * - ``slice-route-1``
+     - slice
+     - detailed routing
+     - see ``slice-final-1``
+     - 
+     - 
+     - 
+     - 2
+     - 

@@ -46,6 +46,11 @@ stage = "layout"
 reason = "chains are stitched on the placed database, and scan_out is tied low in the RTL"
 
 [[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic of its own, since the top bypasses the reset synchronizers that feed it; the pin keeps the slice's test interface the same as the top's scan plan"
+
+[[allow]]
 what = "constant_output"
 names = ["spare_out*"]
 reason = "spare outputs are driven by tie cells in the base and are reconnected to spare logic by the metal-only respin"

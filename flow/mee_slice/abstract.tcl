@@ -18,7 +18,9 @@ puts "Removed $removed $::env(RESERVED_TRACK_LAYER) blockages"
 
 file mkdir $::env(WORK)/abstract
 set lef_file $::env(WORK)/abstract/mee_slice.lef
-write_abstract_lef $lef_file
+# Write shapes at their drawn size. The default bloat merges neighbouring
+# M6 wires across the reserved tracks between them.
+write_abstract_lef -bloat_factor 0 $lef_file
 puts "Wrote $lef_file"
 
 # Check that no M6 obstruction or pin in the abstract covers a reserved track

@@ -7,11 +7,15 @@ read_sdc $::env(FUNC_SDC_FILE)
 set work $::env(WORK)
 set reports $::env(REPORTS)
 
-# Fill the rows
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill the rows. Each threshold voltage has its own implant, so a gap takes
+# fill of its neighbours' flavor.
+set fill {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill
 check_placement -verbose
 global_connect
-save_stage final
 
 # Rename nets that carry a port's name without reaching that port. Scan
 # stitching leaves the RTL's tie net of scan_out[0] on the spare outputs,
@@ -24,6 +28,8 @@ foreach net [$block getNets] {
     $net rename [string map {[ _ ] _} [$net getName]]tie
   }
 }
+
+save_stage final
 
 # Write the hand-off files before extraction, which drops the router's patches
 file copy -force $::env(STAGES)/final.odb $work/final.odb
@@ -43,8 +49,10 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_hold_paths.rpt
 foreach corner {ss ff} {
   puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 1
-  report_worst_slack -min -corner $corner -digits 1
+  report_checks -corner $corner -path_delay max -group_path_count 1 -format end -digits 1
+  report_checks -corner $corner -path_delay min -group_path_count 1 -format end -digits 1
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -10,75 +10,88 @@ poisoned when the check fails. It is built in ASAP7 at 1.12 GHz as four
 hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 37 SRAM macros.
 
-![Placed slice, run slice-place-2](runs/images/slice-place-2.png)
+![Routed slice, run slice-route-1](runs/images/slice-route-1.png)
 
 ![Placed top, run top-place-7](runs/images/top-place-7.png)
 
-The placed slice (run `slice-place-2`): the tag data, tag and key memories
+The routed slice (run `slice-route-1`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,230 memory-side
 and cipher pins. Below it, the placed top (run `top-place-7`): four R0 slices
 in a row under the strip of the top's own logic, with the policy table in the
-middle. The pictures come from `make -C flow/mee_slice image` and
-`make -f flow/mee_top/Makefile image`.
+middle. The pictures come from `make -C flow/mee_slice routed-image` and
+`make -f flow/mee_top/Makefile place-image`.
 
 ## Targets and results
 
-This is a trial implementation through placement. Nothing is signed off yet:
-the clock trees, routing, parasitic extraction and the full sign-off run have
-not been done, so every timing figure is an estimate from placement with ideal
-clocks and the SRAMs' typical-only views.
+The first full pass is under way. The slice is routed, filled and streamed to
+GDS, and its full sign-off run is recorded in `runs/signoff.rst`. The top's
+figures below still come from placement. Nothing is signed off. Timing
+figures rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -2.8 ps placed (target for this stage: -45 ps) | `slice-place-2` |
-| Core clock at the top | 892 ps | top WNS -20.2 ps placed (target for this stage: -45 ps) | `top-place-7` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -149.6 ps, TNS -1,658 ps, extracted (tag data SRAM write data) | `slice-final-1` |
+| Hold, FF | 8 ps uncertainty | slice -2.6 ps, extracted (key SRAM write data) | `slice-final-1` |
+| Core clock at the top | 892 ps | top WNS -20.2 ps placed, ideal clocks | `top-place-7` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
-| Slice utilization and aspect | 48%, 3:2 | 48.66%, 262.44 x 174.96 um core | `slice-place-2` |
-| SLVT share | at most 25% of cells | 0.4% in the slice | `slice-place-2` |
-| Spares | 3% of cell area, spread evenly | 3%, 165 groups on a grid, 330 spare flops in the chains | `slice-place-2` |
+| Slice utilization and aspect | 48%, 3:2 | 50.04% routed in a 262.44 x 174.96 um core (3:2) | `slice-route-1` |
+| SLVT share | at most 25% of cells | 1.8% in the slice | `slice-route-1` |
+| Spares | 3% of cell area, spread evenly | slice 2.35% placed, 165 groups; top none yet | own check `spares_slice`, `spares_top` |
 | Channels between slices | at most 12 um | 6.264 um, every slice pin on a top track | `top-place-7` |
-| Slice size | 25,000 cells planned | 76,645 cells synthesized | `slice-synth-1` |
+| Routing | M1 to M6 in the slice, every third M6 track free | no overflow; 2 M4 spacing violations at SRAM pin edges; no M6 wire on a reserved track | `slice-route-1` |
+| Slice size | 25,000 cells planned | 76,645 synthesized, 95,491 routed with macros and taps | `slice-synth-1`, `slice-route-1` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | not run | |
-| Hold, routing, DRC, LVS | clean | not run | |
+| Static IR drop | 2% slice, 1% top | see `runs/signoff.rst` | |
 
-The slice figures come from runs on the slice RTL of commit b44991b, which has
-not changed since, and the top figures from the RTL of commit eacda89. The
-runs are recorded in `runs/`.
+The slice figures come from the RTL of commit 2aea0e3 and the flow of the
+commits after it; the top's placement figures from the RTL of commit eacda89.
+The runs are recorded in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit 2aea0e3. After it, an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit. The
+routed slice takes 22,978 um2 of cells and macros (10,730 um2 of them macros)
+at 50.04% of its 262.44 by 174.96 um core. At 48% in a 3:2 rectangle that
+area gives an outline of about 268.0 by 178.7 um, and the nearest legal one
+is 268.92 by 179.28 um (47.7%).
 
 ## Status
 
-Closed in this trial: the specification, interface and design review; the
-Python reference of the GF(2^128) arithmetic and the tag protocol; two Murphi
-models of the tag protocol, whose six counterexamples are rules of the
-specification and directed unit tests; the full RTL of both levels; the
-self-checking top-level testbench (all 11 runs pass at both levels); the
-constraints of both modes; the slice flow through placement with spares and
-scan; the top placed on the slice's views.
+Closed: the specification, interface and design review; the Python reference
+of the GF(2^128) arithmetic and the tag protocol; two Murphi models of the tag
+protocol; the full RTL of both levels, now frozen; the self-checking top-level
+testbench (all 11 runs pass at both levels, with 100% line and branch
+coverage); the constraints of both modes; the slice flow from synthesis to
+GDS and views, with a designed clock tree; the project's own checks, each
+shown failing on a bad input.
 
 Open:
 
-- The slice is 2.3 times its planned size. The specification gives the cause
-  (the tag engine's port registers, the pending-write table and the tracker's
-  compares), and the size is corrected there rather than cut.
+- Slice setup: the tag data SRAMs' write-data paths miss by up to 150 ps on
+  extracted parasitics. Global routing detours these nets around the SRAMs'
+  pin edges, and setup repair stalls on them (`runs/slice-route.rst`).
+- Slice hold: one key SRAM write-data pin misses by 2.6 ps at FF.
+- Slice routing: two M4 spacing violations beside SRAM pins, for an ECO.
+- The slice's spares are 2.35% of its cell area after placement, because the
+  spare stage sizes them from the synthesized area. The top has no spares
+  yet; its flow has the stage but has not run it.
+- The top's clock tree, routing and GDS, and its sign-off, are not finished
+  in this pass. `make signoff` has not yet run end to end from a clean
+  checkout.
 - The return latency bound of six cycles holds in every bench run (worst 5),
-  but reasoning finds a rarer case that needs seven: a direct line behind a held
-  line in its slice, whose landing queue at the top then also waits for the
-  sibling slice's direct line and a held turn. It is listed in
+  but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.
-- Clock trees, hold repair, routing, extraction, IR drop, DRC, LVS, the full
-  sign-off run and the project's own scripts of the next stage (flat timing,
-  scan shift simulation, four-state simulation, SLVT and spare counts on the
-  final layout) are not done.
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
-  counter that only a 16th fetch in flight reaches (the waiting queue limits
-  fetches to eight), and the link that makes a fill wait for its way's
-  writeback, which the base issue order (writebacks first) never needs.
+  counter that only a 16th fetch in flight reaches, and the link that makes a
+  fill wait for its way's writeback, which the base issue order never needs.
+- The slice is 2.3 times its planned size (specification, Size).
 
 ## Using the repository
 
@@ -87,9 +100,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the locked-limits comparison, the model self-tests, the unit tests,
-`signoff run --only lock,design,bench,mutants` at both levels, the slice flow
-through global placement with its checks and `signoff run --early` at both
-levels. It took 30 minutes on this machine's 15 cores in a clean clone.
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+slice flow through global placement with its checks and `signoff run --early`
+at both levels.
 
 | Target | What it does |
 |---|---|
@@ -97,7 +110,10 @@ levels. It took 30 minutes on this machine's 15 cores in a clean clone.
 | `make bench` | the top-level testbench at both levels through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the tag protocol (Debian package `rumur`), outside CI |
 | `make slice-place` | the slice from synthesis to placement, one database per stage under `build/mee_slice` |
+| `make slice` | the slice to GDS, with its LEF and Liberty views for the top |
 | `make top-place` | the top from synthesis to placement on the slice's views |
+| `make top` | the top to GDS |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the own checks (`scripts/own/run_all.sh`) and flat timing (`scripts/flat_timing/run.sh`) |
 | `make early` | `signoff run --early` on both placed levels |
 
 Tools needed: the `signoff` command, which is the project's sign-off and the

@@ -107,7 +107,7 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own chains are stitched on the placed database, and scan_out[18:16] is tied low in the RTL until then"
+reason = "the top's chains 16 to 18 are stitched on the placed database, which takes scan_out[18:16] off the tie cells that the RTL gives them"
 
 # Handshake flags
 [[crossing]]

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/views.tcl
 read_views SS
-read_db $::env(OUT_DIR)/3_pdn.odb
+read_db $::env(OUT_DIR)/3_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 

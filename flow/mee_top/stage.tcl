@@ -1,0 +1,118 @@
+# Top stage helpers
+
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+
+# Read both corners
+# The standard cells come first, because the first library sets the units (ps, fF). The LVT buffers serve the clock
+# trees only. The policy table has only a typical view, so both corners take it. The slice views are the run-time
+# copies in VIEW_DIR.
+proc read_corners {} {
+  global lib_dir
+  suppress_message STA 1111
+  suppress_message STA 1140
+  suppress_message STA 1212
+  define_corners ss ff
+  foreach {corner tag} {ss SS ff FF} {
+    foreach family {AO_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz OA_RVT_%s_nldm_211120.lib.gz
+                    SIMPLE_RVT_%s_nldm_211120.lib.gz SEQ_RVT_%s_nldm_220123.lib INVBUF_LVT_%s_nldm_220122.lib.gz} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $tag]
+    }
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+    read_liberty -corner $corner $::env(VIEW_DIR)/mee_slice_$tag.lib
+  }
+}
+
+# Open a stage database with its corners, constraints and wire models
+proc load_stage {name {tree_built 0}} {
+  global platform_dir
+  puts "Loading $name"
+  read_db $::env(OUT_DIR)/$name.odb
+
+  # Add the LVT cells for the clock trees
+  if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] eq "NULL"} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  }
+  read_corners
+
+  # Read the constraints once, after the tree has been marked
+  # Port budgets then count from the mean arrival that the tree gives.
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC_FUNC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use $::env(TOP_DONT_USE)
+}
+
+# Free the scan enable
+# Shift paths are then timed at the functional period, so hold repair covers the chains too. Their setup is far
+# from binding.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Worst slack and total negative slack at each corner
+proc report_corners {label} {
+  set lines {}
+  foreach corner {ss ff} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
+    lappend lines [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [expr {min(0.0, $setup)}] $tns [expr {min(0.0, $hold)}]]
+    lappend lines [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $label $corner $setup $hold]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
+# Save a stage database and a short summary
+proc save_stage {name {extra {}}} {
+  suppress_message ODB 383
+  global_connect
+  set block [ord::get_db_block]
+  write_db $::env(OUT_DIR)/$name.odb
+  puts "Saved $::env(OUT_DIR)/$name.odb"
+
+  set count 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set lines [list "stage $name" "standard cells $count" [format "standard cell area %.1f um2" $area]]
+  lappend lines {*}$extra
+  file mkdir $::env(OUT_DIR)/reports
+  set channel [open $::env(OUT_DIR)/reports/$name.rpt w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# Worst paths at each corner and the electrical violators, in a report file
+proc report_paths {name} {
+  set file $::env(OUT_DIR)/reports/${name}_paths.rpt
+  file mkdir [file dirname $file]
+  close [open $file w]
+  foreach {label command} {
+    "setup at ss" {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes ss}
+    "hold at ff" {report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes ff}
+    "hold at ss" {report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 -scenes ss}
+    "slew and capacitance" {report_check_types -max_slew -max_capacitance -violators}
+  } {
+    if {[catch {{*}$command >> $file} message]} {
+      puts "report_paths: $label not reported: $message"
+    }
+  }
+  puts "Wrote $file"
+}

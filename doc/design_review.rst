@@ -92,7 +92,8 @@ Findings on the plan
      - The hold count is a status field (``HOLD``), and the status read select
        and clear strobe are kept by the other ``STATUS`` bits. The respin
        scripts find them by query.
-     - Layout: query of the synthesized and placed netlists for each net
+     - Layout: ``scripts/check_eco_nets.tcl`` on each level's routed database
+       (passes on the routed slice and on the top placed with spares)
    * - R8
      - ``hresetn`` alone, asserted during a key load, clears the held key and
        KeyID while the core side captures them, so a mixed key is written.
@@ -118,7 +119,8 @@ Findings on the plan
      - medium
      - The planned size is corrected to the measured count. The first outline
        is about 225 by 150 um and is fixed at RTL freeze.
-     - First synthesis count and first placed utilization
+     - First synthesis count and first placed utilization; own check
+       ``slice_outline`` on the routed slice (50.04% at RTL freeze)
    * - R12
      - T0 without the slice and unit numbers gives equal masks for equal
        addresses in different subchannels and units.

@@ -147,3 +147,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 2
      - 
+   * - ``top-place-8``
+     - top
+     - detailed placement with spares, scratch folder
+     - -40.7
+     - -539
+     - +53.4
+     - not run
+     - not run
+     - 957 spare cells
+   * - ``signoff-slice-1``
+     - slice
+     - full sign-off of ``slice-final-1``
+     - -149.6
+     - -1,709
+     - -1.2 (func), -32.8 (shift)
+     - 
+     - see ``signoff.rst``
+     - 

@@ -109,3 +109,28 @@ Synthesis of the top in top-place-7 gives 35,936 cells of its own, of which
 7,433 are flip-flops and 2,919 buffers. The landing queues and output queues of
 the two spines hold 6,144 of the flip-flops. Hold, the clock tree and routing
 were not run, and the slacks are estimates with ideal clocks.
+
+top-place-8: spares
+-------------------
+
+The top had no spare cells, so the respin would have found no gate or
+register of its own to reconnect. A spare stage now runs between the power
+grid and placement. This run took the flow's power-grid database of the
+frozen RTL through the spare stage and placement in a scratch folder, with
+the slice views of ``slice-place-2``:
+
+.. code-block:: text
+
+   Cell area 4700.3 um2, 87 spare groups of 1.63 um2
+   Spare grid 46 x 3, 87 of 135 free points used
+   Spare cells: 783 gates and ties, 174 flops
+   tns max -539.06
+   worst slack max -40.69
+   worst slack min 53.44
+
+The respin net check passes on this placement (957 spare cells, the STATUS
+read select, clear strobe and write data bit 5 driven). Setup is 20 ps worse
+than in top-place-7, on the RTL of the frozen commit, which also gates the
+slices' chain ends with ``test_mode``. The spare share is sized from the
+synthesized cell area, so after placement it will read below 3%, as it does in
+the slice. The scan stage, which stitches the spare flops, did not run here.

@@ -31,8 +31,8 @@ figures rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -149.6 ps, TNS -1,658 ps, extracted (tag data SRAM write data) | `slice-final-1` |
-| Hold, FF | 8 ps uncertainty | slice -2.6 ps, extracted (key SRAM write data) | `slice-final-1` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -149.6 ps, 125 endpoints, -1.709 ns (tag data SRAM write data) | `signoff-slice-1` |
+| Hold, FF | 8 ps uncertainty | slice -1.2 ps in `func` (key SRAM write data), -32.8 ps in `shift` (`scan_en`) | `signoff-slice-1` |
 | Core clock at the top | 892 ps | top WNS -20.2 ps placed, ideal clocks | `top-place-7` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
@@ -47,7 +47,7 @@ figures rest on the SRAMs' typical-only views and are estimates.
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | see `runs/signoff.rst` | |
+| Static IR drop | 2% slice, 1% top | slice 4.25% VSS, 2.67% VDD | `signoff-slice-1` |
 
 The slice figures come from the RTL of commit 2aea0e3 and the flow of the
 commits after it; the top's placement figures from the RTL of commit eacda89.
@@ -77,7 +77,15 @@ Open:
 - Slice setup: the tag data SRAMs' write-data paths miss by up to 150 ps on
   extracted parasitics. Global routing detours these nets around the SRAMs'
   pin edges, and setup repair stalls on them (`runs/slice-route.rst`).
-- Slice hold: one key SRAM write-data pin misses by 2.6 ps at FF.
+- Slice hold: one key SRAM write-data pin misses by 1.2 ps at FF, and
+  `scan_en` misses by up to 33 ps in shift, because the flow repairs hold with
+  `scan_en` held at 0 and gives it no port buffer.
+- Slice slew: 258 pins over 0.32 ns at SS after extraction.
+- Slice IR drop: 4.25% on VSS and 2.67% on VDD against the slice's 2%, at the
+  expected-tag register file by the east edge.
+- Slice structure, equivalence and RTL checks: the tie net left with the name
+  `scan_out[0]` makes `spare_out` differ (fixed in the final stage, not yet
+  rerun), and the RTL check pairs no registers of two-dimensional arrays.
 - Slice routing: two M4 spacing violations beside SRAM pins, for an ECO.
 - The slice's spares are 2.35% of its cell area after placement, because the
   spare stage sizes them from the synthesized area. The top has no spares

@@ -34,6 +34,21 @@ Results
    PASS  gatesim      22 of 22 items passed
    FAIL  ir           0 of 2 items passed
    FAIL  rtl          3 of 6 items passed
+   FAIL  routing      5 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL mee_slice (not signed off): 21 passed; failed: equiv, rtl, structure, routing, ir, slack, electrical
+
+The run took 55 minutes on 8 cores beside other work. DRC ran the deck on 98
+of the die's 486 windows, as the command does, and found nothing beyond the
+classes that stock blocks break; the four fakerams are black boxes there.
+Routing fails on the detailed router's two M4 spacing violations
+(``runs/slice-route.rst``). Total power is 80.4 mW in the bench's workload.
 
 Misses by class
 ---------------

@@ -143,9 +143,12 @@ $(WORK)/mee_slice_placed.png: $(STAGES)/place.odb $(COMMON_DIR)/placement_image.
 ci-views: $(STAGES)/gplace.odb abstract.tcl timing_view.tcl
 	@mkdir -p $(LOGS)
 	ABSTRACT_STAGE=gplace openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/abstract.tcl > $(LOGS)/ci_abstract.log 2>&1
-	SLICE_VIEW_CORNER=SS VIEW_STAGE=gplace openroad -threads $(THREADS) -exit -no_init -no_splash \
-	  $(SLICE_DIR)/timing_view.tcl > $(LOGS)/ci_timing_view.log 2>&1
-	tail -n 1 $(LOGS)/ci_abstract.log $(LOGS)/ci_timing_view.log
+	for corner in SS TT FF; do \
+	  SLICE_VIEW_CORNER=$$corner VIEW_STAGE=gplace openroad -threads $(THREADS) -exit -no_init -no_splash \
+	    $(SLICE_DIR)/timing_view.tcl > $(LOGS)/ci_timing_view_$$corner.log 2>&1 || exit 1; \
+	  tail -n 1 $(LOGS)/ci_timing_view_$$corner.log; \
+	done
+	tail -n 1 $(LOGS)/ci_abstract.log
 
 ci-checks: $(STAGES)/gplace.odb
 	$(call stage,ci_checks)

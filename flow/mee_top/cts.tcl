@@ -104,7 +104,8 @@ proc delay_pins {iterms master_name name x y} {
 # ahead of the macro tree, or else the register tree gets one more buffer at its root. An early slice gets a buffer
 # in front of its own clk pin, and the last of those is then sized for the least offset. These are LVT like the tree,
 # because RVT padding put two slices 33 ps early at ff once they were balanced at ss.
-set tolerance 10.0
+# The window is wider than half the step of one LVT BUFx4 (about 24 ps), so that a slice cannot swing across it.
+set tolerance 15.0
 set slice_buffer BUFx4_ASAP7_75t_L
 set root_buffer BUFx16f_ASAP7_75t_L
 set strip_bottom [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] yMin }]] 0]

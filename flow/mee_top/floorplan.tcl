@@ -83,6 +83,20 @@ set policy_master [$policy_inst getMaster]
 set policy_x [expr {$die_width / 2 - $step_x * 8}]
 set policy_x [expr {($policy_x / $step_x) * $step_x}]
 set policy_y [expr {$die_height - [$policy_master getHeight]}]
+
+# Put the policy table's pins on the M4 tracks
+# Flush with the north edge its M4 pins fall half a pitch off the tracks, and the detailed router then finds no path
+# to them (DRT-0255). The table moves down by that offset instead.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach mterm [$policy_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_y [expr {$policy_y + ([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set policy_y [expr {$policy_y - ($pin_y - $m4_origin) % $m4_pitch}]
 $policy_inst setOrient R0
 $policy_inst setLocation $policy_x $policy_y
 $policy_inst setPlacementStatus FIRM

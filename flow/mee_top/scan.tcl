@@ -41,12 +41,19 @@ foreach pair $plain_flops {
     if {[dict get $nets CLK] eq $net} { set clock $label }
   }
   if {$clock eq ""} { error "$name is clocked by neither clk nor hclk" }
+
+  # A spare flop's D sits on its group's dont_touch tie net, which is freed while the flop is rebuilt
+  set kept_nets {}
+  foreach {pin net} $nets {
+    if {$net ne "NULL" && [$net isDoNotTouch]} { $net setDoNotTouch 0; lappend kept_nets $net }
+  }
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster $master_name] $name 0 $module]
   foreach {pin net} $nets {
     if {$net ne "NULL"} { [$flop findITerm $pin] connect $net }
   }
   [$flop findITerm SE] connect $enable_net
+  foreach net $kept_nets { $net setDoNotTouch 1 }
   $flop setOrient $orient
   $flop setLocation {*}$location
   $flop setPlacementStatus $status

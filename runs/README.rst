@@ -255,3 +255,30 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 2
      - 48.61% (own check)
+   * - ``signoff-slice-2``
+     - slice
+     - full sign-off of ``slice-final-2`` (``signoff-slice-2.rst``)
+     - -58.4
+     - -8,517
+     - -10.5 (func), -21.8 (shift)
+     - 
+     - 2 (routing); deck clean
+     - 12,004.5 (48.61%)
+   * - ``slice-cts-4``
+     - slice
+     - clock tree with a tag data SRAM branch, scratch folder
+     - +1.1
+     - 0
+     - -7.9 (spare SI pin, func)
+     - not run
+     - not run
+     - 48.29%
+   * - ``slice-grt-4``
+     - slice
+     - global routing, repair, scratch folder (``slice-grt-4.rst``)
+     - -62.4
+     - -19,609.5
+     - +8.3
+     - 0
+     - not run
+     - 48.56%

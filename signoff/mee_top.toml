@@ -1,5 +1,8 @@
 include = "signoff/mee_top.limits.toml"
 design = "designs/mee_top.json"
+# Four hardened slices and the top's own 36,000 cells: every tool gets three
+# times its default time-out
+patience = 3
 
 [files]
 synth = "build/mee_top/results/asap7/mee_top/base/1_2_yosys.v"

@@ -50,6 +50,9 @@ export MACRO_HALO_X     = 1.08
 export MACRO_HALO_Y     = 0.54
 export TAP_DISTANCE     = 25
 
+# Clock tree: give the four tag data SRAMs a branch of their own (cts.tcl)
+export SLICE_DATA_CLOCK_BRANCH ?= 0
+
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6

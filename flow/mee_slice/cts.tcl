@@ -84,9 +84,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
   }
 }
-set index 0
-foreach pin $macro_pins {
-  lassign [$pin getAvgXY] found x y
+proc nearest_leaf {leaves x y} {
   set best ""
   set distance 1e18
   foreach leaf $leaves {
@@ -94,13 +92,79 @@ foreach pin $macro_pins {
     set here [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$here < $distance} { set distance $here; set best $leaf }
   }
-  $pin connect [[$best findITerm A] getNet]
+  return [list $best $distance]
+}
+
+# The tag data SRAMs launch into one another through the merge logic. Hung
+# on four far-apart leaves, their clocks shared little more than the root,
+# and the 5% derates on the rest cost 35 ps of each such path (slice-final-2).
+# They share one branch instead: a buffer below their row, fed from the
+# nearest output of the tree's upper levels, so that launch and capture
+# differ only in the last buffer and its wire. A leaf's input can be the
+# output of a balancing BUFx2, which clocked them 80 ps after the flops. The
+# branch buffer is kept from removal by repair.
+# It is off by default (SLICE_DATA_CLOCK_BRANCH = 0): in slice-grt-4 it took
+# the tag data SRAMs' endpoints from -784 to -479 ps of TNS, but the slice's
+# WNS fell from -52.4 to -62.4 ps, on port paths into the verify unit whose
+# budgets count from the tree's mean arrival, which the branch moved.
+set data_pins {}
+set own_pins {}
+foreach pin $macro_pins {
+  if {$::env(SLICE_DATA_CLOCK_BRANCH) && [string match *g_data_memory* [[$pin getInst] getName]]} {
+    lappend data_pins $pin
+  } else {
+    lappend own_pins $pin
+  }
+}
+if {[llength $data_pins]} {
+  set sum_x 0.0
+  set bottom 1e18
+  foreach pin $data_pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set bottom [expr {min($bottom, [[[$pin getInst] getBBox] yMin])}]
+  }
+  set branch_x [expr {$sum_x / [llength $data_pins]}]
+  set branch_y [expr {$bottom - 3.0 * $dbu}]
+  set upper {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] && ![string match clkbuf_leaf_* $name]} { lappend upper $inst }
+  }
+  lassign [nearest_leaf $upper $branch_x $branch_y] best distance
+  set loads {}
+  foreach pin $data_pins {
+    $pin connect [[$best findITerm Y] getNet]
+    lappend loads {*}[get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  }
+  if {[llength $loads] != [llength $data_pins]} { error "found [llength $loads] of [llength $data_pins] tag data SRAM clock pins" }
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+    -location [list [expr {$branch_x / double($dbu)}] [expr {$branch_y / double($dbu)}]] \
+    -buffer_name clkdata_branch -net_name clkdata_branch_net
+  set_dont_touch [get_cells -hierarchical *clkdata_branch*]
+  if {![llength [get_cells -hierarchical *clkdata_branch*]]} { error "no tag data branch buffer" }
+  puts [format "  tag data SRAMs on one branch from the output of %s, %.1f um from its buffer" [$best getName] \
+    [expr {$distance / double($dbu)}]]
+}
+
+set index 0
+foreach pin [concat $data_pins $own_pins] {
+  lassign [$pin getAvgXY] found x y
+  if {$pin in $own_pins} {
+    lassign [nearest_leaf $leaves $x $y] best distance
+    $pin connect [[$best findITerm A] getNet]
+  }
   estimate_parasitics -placement
   set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
     -location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] \
     -buffer_name clkmacro_$index -net_name clkmacro_net_$index
-  puts [format "  %s from the input of %s, %.1f um away" $name [$best getName] [expr {$distance / double($dbu)}]]
+  if {$pin in $own_pins} {
+    puts [format "  %s from the input of %s, %.1f um away" $name [$best getName] [expr {$distance / double($dbu)}]]
+  } else {
+    puts "  $name from the tag data branch"
+  }
   incr index
 }
 

@@ -282,3 +282,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0
      - not run
      - 48.56%
+   * - ``signoff-slice-3``
+     - slice
+     - full sign-off of ``slice-final-2`` again, pending list corrected
+     - -58.4
+     - -8,517
+     - -10.5 (func), -21.8 (shift)
+     - 
+     - 2 (routing); deck clean
+     - SIGNOFF OPEN
+   * - ``top-route-2``
+     - top
+     - detailed routing, stopped in its 16th iteration (``top-route-2.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 21 Rect Only on the trunk
+     - 

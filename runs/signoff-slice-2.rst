@@ -62,7 +62,15 @@ equivalence, the RTL check and IR drop now pass, and their rows from
    drop/VDD: 1.3417 % (at most 2), 9.39 mV at u_tag_engine/u_tag_memory/u_macro (10.52, 84.48)
    drop/VSS: 1.128 % (at most 2), 7.9 mV at u_tag_engine/u_tag_memory/u_macro (10.52, 84.096)
 
-The rows are removed. What changed since ``signoff-slice-1``: one flop per
+The rows are removed. The same command, on 4 cores beside the top's
+detailed route, then ran again on the same layout with the corrected list
+(``signoff-slice-3``, 1 h 35 min) and gave the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mee_slice (not signed off): 25 passed; open: routing, slack, electrical
+
+What changed since ``signoff-slice-1``: one flop per
 array word in synthesis (RTL check), the renamed tie net (structure and
 equivalence), and the 13 extra M5 straps over the register file (IR drop,
 4.25% to 1.34%). The RTL check's 511 multiplier accumulator points rest on
@@ -106,6 +114,21 @@ after it 137 ps. A clock branch of their own for the four SRAMs was tried
 up to global routing (``slice-grt-4``): it took them out of the worst paths
 but left the slice worse on the verify unit's port paths, and stays off by
 default.
+
+By endpoint class (from the run's ``timing/func/SS/sta.tsv``), most of the
+total is the verify unit's 512 ``line_data_q`` flops, enabled from the port
+``cph_line_valid``:
+
+.. code-block:: text
+
+   u_verify/line_data_q                        325 endpoints   -5,314 ps
+   tag data SRAM 0 and 1 inputs                 76 endpoints     -974 ps
+   u_tag_engine/decide_victim_tag               23 endpoints     -380 ps
+   u_verify/ret_data                            35 endpoints     -371 ps
+   u_tag_engine/compare_tline                   13 endpoints     -350 ps
+   u_tag_engine/line_dirty                      19 endpoints     -245 ps
+   u_tweak/pending_key                          20 endpoints     -238 ps
+   all                                         573 endpoints   -8,517 ps
 
 Hold. ``func`` misses at FF on the key SRAM's write data, and ``shift`` on
 ``scan_en`` into scan flops' SE pins at every corner:

@@ -25,19 +25,19 @@ the policy table in the middle. The pictures come from
 
 ## Targets and results
 
-The first full pass is under way and nothing is signed off. The slice has been
-rebuilt at its frozen outline with the fixes that its first sign-off
-(`signoff-slice-1`, `runs/signoff.rst`) called for, and its figures below come
-from that rebuild, which has been routed, filled and streamed to GDS but not
-yet signed off (`runs/slice-route-2.rst`). The top has been taken through global routing on the rebuilt slice's abstract and
-clock-tree views (`runs/top-route-1.rst`). Timing figures rest on the SRAMs'
-typical-only views, and at the top on an unrouted slice's views, so they are
+The first full pass is under way and nothing is signed off. The rebuilt slice
+has had its full sign-off (`signoff-slice-2`, `runs/signoff-slice-2.rst`):
+slack, electrical and routing miss and stand in `signoff/pending`, every other
+group passes. The top's first detailed route (`top-route-2`,
+`runs/top-route-2.rst`) was stopped on 21 Rect Only markers that the router
+could not clear; it is being routed again with a narrower trunk rule, and has
+no final database, GDS or sign-off run yet. Timing figures rest on the SRAMs' typical-only views, so they are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -58.4 ps, TNS -6.07 ns extracted (tag data SRAM write data), the flow's own figure; -149.6 ps in the first slice's sign-off | `slice-final-2`, `signoff-slice-1` |
-| Hold, FF | 8 ps uncertainty | slice -10.5 ps in `func` extracted (key SRAM write data); first slice's sign-off -1.2 ps in `func`, -32.8 ps in `shift` | `slice-final-2`, `signoff-slice-1` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -58.4 ps, 573 endpoints, -8.52 ns (tag data SRAM write data and the verify unit's `line_data_q`) | `signoff-slice-2`, `signoff-slice-3` |
+| Hold, FF | 8 ps uncertainty | slice -10.5 ps in `func` (key SRAM write data), -21.8 ps in `shift` (`scan_en` into SE pins) | `signoff-slice-2` |
 | Core clock at the top | 892 ps | top WNS -234.2 ps, hold -65.6 ps at FF, after global routing | `top-grt-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
@@ -46,16 +46,16 @@ estimates.
 | SLVT share | at most 25% of cells | slice 2.21% | own check on `slice-final-2` |
 | Spares | 3% of cell area, spread evenly | slice 3.16%, 232 groups, routed; top 3.52%, 131 groups, `hclk` spares by the `hclk` flops, placed | own check `spares_slice` on `slice-final-2`, `spares_top` on `top-place-9` |
 | Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | `top-place-9` |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations at SRAM pin edges; top globally routed without overflow, its detailed route stopped after its first pass (23,740 markers) | `slice-route-2`, `top-grt-1`, `top-route-1` |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations at SRAM pin edges; top globally routed without overflow, its first detailed route stopped in its 16th iteration on 21 Rect Only markers on the clock trunk | `signoff-slice-2`, `top-grt-1`, `top-route-2` |
 | Slice size | 25,000 cells planned | 94,919 instances with macros and taps before fill | `slice-route-2` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 4.25% VSS, 2.67% VDD in the first routed slice; the register file now has extra straps, not yet measured | `signoff-slice-1` |
+| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS | `signoff-slice-2` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen) and the flow of
-commit f3576f6 and earlier ones named in each record. The runs are
+the commits named in each record (the routed slice: 81d5f63 and 22de58a). The runs are
 recorded in `runs/`.
 
 ## RTL freeze
@@ -83,33 +83,32 @@ shown failing on a bad input.
 Open:
 
 - No level is signed off, and `make signoff` has not yet run end to end from
-  a clean checkout. It now builds the top on the slice's clock-tree views
-  while the slice routes, routes the two levels one after the other (together
-  they need more than the machine's 47 GB) and finishes the top on the routed
-  slice's views; the estimate is about five hours.
-- The full sign-off of the rebuilt slice has not run. The first one
-  (`signoff-slice-1`) failed slack, electrical, structure, equiv, rtl, ir and
-  routing. The causes of rtl (arrays folded into wide words by synthesis),
-  electrical (a tie cell on 169 pins, no port buffer on `scan_en`), ir (the
-  register file's narrow M4 rails) and the `scan_en` hold miss are fixed in
-  the flow, and each row in `signoff/pending` says what is still to be shown.
-- Slice setup: -58.4 ps extracted (-52.4 ps after global routing and
-  repair), on the tag data SRAMs' write data. The launching SRAM's clock arrives 54 ps after the
-  capturing one's, and the second tag data channel is packed with the merge
-  logic (`runs/slice-route-2.rst`). Balancing the SRAM clock pins and a
-  partial placement blockage over that channel are the next fixes.
-- The rebuilt slice's final views, and the ECO stage
-  (`flow/mee_slice/eco.tcl`, written but not yet run on a routed slice, so
-  the final stage still reads the route stage). The slice's extracted figures
-  (-58.4 ps setup, -10.5 ps hold at FF, 110 slew pins, 2 M4 violations) are
-  the flow's own, from `slice-final-2`.
-- Top: setup -234.2 ps and hold -65.6 ps at FF after global routing, from
-  the slice's 385 ps insertion plus the trunk, and two long wires into
-  slice 3. Its detailed routing was stopped after the first pass (23,740
-  markers), so it has no final database, GDS or sign-off run, and the
-  pin-access check of the slice pins (review R9) and the top's electrical
-  check with and without the south buffer strip (R13) are still to run.
-- The top's own checks and flat timing have run only on placed databases.
+  a clean checkout. It builds the top on the slice's clock-tree views while
+  the slice routes, routes the two levels one after the other (together they
+  need more than the machine's 47 GB) and finishes the top on the routed
+  slice's views. The top's detailed route alone reached its last 21 markers
+  after about 2 h 50 min on 6 threads in `top-route-2`, so the whole run is
+  likely to take six hours or more.
+- Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
+  (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
+  from the port `cph_line_valid` (325 endpoints, -5.31 ns), then the tag data
+  SRAMs' write data, whose unshared clock paths cost about 35 ps in derates;
+  hold -10.5 ps at FF in `func` and -21.8 ps in `shift`; 110 pins over the
+  slew limit; the router's 2 M4 spacing violations at SRAM pin edges. A clock
+  branch of their own for the tag data SRAMs (`slice-grt-4`) mended their
+  paths but moved the tree's mean and worsened the port paths, so it stays
+  off (`SLICE_DATA_CLOCK_BRANCH`). The ECO stage (`flow/mee_slice/eco.tcl`)
+  is written but has not run, so the final stage still reads the route stage.
+- The slice's views from its clock-tree stage give an insertion delay of
+  385.1 ps at SS and 265.9 ps at FF; those of the routed slice give 308.0 and
+  196.6 ps. The top's trunk was balanced to the first, so on the final views
+  the slices' flops run about 70 ps early against the top's.
+- Top: setup -234.2 ps and hold -65.6 ps at FF after global routing
+  (`top-grt-1`), from two long wires into slice 3 and `fab_ready` into the
+  lane read pointers. No final database, GDS or sign-off run yet, so the
+  pin-access check of the slice pins (review R9), the top's electrical check
+  with and without the south buffer strip (R13), its own checks and flat
+  timing on final files are still to run.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

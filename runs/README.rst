@@ -300,3 +300,30 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 21 Rect Only on the trunk
      - 
+   * - ``top-route-3``
+     - top
+     - detailed routing, trunk at default width (``top-route-2.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - ``top-final-1``
+     - top
+     - fill, extraction, GDS on the routed slice's views (flow's own timing)
+     - -340.3
+     - -173,072
+     - -96.3 (SS), -93.3 (FF)
+     - 
+     - 0
+     - 
+   * - ``signoff-top-1``
+     - top
+     - partial sign-off of ``top-final-1`` (``signoff-top-1.rst``)
+     - no verdict
+     - 
+     - no verdict
+     - 
+     - no verdict
+     - size, placement pass

@@ -43,3 +43,61 @@ The router repeated them unchanged for five iterations at about 8 minutes
 each and would have gone on to its 64th, so the run was stopped. The route
 stage now gives the trunk nets a rule of default width and double spacing
 before detailed routing, and stops the router after its 8th iteration.
+
+top-route-3: routed without markers
+-----------------------------------
+
+On 10 threads, beside the slice's second sign-off run on 4, with the trunk's
+18 nets at default width and double spacing (``clock_trunk_spaced``) and the
+router stopped after its 8th iteration at most:
+
+.. code-block:: text
+
+   route: 18 trunk nets at default width and double spacing
+   first pass                 22,964    39 min 58 s
+   1st optimization            3,982    41 min 42 s
+   2nd optimization            2,518    18 min 57 s
+   3rd optimization               99     8 min 18 s
+   4th (guide tiles)               6     3 min 7 s
+   5th and 6th (guide tiles)       5     under 20 s each
+   7th (stubborn tiles)            0     3 min 45 s
+   route: 0 violations left
+   [INFO ANT-0001] Found 0 pin violations.
+   == 8_route: 7429 s, peak 18.1 GB, exit 0
+
+The router printed no pin-access warning (DRT-0073 and the like) in either
+run; the only warnings were one large net (DRT-0120, ``net10852``, 101 pins)
+and the new rule's missing widths on M8, M9 and Pad (ODB-1003), layers the
+top does not route. With the floorplan check's result (every slice pin on a
+top track), this is the evidence for review item R9 on the routed top.
+
+top-final-1: fill, extraction and GDS on the routed slice's views
+-----------------------------------------------------------------
+
+.. code-block:: text
+
+   make -f flow/mee_top/Makefile THREADS=12 -o $PWD/build/mee_top/7_grt.odb final gds
+
+The first try stopped at ``DPL-0050`` (no fillers for LVTN): the top's fill
+list held only RVT fillers, and its LVT clock buffers need LVT fill beside
+them. With LVT fillers added (1,602,833 fillers placed), the stage read the
+routed slice's views, written one corner a session (insertion 308.0 ps at SS,
+196.6 ps at FF, against 385.1 and 265.9 ps in the clock-tree-stage views that
+the top's trunk was balanced to), and timed the top on its own extraction:
+
+.. code-block:: text
+
+   final, extracted ss: setup WNS -340.3 ps, TNS -173071.7 ps, hold WNS -96.3 ps
+   final, extracted ff: setup WNS -1.6 ps, TNS -3.1 ps, hold WNS -93.3 ps
+   == 9_final: 171 s, peak 2.8 GB, exit 0
+
+   Startpoint: u_command_link.core_wdata[0]$_DFFE_PP_   Endpoint: u_slice0   Corner: ss   -340.3   slack (VIOLATED)
+   Startpoint: u_command_link.core_key[87]$_DFFE_PP_    Endpoint: u_slice0   Corner: ss   -331.0   slack (VIOLATED)
+
+The worst paths run from the command link's held key and write data into
+slice 0, across the strip. After global routing (``top-grt-1``, early views)
+the top read -234.2 ps and -65.6 ps of hold; the routed slice's views clock
+the slices' flops about 77 ps earlier at SS and 69 ps at FF, which costs the
+paths into the slices setup and the paths out of them hold. The top's trunk
+must be balanced again to the final views, or the early views must carry the
+routed slice's insertion, before the top can close.

@@ -106,6 +106,11 @@ output_ns = [0.0, 0.360]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite subordinate needs only HTRANS[1] to tell a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), as the register block does"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

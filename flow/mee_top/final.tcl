@@ -6,7 +6,8 @@ set out $::env(OUT_DIR)
 
 # Fill the rows
 # Only fillers go in after routing, because decap cells carry M1 shapes that can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so the LVT clock buffers need LVT fill beside them (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 

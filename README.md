@@ -12,41 +12,41 @@ hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 
 ![Routed slice, run slice-final-2](runs/images/slice-route-2.png)
 
-![Globally routed top, run top-grt-1](runs/images/top-grt-1.png)
+![Routed top, run top-final-1](runs/images/top-route-3.png)
 
 The routed slice (run `slice-final-2`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
-and cipher pins. Below it, the globally routed top (run `top-grt-1`, cells
-only): four R0 slices in a row under the strip of the top's own logic, with
-the policy table in the middle. The pictures come from
-`make -C flow/mee_slice routed-image` and from the top's DEF by
-`flow/common/placement_image.py`.
+and cipher pins. Below it, the routed top (run `top-final-1`, its GDS with
+the slices' GDS inside): four R0 slices in a row under the strip of the top's
+own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
+the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
+(the top's `image` target drew an empty frame from its DEF, not yet traced).
 
 ## Targets and results
 
 The first full pass is under way and nothing is signed off. The rebuilt slice
 has had its full sign-off (`signoff-slice-2`, `runs/signoff-slice-2.rst`):
 slack, electrical and routing miss and stand in `signoff/pending`, every other
-group passes. The top's first detailed route (`top-route-2`,
-`runs/top-route-2.rst`) was stopped on 21 Rect Only markers that the router
-could not clear; it is being routed again with a narrower trunk rule, and has
-no final database, GDS or sign-off run yet. Timing figures rest on the SRAMs' typical-only views, so they are
+group passes. The top has been routed without markers
+(`top-route-3`, `runs/top-route-2.rst`), filled, extracted and streamed to
+GDS (`top-final-1`) on the routed slice's views, and has had a partial
+sign-off run (`signoff-top-1`, key groups only). Timing figures rest on the SRAMs' typical-only views, so they are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -58.4 ps, 573 endpoints, -8.52 ns (tag data SRAM write data and the verify unit's `line_data_q`) | `signoff-slice-2`, `signoff-slice-3` |
 | Hold, FF | 8 ps uncertainty | slice -10.5 ps in `func` (key SRAM write data), -21.8 ps in `shift` (`scan_en` into SE pins) | `signoff-slice-2` |
-| Core clock at the top | 892 ps | top WNS -234.2 ps, hold -65.6 ps at FF, after global routing | `top-grt-1` |
+| Core clock at the top | 892 ps | top WNS -340.3 ps at SS (TNS -173 ns), hold -96.3 ps, extracted, on the routed slice's views (-234.2 ps and -65.6 ps after global routing on its clock-tree views) | `top-final-1`, `top-grt-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
 | Slice utilization and aspect | 48%, 3:2 | 48.61% routed (47.17% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-2` |
-| SLVT share | at most 25% of cells | slice 2.21% | own check on `slice-final-2` |
-| Spares | 3% of cell area, spread evenly | slice 3.16%, 232 groups, routed; top 3.52%, 131 groups, `hclk` spares by the `hclk` flops, placed | own check `spares_slice` on `slice-final-2`, `spares_top` on `top-place-9` |
-| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | `top-place-9` |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations at SRAM pin edges; top globally routed without overflow, its first detailed route stopped in its 16th iteration on 21 Rect Only markers on the clock trunk | `signoff-slice-2`, `top-grt-1`, `top-route-2` |
+| SLVT share | at most 25% of cells | slice 2.21%, top 0.00% | own check on `slice-final-2`, `top-final-1` |
+| Spares | 3% of cell area, spread evenly | slice 3.16%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-2`, `top-final-1` |
+| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-1`, floorplan check |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations at SRAM pin edges; top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-2`, `top-route-2`, `top-route-3` |
 | Slice size | 25,000 cells planned | 94,919 instances with macros and taps before fill | `slice-route-2` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
@@ -103,12 +103,14 @@ Open:
   385.1 ps at SS and 265.9 ps at FF; those of the routed slice give 308.0 and
   196.6 ps. The top's trunk was balanced to the first, so on the final views
   the slices' flops run about 70 ps early against the top's.
-- Top: setup -234.2 ps and hold -65.6 ps at FF after global routing
-  (`top-grt-1`), from two long wires into slice 3 and `fab_ready` into the
-  lane read pointers. No final database, GDS or sign-off run yet, so the
-  pin-access check of the slice pins (review R9), the top's electrical check
-  with and without the south buffer strip (R13), its own checks and flat
-  timing on final files are still to run.
+- Top (`top-final-1`, `runs/signoff-top-1.rst`): setup -340.3 ps at SS, from the command link's held
+  key and write data into slice 0, and hold -96.3 ps, with the slices' flops
+  about 70 ps earlier than the trunk was balanced for. No full sign-off run of
+  the top yet: `signoff-top-1` ran the key groups only (size and placement pass, structure fails on one unread input now listed with its reason; slack, electrical, routing and clocks did not finish). The top's
+  ECO stage does not exist yet. Flat timing at SS in `func` reads -583.2 ps
+  and -114.7 ps of hold (FF and `shift` not run); the top's own checks pass
+  on the final database (channels 6.48 um, SLVT 0%, spares 3.30%), and the
+  scan shift through its chains had no verdict when the pass ended.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -77,8 +77,9 @@ of the GF(2^128) arithmetic and the tag protocol; two Murphi models of the tag
 protocol; the full RTL of both levels, now frozen; the self-checking top-level
 testbench (all 11 runs pass at both levels, with 100% line and branch
 coverage); the constraints of both modes; the slice flow from synthesis to
-GDS and views, with a designed clock tree; the project's own checks, each
-shown failing on a bad input.
+GDS and views, with a designed clock tree; the top flow from synthesis to
+GDS, routed without markers; the project's own checks, each shown failing on
+a bad input.
 
 Open:
 
@@ -86,9 +87,9 @@ Open:
   a clean checkout. It builds the top on the slice's clock-tree views while
   the slice routes, routes the two levels one after the other (together they
   need more than the machine's 47 GB) and finishes the top on the routed
-  slice's views. The top's detailed route alone reached its last 21 markers
-  after about 2 h 50 min on 6 threads in `top-route-2`, so the whole run is
-  likely to take six hours or more.
+  slice's views. The top's detailed route alone took 2 h 4 min on 10
+  threads in `top-route-3`, so the whole run is likely to take six hours or
+  more.
 - Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
   (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
   from the port `cph_line_valid` (325 endpoints, -5.31 ns), then the tag data

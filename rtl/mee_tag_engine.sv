@@ -917,9 +917,16 @@ module mee_tag_engine (
       walk_line <= walk_line + 8'd1;
   end
 
-  // Check invariants
+  // Check invariants once a reset has acted
+  // Before that the registers hold the simulator's start-up values, and a
+  // slice under the top sees its reset input high until the top's reset
+  // stage has been clocked. The flag loads nothing but the checks, so
+  // synthesis removes it.
+  logic checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+    if (rst_n && checks_armed) begin
       assert (!(decide_valid && decide_replay)
         || (decide_commit && decide_hit && !decide_fetch_match))
         else $error("replayed lookup did not hit");

@@ -146,12 +146,6 @@ from = ["rst_n", "hresetn"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters a two-flop reset synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer flops are chain members, so the pins reach them only through the scan mux data input, which scan_en deselects"
-
 # Return spine held-turn counter
 [[coverage.exclude]]
 module = "mee_return_spine"

@@ -36,7 +36,7 @@ place_INPUTS     = place.tcl $(COMMON)
 cts_INPUTS       = cts.tcl $(COMMON)
 grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
-eco_INPUTS       = eco.tcl $(COMMON)
+eco_INPUTS       = eco.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON)
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON)
@@ -100,15 +100,14 @@ route: $(STAGES)/route.odb
 $(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
 	$(call stage,route)
 
-# Repair on extracted parasitics and route what it changed. The final stage
-# does not read it yet, since it has not been run on a routed slice.
+# Repair on extracted parasitics and route what it changed
 eco: $(STAGES)/eco.odb
 $(STAGES)/eco.odb: $(STAGES)/route.odb $(call stamp,eco)
 	$(call stage,eco)
 
 # Fill, final database, netlist, DEF and parasitics
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAGES)/route.odb $(call stamp,final)
+$(WORK)/final.odb: $(STAGES)/eco.odb $(call stamp,final)
 	$(call stage,final)
 
 gds: $(WORK)/final.gds

@@ -1,6 +1,7 @@
 # Slice ECO on the routed database
 
 source $::env(COMMON_DIR)/stage.tcl
+source $::env(COMMON_DIR)/eco_edits.tcl
 load_stage $::env(STAGES)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
@@ -20,25 +21,41 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
 
 # Record every cell's master and every net's pins
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
+set masters [eco_masters]
+set before [eco_net_pins]
+
+global_route -start_incremental
+
+# Give each output port on a shared tie net a tie cell of its own
+# The RTL ties the four spare outputs to one constant, so the slice's layout
+# joins their pins, and the top's LVS, which reads the slice by its pins,
+# finds them shorted (signoff-top-2). The new cells start at their port and
+# are legalized with the repair's cells.
+set split 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  set driver [$net getFirstOutput]
+  if {[llength $bterms] < 2 || $driver eq "NULL"} continue
+  set tie [$driver getInst]
+  if {![string match TIE* [[$tie getMaster] getName]]} continue
+  foreach bterm [lrange $bterms 1 end] {
+    set name [string map {[ _ ] _} [$bterm getName]]tie
+    set cell [odb::dbInst_create $block [$tie getMaster] ${name}_cell 0 [$tie getModule]]
+    set tie_net [odb::dbNet_create $block $name]
+    $bterm connect $tie_net
+    [$cell findITerm [[$driver getMTerm] getName]] connect $tie_net
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    $cell setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+    $cell setPlacementStatus PLACED
+    incr split
   }
-  return $pins
 }
-set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
-set before [net_pins]
+puts "ECO: $split output ports given a tie cell of their own"
 
 # Repair on extracted parasitics
-global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 # Repair hold with scan_en held and then free. The scan flops' SI hold
 # differs between the modes, and the clock tree stage, which repaired with
@@ -47,31 +64,17 @@ repair_timing -hold -hold_margin 5 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -verbose
 set_case_analysis 0 [get_ports scan_en]
+puts "After the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
-# Legalize only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Drop the wires of every net whose pins changed or moved
-set after [net_pins]
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
-puts "ECO: $changed nets changed"
+# Legalize only new and resized cells, and drop the wires of changed nets
+eco_legalize $masters
+puts "ECO: [eco_drop_changed_wires $before] nets changed"
+# The route stage's markers: two M4 spacing violations beside SRAM pins in
+# slice-route-2, which the router left in place. Their nets start afresh.
+puts "ECO: rerouting [eco_drop_marked_wires $reports/route_drc.rpt]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Route the changed nets

@@ -20,6 +20,11 @@ set stage $::env(VIEW_STAGE)
 set ::clock_tree_built [expr {$stage in {cts grt route final}}]
 read_sdc $::env(FUNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Estimate clock wires on M5, as the flow's stages do. With the platform's
+# clock figure the clock-tree views gave 385.1 ps of insertion at SS and
+# 265.9 at FF against the routed slice's 308.0 and 196.6; with M5 they give
+# 318.7 and 199.9.
+set_wire_rc -clock -layer M5
 if {$stage eq "final"} {
   read_spef $::env(WORK)/final.spef
 } else {

@@ -922,7 +922,8 @@ module mee_tag_engine (
   // slice under the top sees its reset input high until the top's reset
   // stage has been clocked. The flag loads nothing but the checks, so
   // synthesis removes it.
-  logic checks_armed = 1'b0;
+  logic checks_armed;
+  initial checks_armed = 1'b0;
   always @(posedge clk) begin
     if (!rst_n)
       checks_armed <= 1'b1;

@@ -327,3 +327,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - no verdict
      - size, placement pass
+   * - ``signoff-top-2``
+     - top
+     - full sign-off of ``top-final-1`` (``signoff-top-2.rst``)
+     - -340.3
+     - -172,700
+     - -96.3 (SS), -93.3 (FF)
+     - 
+     - drc 0 (533 windows)
+     - LVS 4 shorts (slice spare outputs)
+   * - ``top-eco-1``
+     - top
+     - trunk balance and repair on the routed top, stopped in detailed routing (``top-eco-1.rst``)
+     - -229.6 before routing
+     - -23,650 before routing
+     - clean before routing
+     - 
+     - 1,281,455 markers at 50% of the first pass
+     - 

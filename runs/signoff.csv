@@ -14,3 +14,19 @@ mee_slice,setup_slack_ns,-0.058357
 mee_slice,synth_cells,75836
 mee_slice,timed_endpoints,54471
 mee_slice,wire_length_um,856589
+mee_top,bench_request_interval_cycles,2
+mee_top,bench_return_latency_cycles,5
+mee_top,bench_verify_interval_cycles,2
+mee_top,cell_area_um2,6488.52
+mee_top,core_area_um2,261163
+mee_top,die_area_um2,261163
+mee_top,excepted_endpoints,980
+mee_top,exceptions,16
+mee_top,hold_slack_ns,-0.096322
+mee_top,max_delays_ns,2.588
+mee_top,period_ns,0.892
+mee_top,power_mw,352.394
+mee_top,setup_slack_ns,-0.340326
+mee_top,synth_cells,37484
+mee_top,timed_endpoints,51944
+mee_top,wire_length_um,814122

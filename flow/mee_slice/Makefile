@@ -32,11 +32,11 @@ pdn_INPUTS       = pdn.tcl $(COMMON)
 spares_INPUTS    = spares.tcl $(COMMON_DIR)/spare_groups.tcl $(COMMON)
 scan_INPUTS      = scan.tcl $(COMMON)
 gplace_INPUTS    = gplace.tcl $(COMMON)
-place_INPUTS     = place.tcl $(COMMON)
+place_INPUTS     = place.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
 cts_INPUTS       = cts.tcl $(COMMON)
 grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
-eco_INPUTS       = eco.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON)
+eco_INPUTS       = eco.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON)
@@ -100,14 +100,16 @@ route: $(STAGES)/route.odb
 $(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
 	$(call stage,route)
 
-# Repair on extracted parasitics and route what it changed
+# Repair on extracted parasitics and route again. Not in the chain: the
+# final stage reads the route stage, since the ECO's detailed route diverged
+# in its one run (slice-eco-1).
 eco: $(STAGES)/eco.odb
 $(STAGES)/eco.odb: $(STAGES)/route.odb $(call stamp,eco)
 	$(call stage,eco)
 
 # Fill, final database, netlist, DEF and parasitics
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAGES)/eco.odb $(call stamp,final)
+$(WORK)/final.odb: $(STAGES)/route.odb $(call stamp,final)
 	$(call stage,final)
 
 gds: $(WORK)/final.gds

@@ -1,7 +1,16 @@
 # Slice ECO on the routed database
+#
+# Not in the flow's chain. In its one run (slice-eco-1) the repair took the
+# extracted slice from -58.4 to +0.1 ps of setup and from -10.5 to +5.0 ps of
+# hold, and the detailed route diverged in its first pass (3,126,281 markers
+# at 80%, against 13,511 in the route stage), as the top's ECO did. The
+# router takes every net again from its guides while the unchanged nets keep
+# their wires; the untried remedy is to drop every signal wire and keep the
+# guides before routing.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl
+source $::env(COMMON_DIR)/ties.tcl
 load_stage $::env(STAGES)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
@@ -27,32 +36,7 @@ set before [eco_net_pins]
 global_route -start_incremental
 
 # Give each output port on a shared tie net a tie cell of its own
-# The RTL ties the four spare outputs to one constant, so the slice's layout
-# joins their pins, and the top's LVS, which reads the slice by its pins,
-# finds them shorted (signoff-top-2). The new cells start at their port and
-# are legalized with the repair's cells.
-set split 0
-foreach net [$block getNets] {
-  set bterms [$net getBTerms]
-  set driver [$net getFirstOutput]
-  if {[llength $bterms] < 2 || $driver eq "NULL"} continue
-  set tie [$driver getInst]
-  if {![string match TIE* [[$tie getMaster] getName]]} continue
-  foreach bterm [lrange $bterms 1 end] {
-    set name [string map {[ _ ] _} [$bterm getName]]tie
-    set cell [odb::dbInst_create $block [$tie getMaster] ${name}_cell 0 [$tie getModule]]
-    set tie_net [odb::dbNet_create $block $name]
-    $bterm connect $tie_net
-    [$cell findITerm [[$driver getMTerm] getName]] connect $tie_net
-    lassign [$bterm getFirstPinLocation] found x y
-    set core [$block getCoreArea]
-    $cell setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}] \
-      [expr {min(max($y, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
-    $cell setPlacementStatus PLACED
-    incr split
-  }
-}
-puts "ECO: $split output ports given a tie cell of their own"
+puts "ECO: [split_port_ties $block] output ports given a tie cell of their own"
 
 # Repair on extracted parasitics
 repair_design -slew_margin 10 -cap_margin 10

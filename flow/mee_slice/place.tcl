@@ -80,6 +80,10 @@ foreach inst [$block getInsts] {
 }
 puts "Added $tie_cells tie cells"
 
+# And each output port on a shared tie net a tie cell of its own
+source $::env(COMMON_DIR)/ties.tcl
+puts "Gave [split_port_ties $block] output ports a tie cell of their own"
+
 # Slew, capacitance and fanout
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -27,18 +27,19 @@ the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
 
 The first full pass is under way and nothing is signed off. The rebuilt slice
 has had its full sign-off (`signoff-slice-2`, `runs/signoff-slice-2.rst`):
-slack, electrical and routing miss and stand in `signoff/pending`, every other
-group passes. The top has been routed without markers
-(`top-route-3`, `runs/top-route-2.rst`), filled, extracted and streamed to
-GDS (`top-final-1`) on the routed slice's views, and has had a partial
-sign-off run (`signoff-top-1`, key groups only). Timing figures rest on the SRAMs' typical-only views, so they are
-estimates.
+slack, electrical and routing miss, every other group passes. The top has had
+its first full sign-off (`signoff-top-2`, `runs/signoff-top-2.rst`): SIGNOFF
+FAIL with 21 groups passing (drc and routing among them) and slack,
+electrical, LVS, clocks, IR drop and levels missing, each listed in
+`signoff/pending`; its gatesim and crossings misses are fixed and pass in runs
+of their own. Timing figures rest on the SRAMs' typical-only views, so they
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -58.4 ps, 573 endpoints, -8.52 ns (tag data SRAM write data and the verify unit's `line_data_q`) | `signoff-slice-2`, `signoff-slice-3` |
 | Hold, FF | 8 ps uncertainty | slice -10.5 ps in `func` (key SRAM write data), -21.8 ps in `shift` (`scan_en` into SE pins) | `signoff-slice-2` |
-| Core clock at the top | 892 ps | top WNS -340.3 ps at SS (TNS -173 ns), hold -96.3 ps, extracted, on the routed slice's views (-234.2 ps and -65.6 ps after global routing on its clock-tree views) | `top-final-1`, `top-grt-1` |
+| Core clock at the top | 892 ps | top WNS -340.3 ps at SS (2,588 endpoints, -172.7 ns), hold -96.3 ps at SS and -93.3 ps at FF, on the routed slice's views; flat across the hierarchy -583.2 ps setup at SS, -164.7 ps at FF, hold -114.7 ps | `signoff-top-2`, flat timing on `top-final-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
@@ -51,8 +52,9 @@ estimates.
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
+| Power | | top 352.4 mW with each slice at 80.83 mW | `signoff-top-2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS | `signoff-slice-2` |
+| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS; top read as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (listed as a tool limitation, no stand-in check yet) | `signoff-slice-2`, `signoff-top-2` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen) and the flow of
 the commits named in each record (the routed slice: 81d5f63 and 22de58a). The runs are
@@ -61,7 +63,11 @@ recorded in `runs/`.
 ## RTL freeze
 
 The RTL is frozen at commit 2aea0e3. After it, an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit. The
+from a report, a review finding or a failing test, named in its commit. Since
+then one change: the tag engine's invariant checks arm only after a reset has
+acted (commits 37860fe and 0da1348, from the top's gatesim in
+`signoff-top-2` and the lint of the slice smoke test); it touches no logic
+that synthesis keeps. The
 first routed slice (`slice-route-1`) took 22,978 um2 of cells and macros
 (10,730 um2 of them macros), 50.04% of its 262.44 by 174.96 um core. The
 outline is now 265.68 by 177.12 um (3:2, the nearest one whose north edge
@@ -84,34 +90,34 @@ a bad input.
 Open:
 
 - No level is signed off, and `make signoff` has not yet run end to end from
-  a clean checkout. It builds the top on the slice's clock-tree views while
-  the slice routes, routes the two levels one after the other (together they
-  need more than the machine's 47 GB) and finishes the top on the routed
-  slice's views. The top's detailed route alone took 2 h 4 min on 10
-  threads in `top-route-3`, so the whole run is likely to take six hours or
-  more.
-- Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
-  (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
-  from the port `cph_line_valid` (325 endpoints, -5.31 ns), then the tag data
-  SRAMs' write data, whose unshared clock paths cost about 35 ps in derates;
-  hold -10.5 ps at FF in `func` and -21.8 ps in `shift`; 110 pins over the
-  slew limit; the router's 2 M4 spacing violations at SRAM pin edges. A clock
-  branch of their own for the tag data SRAMs (`slice-grt-4`) mended their
-  paths but moved the tree's mean and worsened the port paths, so it stays
-  off (`SLICE_DATA_CLOCK_BRANCH`). The ECO stage (`flow/mee_slice/eco.tcl`)
-  is written but has not run, so the final stage still reads the route stage.
-- The slice's views from its clock-tree stage give an insertion delay of
-  385.1 ps at SS and 265.9 ps at FF; those of the routed slice give 308.0 and
-  196.6 ps. The top's trunk was balanced to the first, so on the final views
-  the slices' flops run about 70 ps early against the top's.
-- Top (`top-final-1`, `runs/signoff-top-1.rst`): setup -340.3 ps at SS, from the command link's held
-  key and write data into slice 0, and hold -96.3 ps, with the slices' flops
-  about 70 ps earlier than the trunk was balanced for. No full sign-off run of
-  the top yet: `signoff-top-1` ran the key groups only (size and placement pass, structure fails on one unread input now listed with its reason; slack, electrical, routing and clocks did not finish). The top's
-  ECO stage does not exist yet. Flat timing at SS in `func` reads -583.2 ps
-  and -114.7 ps of hold (FF and `shift` not run); the top's own checks pass
-  on the final database (channels 6.48 um, SLVT 0%, spares 3.30%), and the
-  scan shift through its chains had no verdict when the pass ended.
+  a clean checkout. From the measured stages it would take about seven hours
+  (slice to its clock tree about 1 h, slice global route 40 min beside the
+  top's tree and global route, slice detailed route 72 min and slice ECO
+  about as long, top detailed route 2 h 4 min on 10 threads, the top's
+  sign-off 3 h 46 min on 8 cores), more than a working session, so it has
+  to become shorter (the top's route and its sign-off's DRC are most of it)
+  before it can run whole.
+- Slice: SLICE_STATUS
+- Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
+  (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
+  -59.0 ps. The trunk was balanced to the slice's clock-tree views, whose
+  insertion was 77 ps too high at SS because the view writer estimated clock
+  wires with the platform's figure; it now uses M5 as the stages do (318.7 ps
+  against 308.0 routed), and the top has not been rebuilt since. The worst
+  setup paths are unbuffered 380 um wires of held key and write data into
+  slice 0. 407 pins are over the slew limit, and 8,940 south ports meet
+  slice pins with no buffer between, so review item R13 keeps the south
+  buffer strip. LVS finds each slice's four spare outputs joined (fixed in
+  the slice's ECO stage, not yet in a top). Port skew is 93.9 ps against
+  44.6 and 377 spare flop clock pins exceed 60 ps of slew at TT. The IR drop
+  reads 7.32% and 11.83% with each slice loaded at one point per supply
+  stripe; the row is marked as a tool limitation and no stand-in check is
+  written yet. An ECO trial on the routed top (`top-eco-1`) balanced the
+  slices and repaired timing, but its detailed route diverged and it stays
+  out of the flow. Flat timing: setup -583.2 ps at SS and -164.7 ps at FF,
+  hold -114.7 ps at SS and -104.2 ps at FF, in both modes. The scan shift
+  through the top's 19 chains passes on the final netlists; the top's other
+  own checks pass.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -345,3 +345,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 1,281,455 markers at 50% of the first pass
      - 
+   * - ``slice-eco-1``
+     - slice
+     - repair on the extracted routed slice, stopped in detailed routing (``slice-eco-1.rst``)
+     - +0.1 before routing
+     - 0 before routing
+     - +5.0 before routing
+     - 
+     - 3,126,281 markers at 80% of the first pass
+     - 

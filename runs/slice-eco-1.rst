@@ -1,0 +1,60 @@
+slice-eco-1: repair on the extracted routed slice, stopped in detailed routing
+==============================================================================
+
+``make -C flow/mee_slice THREADS=14 -o $PWD/build/mee_slice/stages/route.odb eco``
+on the routed slice of ``slice-route-2`` (the layout of ``slice-final-2``),
+with ``flow/mee_slice/eco.tcl`` of commit ``7b0f7d8`` and the slew and
+capacitance margins of 10% added before the run. A first attempt stopped on
+a net-name lookup (the route stage's report escapes brackets, as the
+database does); a second, on 6 threads beside the top's sign-off, was
+killed by the kernel for memory at 31.9 GB in the detailed router's first
+pass. This third run had the machine to itself.
+
+Repair
+------
+
+.. code-block:: text
+
+   Before the ECO
+   worst slack max -58.4
+   worst slack min -10.5
+   tns max -6065.7
+   ECO: 3 output ports given a tie cell of their own
+   [INFO RSZ-0038] Inserted 84 buffers in 65 nets.
+   [INFO RSZ-0094] Found 476 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 166 hold buffers.
+   After the repair
+   worst slack max 0.1
+   worst slack min 5.0
+   tns max 0.0
+   ECO: 987 nets changed
+
+The figures before the repair equal the sign-off's own extracted setup
+(-58.4 ps) and hold (-10.5 ps) of ``signoff-slice-2``; the repaired ones are
+on the extracted wires of the unchanged nets, before the changed nets were
+routed.
+
+Detailed routing
+----------------
+
+The router read 871,957 guides (867,103 in the route stage, so the changed
+nets had new ones), assigned tracks for every net again and diverged in its
+first pass:
+
+.. code-block:: text
+
+   route stage:   Completing 30% with 4940 violations.     Completing 80% with 13511 violations.
+   slice-eco-1:   Completing 30% with 1422274 violations.  Completing 80% with 3126281 violations.
+
+Memory reached 45 of the machine's 47 GB, and the run was stopped 27 minutes
+into the pass. The top's ECO trial (``top-eco-1``) failed the same way, so
+the cause lies in the ECO's route and not in either layout: the router
+takes every net again from its guides while the unchanged nets still carry
+their wires. The untried remedy, which a note of the sign-off command's
+guide also gives, is to drop every signal wire and keep the guides before
+the detailed route; that costs a full detailed route (about 70 minutes on
+14 threads here).
+
+Result: the final stage reads the route stage again, and the ECO stage stays
+out of the chain. The tie cells of the spare outputs, which the top's LVS
+needs, moved to the placement stage.

@@ -56,7 +56,8 @@ are estimates.
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
 | Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS; top read as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (listed as a tool limitation, no stand-in check yet) | `signoff-slice-2`, `signoff-top-2` |
 
-The figures come from the RTL of commit 2aea0e3 (frozen) and the flow of
+The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
+the tag engine's checks keeps the synthesized logic) and the flow of
 the commits named in each record (the routed slice: 81d5f63 and 22de58a). The runs are
 recorded in `runs/`.
 
@@ -85,7 +86,10 @@ testbench (all 11 runs pass at both levels, with 100% line and branch
 coverage); the constraints of both modes; the slice flow from synthesis to
 GDS and views, with a designed clock tree; the top flow from synthesis to
 GDS, routed without markers; the project's own checks, each shown failing on
-a bad input.
+a bad input; a full sign-off run at each level on the routed files
+(`signoff-slice-2` and `-3`, `signoff-top-2`), with every miss listed, and
+the own scripts on the final files (the scan shift through every chain
+passes at both levels; flat timing has figures at both corners and modes).
 
 Open:
 
@@ -97,7 +101,17 @@ Open:
   sign-off 3 h 46 min on 8 cores), more than a working session, so it has
   to become shorter (the top's route and its sign-off's DRC are most of it)
   before it can run whole.
-- Slice: SLICE_STATUS
+- Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
+  (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
+  from the port `cph_line_valid`, then the tag data SRAMs' write data; hold
+  -10.5 ps at FF in `func` and -21.8 ps in `shift`; 110 pins over the slew
+  limit; the router's 2 M4 spacing violations at SRAM pin edges. The ECO
+  stage (`slice-eco-1`) repaired the extracted slice to +0.1 ps of setup and
+  +5.0 ps of hold with 250 cells, but its detailed route diverged (3.1
+  million markers in the first pass, as in the top's trial) and was
+  stopped; it stays out of the chain until the route after it starts from
+  guides alone. The spare outputs now get a tie cell each at placement,
+  which the top's LVS needs; no slice has been built with it yet.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
   -59.0 ps. The trunk was balanced to the slice's clock-tree views, whose

@@ -94,8 +94,9 @@ lvs (6 of 7)
    slice. The slice's RTL ties the four spare outputs to one constant, its
    layout joins the four pins on one tie net, and the top's netlist leaves
    them unconnected, so tracing the layout to the slice's pins finds them
-   joined. The slice's ECO stage now gives each of them a tie cell of its
-   own; the top has not been rebuilt on such a slice.
+   joined. The slice's placement stage now gives each of them a tie cell of
+   its own (``flow/common/ties.tcl``); no slice or top has been built with
+   it yet.
 
 electrical (6 of 13)
    ``slew/func/SS: 407 pins over; worst _29919_/B 0.4379 ns (at most 0.32)``,

@@ -87,3 +87,19 @@ proc eco_drop_marked_wires {file} {
   }
   return $names
 }
+
+# Drop the wires of every signal and clock net, keeping their guides, so that
+# the detailed router starts from guides alone. With the unchanged nets'
+# wires kept, the router, which takes every net again, diverged in the first
+# pass of both levels' ECOs (slice-eco-1, top-eco-1).
+proc eco_drop_all_wires {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr dropped
+  }
+  return $dropped
+}

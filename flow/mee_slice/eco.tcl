@@ -61,6 +61,7 @@ puts "ECO: [eco_drop_changed_wires $before] nets changed"
 puts "ECO: rerouting [eco_drop_marked_wires $reports/route_drc.rpt]"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route the changed nets
+# Route every net again from its guides
+puts "ECO: [eco_drop_all_wires] nets start from their guides"
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 save_stage eco

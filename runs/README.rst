@@ -354,3 +354,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 3,126,281 markers at 80% of the first pass
      - 
+   * - ``slice-eco-2``
+     - slice
+     - the same, every net routed from its guides; stopped in the 3rd optimization pass (``slice-eco-1.rst``)
+     - +0.1 before routing
+     - 0 before routing
+     - +5.0 before routing
+     - 
+     - 2,970 markers after the 2nd optimization pass
+     - 

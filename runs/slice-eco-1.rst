@@ -58,3 +58,23 @@ the detailed route; that costs a full detailed route (about 70 minutes on
 Result: the final stage reads the route stage again, and the ECO stage stays
 out of the chain. The tie cells of the spare outputs, which the top's LVS
 needs, moved to the placement stage.
+
+slice-eco-2: the same, routing from guides alone
+-------------------------------------------------
+
+The stage now drops every signal and clock wire after the incremental global
+route (``ECO: 90085 nets start from their guides``). A scratch run on 10
+threads, started with the same repair, converged as the route stage had:
+
+.. code-block:: text
+
+   markers after each pass      route stage (14 threads)    slice-eco-2 (10 threads)
+   first pass                   23,824   20 min             24,021   23 min
+   1st optimization              4,198   18 min              4,078   27 min
+   2nd optimization              3,184   10 min              2,970   about 12 min
+
+Peak memory 39.2 GB. It was stopped in its 3rd optimization pass to land this
+pass's results; the route stage needed about 25 more minutes from
+that point to its 2 markers. So the remedy holds, and the ECO's extracted
+timing after routing is not yet known. The stage stays out of the chain
+until a run of it finishes.

@@ -5,8 +5,9 @@
 # hold, and the detailed route diverged in its first pass (3,126,281 markers
 # at 80%, against 13,511 in the route stage), as the top's ECO did. The
 # router takes every net again from its guides while the unchanged nets keep
-# their wires; the untried remedy is to drop every signal wire and keep the
-# guides before routing.
+# their wires. The stage now drops every signal wire and keeps the guides
+# before routing; a run so (slice-eco-2) converged like the route stage
+# through three passes and was stopped there, so it has not yet finished.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl

@@ -109,8 +109,9 @@ Open:
   stage (`slice-eco-1`) repaired the extracted slice to +0.1 ps of setup and
   +5.0 ps of hold with 250 cells, but its detailed route diverged (3.1
   million markers in the first pass, as in the top's trial) and was
-  stopped; it stays out of the chain until the route after it starts from
-  guides alone. The spare outputs now get a tie cell each at placement,
+  stopped. Routing every net from its guides alone cures that (`slice-eco-2`
+  converged like the route stage through three passes), but no run of it has
+  finished, so the stage stays out of the chain. The spare outputs now get a tie cell each at placement,
   which the top's LVS needs; no slice has been built with it yet.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold

@@ -78,3 +78,62 @@ pass's results; the route stage needed about 25 more minutes from
 that point to its 2 markers. So the remedy holds, and the ECO's extracted
 timing after routing is not yet known. The stage stays out of the chain
 until a run of it finishes.
+
+slice-eco-3: the full run, and the slack it lost in routing
+-----------------------------------------------------------
+
+``make -C flow/mee_slice THREADS=13 -o $PWD/build/mee_slice/stages/route.odb eco``
+in the slice's own build folder, alone on the machine apart from small jobs,
+then ``final``, ``gds``, ``views`` and the picture with ``final.tcl`` reading
+``eco.odb``. The repair gave the same figures as above. The router converged
+as the route stage had and ended where it had, on the same two M4 spacing
+markers beside the tag SRAM's and the low hold buffer's pins
+(``data_read_data[384]``, ``hold_high_data[0]``), after all 64 iterations.
+The stage took 1 h 32 min with a peak of 41.3 GB on 13 threads.
+
+.. code-block:: text
+
+   markers after each pass      route stage    slice-eco-3
+   first pass                        23,824         24,021
+   1st to 3rd optimization      4,198 3,184 68  4,078 2,970 110
+   last                                   2              2
+
+The extracted timing of the ECO's layout (the final stage's own report) is
+worse than before the repair:
+
+.. code-block:: text
+
+                                  before the ECO    after repair (estimate)   routed and extracted
+   setup WNS at SS                   -58.4 ps            +0.1 ps                 -330.7 ps
+   setup TNS at SS                  -6,065.7 ps           0.0                  -10,696.6 ps
+   hold WNS at FF                    -10.5 ps            +5.0 ps                  -19.0 ps
+
+Both worst paths run from one tag data SRAM's read data through
+``u_tag_engine/sramout_33118992`` (which the repair swapped from LVT to SLVT)
+into another's write data, and 388 ps of the first lies in the wire that
+this buffer drives. Comparing the two extractions net by net (90,812 nets
+present in both), the total capacitance is unchanged (147.7 pF before,
+146.9 pF after), but some nets came back from the router much longer: that
+buffer's net went from 27.0 to 63.1 fF, ``u_tag_engine/net19221`` from 22.7
+to 62.8 fF, and 81 nets of more than 5 fF grew by a fifth or more. Routing
+every net again from its guides thus repeats the route stage's congestion
+but not its wires, and the repair, sized on the old wires, does not hold for
+the nets that the router lengthened. The guides show why: the repair moved
+the swapped buffer by 0.4 um, so its net counted as changed and the
+incremental global route routed it again around the crowded SRAM channel.
+
+.. code-block:: text
+
+   net                                   route stage guides             ECO guides
+   u_tag_engine/sramout_net_33118984     54 boxes, y 35.9 to 117.4 um   144 boxes, y 35.9 to 179.6 um
+   u_tag_engine/net19221                 30 boxes, y 62.1 to 114.0 um   162 boxes, y 62.1 to 180.1 um
+
+Both nets' pins lie below y = 117.1 um, so the new guides climb 63 um past
+them and back.
+
+Result: the final stage reads the route stage again and the ECO stays out of
+the chain. A repair that holds needs guides for the changed nets that stay
+near their pins (or a second round on the ECO's own extraction), or a route
+that keeps the wires of unchanged nets, which diverged in ``slice-eco-1``.
+
+.. image:: images/slice-eco-3.png

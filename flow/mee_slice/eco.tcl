@@ -1,13 +1,11 @@
 # Slice ECO on the routed database
 #
-# Not in the flow's chain. In its one run (slice-eco-1) the repair took the
-# extracted slice from -58.4 to +0.1 ps of setup and from -10.5 to +5.0 ps of
-# hold, and the detailed route diverged in its first pass (3,126,281 markers
-# at 80%, against 13,511 in the route stage), as the top's ECO did. The
-# router takes every net again from its guides while the unchanged nets keep
-# their wires. The stage now drops every signal wire and keeps the guides
-# before routing; a run so (slice-eco-2) converged like the route stage
-# through three passes and was stopped there, so it has not yet finished.
+# Not in the flow's chain. The repair takes the extracted slice from -58.4 to
+# +0.1 ps of setup and from -10.5 to +5.0 ps of hold. Routed again with the
+# unchanged nets' wires kept, the detailed route diverged (slice-eco-1).
+# Routed from guides alone, as below, it converged to the route stage's two
+# markers (slice-eco-3), but some nets came back much longer and the
+# extracted setup fell to -330.7 ps.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl

@@ -44,6 +44,12 @@ The inputs are read from these variables:
    * - ``BENCH_RUNS``
      - ``build/signoff/mee_slice build/signoff/mee_top``
      - return latency
+   * - ``TOP_DEF``, ``SLICE_LEF``
+     - ``build/mee_top/final.def``, ``build/mee_slice/abstract/mee_slice.lef``
+     - top IR drop
+   * - ``POWER_TSV``, ``SLICE_POWER_TSV``
+     - ``power/instances.tsv`` of ``build/signoff/mee_top`` and ``build/signoff/mee_slice``
+     - top IR drop
    * - ``RTL_DIR``
      - ``rtl``
      - four-state simulation
@@ -93,6 +99,10 @@ Checks
      - ``return_latency.tcl``
      - sign-off bench runs
      - a direct line leaves within six cycles
+   * - ``top_ir``
+     - ``top_ir.tcl``
+     - top DEF, slice database and abstract, both sign-off power runs
+     - static drop at most 1% of 0.7 V on VDD and VSS (the top's share)
 
 The limits are the specification's targets. The six-cycle bound is checked
 here on the figures that the bench measures. The case that reasoning finds
@@ -211,6 +221,28 @@ that a direct line took from its ``cph_line_`` transfer to ``fab_valid``.
 run log of each sign-off run, on RTL and on netlists, requires the report to
 agree, and fails above six cycles. A run log without the figure fails.
 
+Top IR drop
+~~~~~~~~~~~
+
+This check stands in for the sign-off command's ``ir`` group at the top.
+That group loads each slice at the centre of each of the slice's 0.032 um M6
+supply stripes, so the whole slice current runs through the few microns of
+stripe between that point and the nearest M7 via, and it reads 7.32% on VDD
+and 11.83% on VSS. Inside the slice the stripes are fed from its M5 straps all
+along their length. The check therefore reads the top's DEF with a scratch
+copy of the slice abstract in which each stripe is cut halfway between the
+slice's M5-to-M6 vias, each piece a pin of its own, so that OpenROAD's PSM
+loads every junction with an equal share. Instance power comes from the
+sign-off power runs (each slice takes its own run's total plus the SRAM
+figures of ``signoff/mee_slice.limits.toml``), resistances from the
+platform's RC table, and each net is fed at its M7 pin shapes only, as
+sign-off does. With ``STRIPES=whole`` it reproduces sign-off's figures.
+
+The model ignores the slice's rails that run beside the stripes, so its
+figure is an upper estimate. A small test showed that PSM joins the shapes of
+one pin through a 1 mOhm star and lets the network share the current, which
+is why each piece is its own pin.
+
 Bad inputs
 ----------
 
@@ -246,3 +278,6 @@ expected message. It takes about 5 minutes, most of it the slice's scan shift.
    * - return latency
      - ``own_bench_bad.sh`` raises one run's figure to seven cycles
      - latency over six
+   * - top IR drop
+     - ``own_ir_bad.sh`` loads the slice at twenty times its power
+     - a drop of 10% or more

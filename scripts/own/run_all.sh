@@ -17,7 +17,7 @@ logs=$OWN_BUILD/logs
 mkdir -p "$logs"
 
 keys=(scan_shift_slice scan_shift_top xprop_slice xprop_top slice_outline top_channels
-      slvt_share_slice slvt_share_top spares_slice spares_top return_latency_bench)
+      slvt_share_slice slvt_share_top spares_slice spares_top return_latency_bench top_ir)
 [ $# -gt 0 ] && keys=("$@")
 
 # Command line of each check
@@ -35,6 +35,7 @@ command_of() {
     spares_slice)     echo "env ODB=$slice_odb LEVEL=slice $openroad scripts/own/spares.tcl" ;;
     spares_top)       echo "env ODB=$top_odb LEVEL=top $openroad scripts/own/spares.tcl" ;;
     return_latency_bench) echo "tclsh scripts/own/return_latency.tcl $bench_runs" ;;
+    top_ir)           echo "$openroad scripts/own/top_ir.tcl" ;;
     *) return 1 ;;
   esac
 }

@@ -104,6 +104,13 @@ if make_case latency bash tests/cases/own_bench_bad.sh "$bench_run" "$cases/benc
   expect_miss return_latency 'worst direct line 7 cycles, limit 6' tclsh scripts/own/return_latency.tcl "$cases/bench_bad"
 fi
 
+# Top IR drop: the slices at twenty times their power
+slice_power=${SLICE_POWER_TSV:-build/signoff/mee_slice/power/instances.tsv}
+if make_case ir bash tests/cases/own_ir_bad.sh "$slice_power" "$cases/ir_slice_power.tsv"; then
+  expect_miss top_ir '^top_ir: FAIL, VDD [0-9]{2,}\.[0-9]+ %' \
+    env SLICE_POWER_TSV="$cases/ir_slice_power.tsv" OWN_BUILD="$cases" $openroad scripts/own/top_ir.tcl
+fi
+
 echo
 echo "own bad inputs: $passed checks failed as expected, $failed did not"
 [ "$failed" -eq 0 ]

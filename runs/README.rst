@@ -363,3 +363,39 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 2,970 markers after the 2nd optimization pass
      - 
+   * - ``slice-eco-3``
+     - slice
+     - the same, run to the end and extracted; not in the chain (``slice-eco-1.rst``)
+     - -330.7
+     - -10,696.6
+     - -19.0
+     - 
+     - 2 (M4 spacing at SRAM pins)
+     - 
+   * - ``top-place-10``
+     - top
+     - placement with the south buffer strip and 100 um wires (``top-route-4.rst``)
+     - -27.6
+     - -259.3
+     - +53.7 (ideal clocks)
+     - 
+     - 
+     - 
+   * - ``top-cts-3``
+     - top
+     - clock tree with smaller clusters and balanced leaves, repair (``top-route-4.rst``)
+     - -157.6
+     - -31,459.4
+     - 0.0
+     - 
+     - 
+     - 7,513.7 standard cells
+   * - ``top-grt-2``
+     - top
+     - global route of ``top-cts-3`` (``top-route-4.rst``)
+     - -255.1 (estimate)
+     - -293,469.5 (estimate)
+     - -75.5 (estimate)
+     - 0 on every layer
+     - 
+     - 

@@ -21,9 +21,12 @@ foreach pin $slice_pins { $pin disconnect }
 # port paths about 50 ps. The LVT cells serve the trees only, so they are freed for this step alone.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 unset_dont_use $tree_buffers
+# Leaves of at most 20 flops within 30 um: with 30 within 50 um, the 7,412 flops of top-final-1 fell into 247 full
+# leaves, some spanning 200 to 320 um along the strip, whose flops saw up to 222 ps of slew at TT (60 allowed) and
+# spread the register tree over 145 ps at SS.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
 set_dont_use $tree_buffers
 
 # Hang the policy table on the nearest leaf of the register tree
@@ -45,7 +48,13 @@ puts [format "cts: policy table on %s, %.1f um from its driver" [$best getName] 
 # together, and only the common part depends on where the port is.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_spacing [expr {80 * $dbu}]
-set row_ys [lsort -integer -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
+set slice_top [tcl::mathfunc::max {*}[lmap pin $slice_pins { [[$pin getInst] getBBox] yMax }]]
+# The trunk runs along the north strip's rows: the south strip below the slices is for the south ports' buffers.
+set row_ys {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] > $slice_top} { lappend row_ys [[$row getBBox] yMin] }
+}
+set row_ys [lsort -integer -unique $row_ys]
 set strip_bottom [lindex $row_ys 0]
 set strip_top [lindex $row_ys end]
 
@@ -143,6 +152,93 @@ proc delay_root {root master_name name} {
   delay_pins $loads $master_name $name {*}[$root getLocation]
 }
 
+# Split long leaves
+# A few leaves of the tree builder reach sinks over 100 um apart, mostly spare flops in the strip's empty north rows,
+# and their clock pins then see over 60 ps of slew at TT. Each group of sinks more than 25 um from its leaf buffer
+# gets a buffer of its own beside it.
+set leaf_reach [expr {25 * $dbu}]
+set group_reach [expr {12 * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} { lappend far [list $x $y $iterm] }
+  }
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] x0 y0
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {abs($x - $x0) + abs($y - $y0) <= $group_reach} { lappend group $sink } else { lappend rest $sink }
+    }
+    set x [expr {int([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group])}]
+    delay_pins [lmap sink $group { lindex $sink 2 }] BUFx4_ASAP7_75t_L clk_leaf_split_$split $x $y
+    incr split
+    set far $rest
+  }
+}
+puts "cts: $split buffers for sinks far from their leaf buffer"
+estimate_parasitics -placement
+
+# Mean arrival at SS of the flops behind each leaf buffer, spare flops left out
+proc leaf_means {} {
+  set arrivals [dict create]
+  foreach {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    if {[string match spare_* [get_full_name $pin]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend arrivals [[$driver getInst] getName] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  set means [dict create]
+  dict for {leaf values} $arrivals {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Balance the leaves
+# The tree builder balances wire, not load: the leaves under one branch ran up to 110 ps after those under another, and
+# the late ones hold the spine's fab_ output registers. Each early leaf gets LVT BUFx4 ahead of its leaf buffer, until
+# every leaf lies within 12 ps of the 90th percentile of the leaves' means before the first pass. A buffer is counted
+# as 30 ps, more than it adds, so that the passes close in from below.
+set leaf_tolerance 12.0
+set leaf_step 30.0
+set leaf_buffers 0
+set sorted [lsort -real [dict values [leaf_means]]]
+set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+for {set pass 0} {$pass < 10} {incr pass} {
+  set means [leaf_means]
+  set sorted [lsort -real [dict values $means]]
+  set added 0
+  dict for {leaf mean} $means {
+    if {$mean >= $target - $leaf_tolerance} continue
+    set inst [$block findInst $leaf]
+    set count [expr {max(1, int(($target - $mean) / $leaf_step))}]
+    for {set index 0} {$index < $count} {incr index} {
+      delay_pins [list [$inst findITerm A]] BUFx4_ASAP7_75t_L clk_leaf_delay_$leaf_buffers {*}[$inst getLocation]
+      incr leaf_buffers
+      incr added
+    }
+  }
+  puts [format "cts: leaf pass %d, target %.1f ps, leaves from %.1f ps, %d buffers added" $pass $target \
+    [lindex $sorted 0] $added]
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "cts: $leaf_buffers buffers ahead of early leaves"
+
 # Balance the slices against the flops
 # A late slice gives the register tree more buffers at its root, one for every 25 ps, where one adds about 19 ps.
 # When every slice is early, the trunk gets them at its root instead. An early slice then gets a buffer in front of
@@ -233,13 +329,14 @@ free_scan_enable
 estimate_parasitics -placement
 set before [report_corners "after the tree"]
 
-# Repair setup, then hold at both corners with a margin for flat timing
-# The south nets run from their ports straight into the slices, with no rows on the way, so nothing is put on them.
-set south_nets [get_nets {tag_* rd_* cph_*}]
-set_dont_touch $south_nets
+# Repair slew and long wires, then setup, then hold at both corners with a margin for flat timing
+# The functional case analysis is lifted for the first step, as in placement, because scan_en and test_mode switch
+# in shift. The south ports' hold repair lands in the south strip.
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length 100
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 10
-unset_dont_touch $south_nets
 
 # Legalize the repair
 detailed_placement

@@ -38,7 +38,9 @@ set channel [expr {$slice_pitch - $slice_width}]
 puts "floorplan: channel [um $channel] um, slice pitch [um $slice_pitch] um"
 
 # Size the die
-# The north strip is 180 rows, enough for the 42 um policy table plus rows above the slice pins.
+# The north strip is 180 rows, enough for the 42 um policy table plus rows above the slice pins. The south strip is
+# 16 rows high under the slices, for the south ports' buffers: the first top sign-off found 8,940 south ports that met slice
+# pins with no buffer between (the slices' own port buffers do not count at the top).
 set edge_margin [expr {4 * $step_x}]
 set south_gap [dbu 4.32]
 set north_gap [dbu 2.16]
@@ -67,13 +69,32 @@ foreach inst $slices {
   incr index
 }
 
-# Remove rows below the strip
-# Rows in the channels would get no taps, and the slices cover the rest.
+# Remove rows beside the slices
+# Rows in the channels would get no taps, and the slices cover the rest. The south strip keeps the 12 rows between two
+# free rows at the die's edge and two under the slices, where the ports' wires reach their pins on their own tracks.
+set south_band [expr {2 * $row_height}]
+set south_x0 [lindex [[lindex $slices 0] getLocation] 0]
+set south_x1 [expr {[lindex [[lindex $slices end] getLocation] 0] + $slice_width}]
+set south_rows 0
 foreach row [$block getRows] {
-  if {[lindex [[$row getBBox] ll] 1] < $strip_bottom} {
+  set box [$row getBBox]
+  if {[$box yMin] >= $south_band && [$box yMax] <= $south_gap - $south_band} {
+    # Trim the row to the slices' span, where the ports are
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set x0 [expr {[$box xMin] + (($south_x0 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set sites [expr {($south_x1 - $x0) / $site_width}]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
+    incr south_rows
+  } elseif {[$box yMin] < $strip_bottom} {
     odb::dbRow_destroy $row
   }
 }
+puts "floorplan: $south_rows rows in the south strip, from [um $south_x0] to [um $south_x1] um"
 
 # Place the policy table
 # It sits flush with the north edge at the die centre, between the two fab_ port groups, with its pins facing west.

@@ -50,6 +50,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the south strip's M5 straps to its rows
+# The south ports' wires run north on M3 and M5 from the die's edge to their buffers and on to the slices' pins, one
+# column every 0.1 um or so. The strip's rows leave two free rows at the die's edge and two under the slices, and the
+# straps stop 40 nm past the outer rails there too, so that each wire can reach its port and its slice pin on its own
+# track and jog around the straps only beside the rows.
+set slice_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "mee_slice" ? [[$inst getBBox] yMin] : 1e12}
+}]]
+set south_ys {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $slice_bottom} { lappend south_ys [$box yMin] [$box yMax] }
+}
+if {![llength $south_ys]} { error "no rows in the south strip" }
+set die [$block getDieArea]
+set reach [expr {round(0.04 * [$block getDbUnitsPerMicron])}]
+set rows_low [expr {[tcl::mathfunc::min {*}$south_ys] - $reach}]
+set rows_high [expr {[tcl::mathfunc::max {*}$south_ys] + $reach}]
+foreach {low high} [list [$die yMin] $rows_low $rows_high $slice_bottom] {
+  lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+    [$die xMin] [expr {int($low)}] [$die xMax] [expr {int($high)}]]
+}
+
 pdngen
 
 foreach keepout $keepouts {

@@ -6,10 +6,8 @@ read_db $::env(OUT_DIR)/3_spares.odb
 read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 
-# Buffer the north ports
-# The south ports join slice pins straight below them, with no rows in between, so their nets stay unbuffered.
-set south_nets [get_nets {tag_* rd_* cph_*}]
-set_dont_touch $south_nets
+# Buffer every port
+# The south ports' buffers go to the south strip, between each port and the slice pin straight above it.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Give each constant output its own tie cell
@@ -21,21 +19,25 @@ repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 puts "place: global placement done"
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance, fanout and wire length
 # The functional case analysis is lifted for this step, because it hides the slew of scan_en and test_mode, which
-# switch in shift and reach all four slices.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# switch in shift and reach all four slices. Wires are cut at 100 um: in top-final-1 a BUFx10 drove the command link's
+# held key 380 um into slice 0 and its slew reached 1.6 ns once routed.
+proc repair_wires {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  estimate_parasitics -placement
+  repair_design -max_wire_length 100
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_wires
 detailed_placement
 puts "place: design repair done"
 
-# Repair setup
+# Repair setup, then slew and wire length again on what setup repair built
 repair_timing -setup -setup_margin 10
+repair_wires
 detailed_placement
 check_placement -verbose
-unset_dont_touch $south_nets
 puts "place: timing repair done"
 
 # Move spare flops to hclk next to its own flops

@@ -1,0 +1,94 @@
+top-place-10 to top-route-4: the south buffer strip, cut wires and a balanced register tree
+==========================================================================================
+
+The top was built again from its floorplan with four changes that the first
+top sign-off (``signoff-top-2``) called for, on the routed slice's views of
+``slice-final-2`` (``SLICE_VIEWS`` pointed at a copy of them, whose content
+equals ``build/mee_slice/abstract``). The scripts are those of the commit
+that adds this record; the stages ran on 2 threads beside the slice's ECO,
+and the clock tree stage on 6 threads in a scratch folder whose database was
+then taken into the build.
+
+Changes
+-------
+
+- South buffer strip (review item R13): the 16 rows under the slices keep 12
+  rows with cells, spanning the four slices, with two free rows at the die's
+  edge and two under the slices. The M5 straps there stop 40 nm past the
+  outer rails. Every port now gets a ``BUFx2`` (4,751 inputs, 5,371 outputs),
+  the south ports' in the strip. The spare groups stay in the north strip.
+- Long wires: ``repair_design -max_wire_length 100`` in placement, again
+  after setup repair, and after the tree. After global placement it found
+  1,559 long wires and put 1,850 buffers on them; after setup repair 43 more,
+  and after the tree 32.
+- Clock tree: clusters of at most 20 flops within 30 um (30 within 50 um
+  before). 149 flops more than 25 um from their leaf buffer got a ``BUFx4``
+  beside them, and 890 ``BUFx4`` went ahead of early leaves in three passes.
+- Repair after the tree no longer holds the south nets ``dont_touch``, since
+  their buffers now stand in rows.
+
+The placed top, with the south strip as the thin band of buffers under the
+slices:
+
+.. image:: images/top-place-10.png
+
+Clock tree
+----------
+
+The leaves under one fifth-level branch of the builder's tree ran up to
+110 ps after those under another (the spine's ``fab_`` output registers the
+latest), because the builder balances wire, not load. Balancing the leaves
+narrowed the middle 98% of the flops from 104 to 72 ps at SS:
+
+.. code-block:: text
+
+   first build   clk ss: flops from 598.4 to 765.3 ps (1% to 99%: 602.7 to 707.1), mean 641.6 ps
+   balanced      clk ss: flops from 573.0 to 778.0 ps (1% to 99%: 637.0 to 708.9), mean 651.6 ps
+   balanced      clk ff: flops from 362.4 to 525.7 ps (1% to 99%: 400.8 to 453.7), mean 416.3 ps
+   slices ss: pins at 342.8, 341.7, 340.3, 339.0 ps, insertion 308.0 ps, offsets -0.8, -1.9, -3.3, -4.6 ps
+
+The extremes are spare flops and the odd flop far from its leaf, which the
+balance leaves out. The trunk now meets the routed slice's insertion (308.0
+ps) rather than the clock-tree views' (385.1 ps), with 14 ``BUFx16f`` at the
+register tree's root.
+
+Timing by stage
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Setup TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - placement (ideal clocks)
+     - -27.6
+     - -259.3
+     - +53.7
+   * - after the tree
+     - -266.2
+     - -90,181.1
+     - -105.5
+   * - after repair (3,187 hold buffers)
+     - -157.6
+     - -31,459.4
+     - 0.0
+   * - global route (estimate)
+     - -255.1
+     - -293,469.5
+     - -75.5
+
+After repair the worst setup paths run into the slices' pins whose view
+setup is large: ``cph_line_valid`` (197 ps) and ``key_valid`` (157.5 ps),
+which the routed slice of ``slice-final-2`` itself misses (``signoff-slice-2``).
+On the global routes the register tree's estimate rises about 110 ps (the
+port budgets' reference flop from 688.5 to 799.9 ps at SS) while the slices'
+pins stay near 310 ps. ``top-final-1`` showed the same rise at global route
+(reference flop 841.2 against a mean of 756.7 after the tree) and came back
+to a mean of 745.6 ps in sign-off's extraction, so this estimate is not used
+to judge the tree.
+
+Global routing found no overflow on any layer (M2 21.95%, M3 16.13%, M4
+23.05%, M5 7.90%, M6 22.94%, M7 0.03%), 948,248 um of wire. The south strip
+therefore holds its 8,924 port wires and buffers.

@@ -399,3 +399,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0 on every layer
      - 
      - 
+   * - ``slice-eco-4``
+     - slice
+     - the same after a fresh global route of the whole slice; not in the chain (``slice-eco-1.rst``)
+     - -210.4
+     - -14,497.6
+     - -16.7
+     - 
+     - 2 (M4 spacing at SRAM pins)
+     - 

@@ -137,3 +137,33 @@ near their pins (or a second round on the ECO's own extraction), or a route
 that keeps the wires of unchanged nets, which diverged in ``slice-eco-1``.
 
 .. image:: images/slice-eco-3.png
+
+slice-eco-4: a fresh global route of the whole slice
+----------------------------------------------------
+
+The stage then dropped every wire after the repair and routed the whole slice
+globally again with the global routing stage's settings (layer adjustments
+0.45 on M2 and 0.15 above, 60 congestion iterations), so that changed and
+unchanged nets shared one congestion map, and then in detail. The run took
+2 h 0 min on 10 threads with a peak of 38.2 GB, and ended on the same two
+markers. The final stage's extraction:
+
+.. code-block:: text
+
+                                  before the ECO    slice-eco-3      slice-eco-4
+   setup WNS at SS                   -58.4 ps        -330.7 ps        -210.4 ps
+   setup TNS at SS                  -6,065.7 ps    -10,696.6 ps     -14,497.6 ps
+   hold WNS at FF                    -10.5 ps         -19.0 ps         -16.7 ps
+
+The total capacitance is again unchanged (147.7 pF before, 146.7 pF after),
+but 139 nets of more than 10 fF came back at one and a half times their
+length in the route stage or more, among them the tag data SRAMs' read-data
+nets (``sramout_*``) that cross the SRAM channel. The worst path is of the
+same kind as before: 47.1 fF on one such net and 261.6 ps in the inverter
+that it drives. A new route of this slice moves these nets by tens of
+femtofarads either way, far more than the repair's margin, so no repair on
+the extracted wires of one route survives the next. The ECO stays out of the
+chain, and the final stage reads the route stage. The read-data nets need
+buffering in the stages before routing (a wire length limit in the slice's
+repair, as the top now has), so that their delay stops depending on the
+route they get.

@@ -101,8 +101,8 @@ $(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
 	$(call stage,route)
 
 # Repair on extracted parasitics and route again. Not in the chain: the
-# final stage reads the route stage, since the ECO's routed layout lost more
-# setup than its repair gained (slice-eco-3).
+# final stage reads the route stage, since the ECO's routed layouts lost more
+# setup than its repair gained (slice-eco-3 and -4).
 eco: $(STAGES)/eco.odb
 $(STAGES)/eco.odb: $(STAGES)/route.odb $(call stamp,eco)
 	$(call stage,eco)

@@ -1,11 +1,13 @@
 # Slice ECO on the routed database
 #
 # Not in the flow's chain. The repair takes the extracted slice from -58.4 to
-# +0.1 ps of setup and from -10.5 to +5.0 ps of hold. Routed again with the
-# unchanged nets' wires kept, the detailed route diverged (slice-eco-1).
-# Routed from guides alone, as below, it converged to the route stage's two
-# markers (slice-eco-3), but some nets came back much longer and the
-# extracted setup fell to -330.7 ps.
+# +0.1 ps of setup and from -10.5 to +5.0 ps of hold, but no route of the
+# repaired slice has kept it. With the unchanged nets' wires kept the detailed
+# route diverged (slice-eco-1). From guides alone after an incremental global
+# route it converged, but changed nets came back much longer and setup fell
+# to -330.7 ps (slice-eco-3). After a fresh global route of the whole slice,
+# as below, setup read -210.4 ps (slice-eco-4): many SRAM read-data nets came
+# back half as long again as in the route stage.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl
@@ -28,11 +30,8 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_electrical.rpt
 
-# Record every cell's master and every net's pins
+# Record every cell's master
 set masters [eco_masters]
-set before [eco_net_pins]
-
-global_route -start_incremental
 
 # Give each output port on a shared tie net a tie cell of its own
 puts "ECO: [split_port_ties $block] output ports given a tie cell of their own"
@@ -52,15 +51,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Legalize only new and resized cells, and drop the wires of changed nets
+# Legalize only new and resized cells
 eco_legalize $masters
-puts "ECO: [eco_drop_changed_wires $before] nets changed"
-# The route stage's markers: two M4 spacing violations beside SRAM pins in
-# slice-route-2, which the router left in place. Their nets start afresh.
-puts "ECO: rerouting [eco_drop_marked_wires $reports/route_drc.rpt]"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Route every net again from its guides
-puts "ECO: [eco_drop_all_wires] nets start from their guides"
+# Route every net again, globally and then in detail
+# In slice-eco-3 the incremental global route sent changed nets 63 um past their pins around the SRAM channel, and the
+# routed setup fell to -330.7 ps. So every wire is dropped, and the whole slice is routed globally again with the global
+# routing stage's settings, changed and unchanged nets on one congestion map.
+puts "ECO: [eco_drop_all_wires] nets routed again"
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.15
+pin_access
+global_route -congestion_iterations 60 -congestion_report_file $reports/eco_congestion.rpt -verbose
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 save_stage eco

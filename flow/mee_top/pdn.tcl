@@ -10,13 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the strip grid and the M7 straps
 # M7 runs the whole height, so the straps over the slices and over the strip are one mesh, and its straps are the top's
-# supply pins.
+# supply pins. They stand 4.32 um apart: at 8.64 um the slices' M6 stripes ran up to 5.5 um past the last M7 strap at
+# each slice's east end, and the own IR check read 1.36% there against 1%.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -54,12 +54,12 @@ are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Power | | top 352.4 mW with each slice at 80.83 mW | `signoff-top-2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS; top read as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (listed as a tool limitation, no stand-in check yet) | `signoff-slice-2`, `signoff-top-2` |
+| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS; top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 1.358% VDD and 1.082% VSS | `signoff-slice-2`, `signoff-top-2`, `top_ir` on `top-final-1` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
-the commits named in each record (the routed slice: 81d5f63 and 22de58a). The runs are
-recorded in `runs/`.
+the commits named in each record (the routed slice: 81d5f63 and 22de58a; the
+rebuilt top through global route: 12739e5). The runs are recorded in `runs/`.
 
 ## RTL freeze
 
@@ -96,43 +96,49 @@ Open:
 - No level is signed off, and `make signoff` has not yet run end to end from
   a clean checkout. From the measured stages it would take about seven hours
   (slice to its clock tree about 1 h, slice global route 40 min beside the
-  top's tree and global route, slice detailed route 72 min and slice ECO
-  about as long, top detailed route 2 h 4 min on 10 threads, the top's
-  sign-off 3 h 46 min on 8 cores), more than a working session, so it has
-  to become shorter (the top's route and its sign-off's DRC are most of it)
-  before it can run whole.
+  top's tree and global route, slice detailed route 72 min, top detailed
+  route 2 h 4 min on 10 threads, the top's sign-off 3 h 46 min on 8 cores),
+  more than a working session, so it has to become shorter (the top's route
+  and its sign-off's DRC are most of it) before it can run whole.
 - Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
   (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
   from the port `cph_line_valid`, then the tag data SRAMs' write data; hold
   -10.5 ps at FF in `func` and -21.8 ps in `shift`; 110 pins over the slew
-  limit; the router's 2 M4 spacing violations at SRAM pin edges. The ECO
-  stage (`slice-eco-1`) repaired the extracted slice to +0.1 ps of setup and
-  +5.0 ps of hold with 250 cells, but its detailed route diverged (3.1
-  million markers in the first pass, as in the top's trial) and was
-  stopped. Routing every net from its guides alone cures that (`slice-eco-2`
-  converged like the route stage through three passes), but no run of it has
-  finished, so the stage stays out of the chain. The spare outputs now get a tie cell each at placement,
-  which the top's LVS needs; no slice has been built with it yet.
+  limit; the router's 2 M4 spacing violations at SRAM pin edges, which every
+  later route of the slice repeated. The ECO stage repairs the extracted
+  slice to +0.1 ps of setup and +5.0 ps of hold with 250 cells, but no route
+  of the repaired slice keeps it: routed from guides after an incremental
+  global route, setup fell to -330.7 ps (`slice-eco-3`), and after a fresh
+  global route to -210.4 ps (`slice-eco-4`), because the tag data SRAMs'
+  read-data nets across the SRAM channel come back from each route up to
+  2.3 times as long (`runs/slice-eco-1.rst`). The ECO stays out of the chain;
+  those nets need buffering before routing. The spare outputs now get a tie
+  cell each at placement, which the top's LVS needs; no slice has been built
+  with it yet.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
-  -59.0 ps. The trunk was balanced to the slice's clock-tree views, whose
-  insertion was 77 ps too high at SS because the view writer estimated clock
-  wires with the platform's figure; it now uses M5 as the stages do (318.7 ps
-  against 308.0 routed), and the top has not been rebuilt since. The worst
-  setup paths are unbuffered 380 um wires of held key and write data into
-  slice 0. 407 pins are over the slew limit, and 8,940 south ports meet
-  slice pins with no buffer between, so review item R13 keeps the south
-  buffer strip. LVS finds each slice's four spare outputs joined (fixed in
-  the slice's ECO stage, not yet in a top). Port skew is 93.9 ps against
-  44.6 and 377 spare flop clock pins exceed 60 ps of slew at TT. The IR drop
-  reads 7.32% and 11.83% with each slice loaded at one point per supply
-  stripe; the row is marked as a tool limitation and no stand-in check is
-  written yet. An ECO trial on the routed top (`top-eco-1`) balanced the
-  slices and repaired timing, but its detailed route diverged and it stays
-  out of the flow. Flat timing: setup -583.2 ps at SS and -164.7 ps at FF,
-  hold -114.7 ps at SS and -104.2 ps at FF, in both modes. The scan shift
-  through the top's 19 chains passes on the final netlists; the top's other
-  own checks pass.
+  -59.0 ps; 407 pins over the slew limit and 8,940 south ports with no
+  buffer (R13); LVS finds each slice's four spare outputs joined; port skew
+  93.9 ps against 44.6 and 377 clock pins over 60 ps of slew at TT. The flow
+  now answers each of these except LVS, which needs the rebuilt slice: a
+  south buffer strip of 12 rows under the slices with a buffer on every port,
+  wires cut at 100 um, the trunk balanced to the routed slice's insertion,
+  and a register tree of smaller leaves whose early leaves get delay
+  buffers (the middle 98% of the flops at SS within 72 ps, against 104 ps
+  before). The rebuilt top (`runs/top-route-4.rst`) globally routes with no
+  overflow; after the tree's repair it reads -157.6 ps of setup at SS, most
+  of it paths into slice pins that the slice itself misses, and clean hold
+  on placement estimates. Its detailed route was running at this commit and
+  is not in these figures. The IR drop that sign-off reads (7.32% and
+  11.83%) loads each slice at one point per supply stripe; a second run with
+  the same signoff gave 7.32% again. The own stand-in check `top_ir`, which
+  loads each slice along its stripes, reads 1.358% on VDD and 1.082% on VSS
+  on `top-final-1`, still over 1%, worst at each slice's east end where the
+  M6 stripes run about 5.5 um past the last M7 strap. The M7 straps now
+  stand twice as close (4.32 um), which no top built so far has. Flat timing of `top-final-1`: setup -583.2 ps at SS and
+  -164.7 ps at FF, hold -114.7 ps at SS and -104.2 ps at FF, in both modes.
+  The scan shift through the top's 19 chains passes on the final netlists;
+  the top's other own checks pass.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

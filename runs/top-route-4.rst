@@ -92,3 +92,48 @@ to judge the tree.
 Global routing found no overflow on any layer (M2 21.95%, M3 16.13%, M4
 23.05%, M5 7.90%, M6 22.94%, M7 0.03%), 948,248 um of wire. The south strip
 therefore holds its 8,924 port wires and buffers.
+
+An early sign-off of the placed top (``signoff run signoff/mee_top.toml
+--early build/mee_top/4_place.odb``) passes the tap rule with the strip's
+rows, and the constraint groups:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 22 s
+   PASS  exceptions   3 of 3 items passed, 340 s
+   PASS  constrained  19 of 19 items passed, 342 s
+   PASS  sdc          21 of 21 items passed, 362 s
+
+Supply grid
+-----------
+
+The own IR check (``top_ir``) read 1.358% on VDD and 1.082% on VSS on
+``top-final-1``, worst at each slice's east end, where the slices' M6 supply
+stripes ran up to 5.5 um past the last M7 strap. The M7 straps now stand at
+4.32 um instead of 8.64 um. The check was run on the power grid stage of
+both grids, with the same loads (the slices at 80.83 mW each from their own
+power run, the top's cells from ``signoff-top-2``'s power run, where they
+match by name):
+
+.. code-block:: text
+
+   M7 at 8.64 um (this build's 3_pdn)   VDD 1.358 % (9.50 mV), VSS 1.082 % (7.57 mV)   FAIL
+   M7 at 4.32 um (scratch 3_pdn)        VDD 0.418 % (2.92 mV), VSS 0.298 % (2.08 mV)   PASS
+
+The figures at 8.64 um equal those on the final layout of ``top-final-1``,
+so the slices' stripes set the drop, not the top's own cells. The build
+recorded here still has the 8.64 um grid; the halved pitch is in the flow
+from the next build on.
+
+Detailed route
+--------------
+
+The detailed route of this build started on 10 threads beside the slice's
+ECO and was still running when this record was written. Its first pass
+ended at 23,330 markers, against 22,964 in ``top-route-3``:
+
+.. code-block:: text
+
+   Completing 50% with 11420 violations.
+   Completing 100% with 17033 violations.
+   [INFO DRT-0199]   Number of violations = 23330.

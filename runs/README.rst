@@ -408,3 +408,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 2 (M4 spacing at SRAM pins)
      - 
+   * - ``top-route-4``
+     - top
+     - detailed route of ``top-grt-2``, stopped after its 1st optimization pass (``top-route-4.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 4,301 markers after the 1st optimization pass
+     - 

@@ -128,12 +128,20 @@ from the next build on.
 Detailed route
 --------------
 
-The detailed route of this build started on 10 threads beside the slice's
-ECO and was still running when this record was written. Its first pass
-ended at 23,330 markers, against 22,964 in ``top-route-3``:
+The detailed route of this build started at 08:10 on 10 threads, beside the
+slice's ECO for its first 13 minutes, and was stopped with the session after
+its first optimization pass. Its first pass ended at 23,330 markers and the
+next at 4,301, against 22,964 and 3,982 in ``top-route-3``:
 
 .. code-block:: text
 
    Completing 50% with 11420 violations.
    Completing 100% with 17033 violations.
    [INFO DRT-0199]   Number of violations = 23330.
+   Completing 50% with 13558 violations.
+   Completing 100% with 3803 violations.
+   [INFO DRT-0199]   Number of violations = 4301.
+
+So the strip's 8,924 extra nets route about as the first top did, and the
+route, final stage and a sign-off of this build are left for the next run,
+which will also carry the halved M7 pitch.

@@ -128,8 +128,9 @@ Open:
   before). The rebuilt top (`runs/top-route-4.rst`) globally routes with no
   overflow; after the tree's repair it reads -157.6 ps of setup at SS, most
   of it paths into slice pins that the slice itself misses, and clean hold
-  on placement estimates. Its detailed route was running at this commit and
-  is not in these figures. The IR drop that sign-off reads (7.32% and
+  on placement estimates. Its detailed route went from 23,330 markers after
+  the first pass to 4,301 after the next, as the first top's did, and was
+  stopped there at the end of the session. The IR drop that sign-off reads (7.32% and
   11.83%) loads each slice at one point per supply stripe; a second run with
   the same signoff gave 7.32% again. The own stand-in check `top_ir`, which
   loads each slice along its stripes, reads 1.358% on VDD and 1.082% on VSS

@@ -31,7 +31,8 @@ floorplan_INPUTS = floorplan.tcl $(COMMON)
 pdn_INPUTS       = pdn.tcl $(COMMON)
 spares_INPUTS    = spares.tcl $(COMMON_DIR)/spare_groups.tcl $(COMMON)
 scan_INPUTS      = scan.tcl $(COMMON)
-gplace_INPUTS    = gplace.tcl $(COMMON)
+gplace_INPUTS    = gplace.tcl line_region.tcl $(COMMON)
+gplace_SETTINGS  = PLACE_DENSITY LINE_REGION_HEIGHT
 place_INPUTS     = place.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
 cts_INPUTS       = cts.tcl $(COMMON)
 grt_INPUTS       = grt.tcl $(COMMON)

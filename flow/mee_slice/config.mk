@@ -67,4 +67,6 @@ export SCAN_CHAINS        = 4
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Height of the band above the cipher pins that holds the verify unit's line register (um)
+export LINE_REGION_HEIGHT = 24
 export REPAIR_VT     = SLVT

@@ -39,6 +39,12 @@ repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
+# Slew and capacitance again, since setup repair removes buffers and sizes
+# cells after the first pass: slice-grt-3 ended with 110 pins over the slew
+# limit, among them a return_data flop's output with a load 106 um away
+# (0.61 ns), and signoff-slice-2 read the same pins on the routed slice.
+# The margin covers the detailed routes' detours.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -30,7 +30,11 @@ foreach inst [$block getInsts] {
     set x0 1e12; set x1 -1e12; set y0 1e12; set y1 -1e12
     foreach load [$net getITerms] {
       if {$load eq $iterm || ![$load isInputSignal]} continue
-      lappend loads [string map {[ \\[ ] \\]} [[$load getInst] getName]/[[$load getMTerm] getName]]
+      # ODB keeps the brackets of generate scopes escaped; escape the rest.
+      # slice-place-3 lost 125 key SRAM outputs to a second escape (RSZ-3015).
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      if {![string match {*\\\[*} $name]} { set name [string map {[ \\[ ] \\]} $name] }
+      lappend loads $name
       lassign [$load getAvgXY] found x y
       set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
       set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
@@ -40,7 +44,10 @@ foreach inst [$block getInsts] {
     set span [expr {max($x1, $pin_x) - min($x0, $pin_x) + max($y1, $pin_y) - min($y0, $pin_y)}]
     if {$span < 30.0 * $dbu} continue
     set side [expr {$pin_x > $centre_x ? 1.0 : -1.0}]
-    set pins [get_pins $loads]
+    # One name at a time: a list of escaped names finds nothing
+    set pins {}
+    foreach name $loads { lappend pins {*}[get_pins -quiet $name] }
+    if {[llength $pins] != [llength $loads]} { error "SRAM output [$iterm getName]: [llength $loads] loads, [llength $pins] pins found" }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
       -location [list [expr {$pin_x / double($dbu) + $side * 2.0}] [expr {$pin_y / double($dbu)}]] \
       -buffer_name sramout_$sram_buffers -net_name sramout_net_$sram_buffers

@@ -417,3 +417,120 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 4,301 markers after the 1st optimization pass
      - 
+   * - ``top-place-11``
+     - top
+     - placement of ``top-place-10``'s flow on the M7 straps at 4.32 um (``top-route-4.rst``)
+     - -27.6
+     - -259.3
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-4``
+     - top
+     - clock tree and repair, equal to ``top-cts-3`` (``top-route-4.rst``)
+     - -157.6
+     - -31,459.4
+     - 0.0
+     - 
+     - 
+     - 
+   * - ``top-grt-3``
+     - top
+     - global route of ``top-cts-4`` (``top-route-4.rst``); not routed further
+     - -271.5 (estimate)
+     - -318,462.6 (estimate)
+     - -94.4 at FF (estimate)
+     - 0 on every layer
+     - 
+     - 
+   * - ``slice-place-4``
+     - slice
+     - legal placement with the line register beside its pins (``slice-route-3.rst``)
+     - -2.3
+     - -7.8
+     - 
+     - 
+     - 
+     - 22,207.7 with macros, 47.19%
+   * - ``slice-cts-5``
+     - slice
+     - clock tree and repair (``slice-route-3.rst``)
+     - -0.7
+     - -1.7
+     - +5.3
+     - 
+     - 
+     - 22,716.4 with macros, 48.27%
+   * - ``slice-grt-5``
+     - slice
+     - global route and repair (``slice-route-3.rst``)
+     - -3.0
+     - -11.8
+     - +4.8
+     - 0 on every layer
+     - 
+     - 22,802.2 with macros, 48.46%
+   * - ``slice-cts-6``
+     - slice
+     - clock tree of ``slice-place-4`` with the data SRAMs' clock branch, scratch (``slice-route-3.rst``)
+     - -0.2
+     - -0.2
+     - +4.1
+     - 
+     - 
+     - 48.27%
+   * - ``slice-grt-6``
+     - slice
+     - global route of ``slice-cts-6``, scratch; the branch stays off (``slice-route-3.rst``)
+     - -9.8
+     - -50.0
+     - +8.2
+     - 
+     - 
+     - 48.41%
+   * - ``slice-route-3``
+     - slice
+     - detailed route of ``slice-grt-5`` (``slice-route-3.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 2 (M4 spacing at abutted SRAMs)
+     - 
+   * - ``slice-final-3``
+     - slice
+     - fill and extraction of ``slice-route-3`` (``slice-route-3.rst``)
+     - -89.5
+     - -4,840.8
+     - -0.3
+     - 
+     - 2
+     - 22,802.2 with macros
+   * - ``slice-place-5``
+     - slice
+     - placement with a return register band and stacked macros apart, scratch (``slice-route-3.rst``)
+     - -0.5
+     - -0.6
+     - 
+     - 
+     - 
+     - 47.63%
+   * - ``slice-cts-7``
+     - slice
+     - clock tree of ``slice-place-5``, scratch (``slice-route-3.rst``)
+     - -1.5
+     - -2.5
+     - 
+     - 
+     - 
+     - 48.63%
+   * - ``slice-grt-7``
+     - slice
+     - global route of ``slice-cts-7``, scratch; the return band is left out (``slice-route-3.rst``)
+     - -68.7
+     - -11,024.7
+     - +7.3
+     - 
+     - 
+     - 48.85%

@@ -145,3 +145,42 @@ next at 4,301, against 22,964 and 3,982 in ``top-route-3``:
 So the strip's 8,924 extra nets route about as the first top did, and the
 route, final stage and a sign-off of this build are left for the next run,
 which will also carry the halved M7 pitch.
+
+Rebuilt with the M7 straps at 4.32 um (top-place-11, top-cts-4, top-grt-3)
+-------------------------------------------------------------------------
+
+The same flow (commit ``9a43fc0``) ran again from the power grid stage with
+the halved M7 pitch, on the same slice views (``slice-final-2``):
+
+.. code-block:: sh
+
+   make -f flow/mee_top/Makefile grt THREADS=6 SLICE_VIEWS=<frozen copy of slice-final-2's views>
+
+Placement and the clock tree came out as before to the tenth of a
+picosecond, since the M7 straps lie above every layer that they use:
+
+.. code-block:: text
+
+   == 3_pdn: 262 s, peak 2.0 GB, exit 0
+   == 4_place: 616 s, peak 0.8 GB, exit 0
+   == 6_cts: 2920 s, peak 1.3 GB, exit 0
+   after repair ss: setup WNS -157.6 ps, TNS -31459.4 ps, hold WNS 0.0 ps
+   after repair ff: worst setup slack 33.0 ps, worst hold slack 9.9 ps
+   == 7_grt: 485 s, peak 3.9 GB, exit 0
+
+Global routing again found no overflow; the denser straps left M7 with
+847,947 of its tracks' capacity, of which signals use 0.13%:
+
+.. code-block:: text
+
+   M6             1017440        241082           23.69%             0 /  0 /  0
+   M7              847947          1072            0.13%             0 /  0 /  0
+   Total          8880283       1454672           16.38%             0 /  0 /  0
+   global route ss: setup WNS -271.5 ps, TNS -318462.6 ps, hold WNS -57.9 ps
+   global route ff: setup WNS -71.5 ps, TNS -295.9 ps, hold WNS -94.4 ps
+
+These estimates carry the global route's pessimistic clock wires (above), so
+they are not used to judge the tree. This build was not routed in detail:
+the slice was rebuilt in the same session (``slice-route-3.rst``), and a top
+built on ``slice-final-2``'s views can no longer be signed off against the
+slice in ``build/``. The next top runs on the rebuilt slice's views.

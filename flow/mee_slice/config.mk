@@ -48,6 +48,8 @@ export CORE_MARGIN      = 2.16
 export MACRO_CHANNEL    = 20.0
 export MACRO_HALO_X     = 1.08
 export MACRO_HALO_Y     = 0.54
+# Gap between stacked macros (um), clear of wide-metal M4 spacing at their pins
+export MACRO_STACK_GAP  = 0.192
 export TAP_DISTANCE     = 25
 
 # Clock tree: give the four tag data SRAMs a branch of their own (cts.tcl)
@@ -70,3 +72,6 @@ export PLACE_DENSITY = 0.50
 # Height of the band above the cipher pins that holds the verify unit's line register (um)
 export LINE_REGION_HEIGHT = 24
 export REPAIR_VT     = SLVT
+# The flow's own repair limits: fanout and wire length (um)
+export REPAIR_MAX_FANOUT = 20
+export REPAIR_MAX_WIRE   = 80

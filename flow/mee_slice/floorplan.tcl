@@ -87,23 +87,30 @@ foreach inst $data_macros orient {MY R0 MY R0} {
   if {$orient eq "MY"} { set x [expr {$x + $channel}] }
 }
 
+# Stacked macros keep a gap: the fakerams' lowest M4 pins lie 0.048 um
+# above their bottom edge, and against an abutted macro's obstruction the
+# router's wire to such a pin broke M4 spacing in every route (the tag
+# data SRAM above the tag SRAM, and the two hold SRAMs)
+set stack_gap $::env(MACRO_STACK_GAP)
+
 # Tag macro under the first pair, pins east into its channel
 set first [lindex $data_macros 0]
-place_fixed $tag_macro $core_x0 [expr {$core_y1 - [height_of $first] - [height_of $tag_macro]}] MY
+place_fixed $tag_macro $core_x0 [expr {$core_y1 - [height_of $first] - [height_of $tag_macro] - $stack_gap}] MY
 
 # North centre: key macro back to back with the last data macro, pins east
 place_fixed $key_macro $x [expr {$core_y1 - [height_of $key_macro]}] MY
 set key_east [expr {$x + [width_of $key_macro]}]
 
 # North-east: hold buffer macros stacked on the east edge, pins west
-set y $core_y1
+set y [expr {$core_y1 + $stack_gap}]
 foreach inst $hold_macros {
-  set y [expr {$y - [height_of $inst]}]
+  set y [expr {$y - $stack_gap - [height_of $inst]}]
   place_fixed $inst [expr {$core_x1 - [width_of $inst]}] $y R0
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
 }
 
 # Expected-tag register file below them, pins west
-set y [expr {floor(($y - [height_of $expected_macro]) / 0.048) * 0.048}]
+set y [expr {floor(($y - $stack_gap - [height_of $expected_macro]) / 0.048) * 0.048}]
 place_fixed $expected_macro [expr {$core_x1 - [width_of $expected_macro]}] $y R0
 set hold_west [expr {$core_x1 - [width_of [lindex $hold_macros 0]]}]
 

@@ -22,7 +22,9 @@ estimate_parasitics -global_routing
 puts "Before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+# The placement stage's fanout and wire-length limits (place.tcl)
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -44,7 +46,7 @@ set_case_analysis 0 [get_ports scan_en]
 # limit, among them a return_data flop's output with a load 106 um away
 # (0.61 ns), and signoff-slice-2 read the same pins on the routed slice.
 # The margin covers the detailed routes' detours.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(REPAIR_MAX_WIRE)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

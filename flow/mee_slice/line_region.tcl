@@ -1,78 +1,91 @@
-# Keep the verify unit's line register beside its cipher pins
+# Keep the verify unit's line register beside its pins
 #
-# The line register (line_id_q, line_mac_q, line_data_q, about 600 flops) is
-# loaded from the cipher pins on the south edge, enabled by the port
-# cph_line_valid, and read by the hold SRAMs and the return register to the
-# north. Left free, global placement spread its flops over the whole height
-# of the slice (y 4.9 to 167.1 um in slice-final-2), so the enable from one
-# port crossed the unit and missed its 420 ps input budget on 325 endpoints
-# (signoff-slice-2). Global placement ignores a plain inclusive region (it
-# honours voltage domains only), so the flops are set on a grid in a band
-# above the pins, in the order of their data pins, and held there through
-# the timing-driven global placement. (Moved after
-# it and followed by an incremental placement, they left their enable gate
-# and its buffers where the spread flops had put them.) The reads that leave
-# the band northward have the whole cycle.
+# The line register (line_id_q, line_mac_q, line_data_q, 574 flops) is
+# loaded from the cipher pins on the south edge and enabled by the port
+# cph_line_valid, with a 420 ps input budget. Left free, global placement
+# spread it over the whole height of the slice (y 4.9 to 167.1 um in
+# slice-final-2), since its outputs feed the hold SRAMs and the return
+# register in the north-east, so the enable tree crossed the unit and missed
+# its budget (signoff-slice-2: 325 line_data_q endpoints). Global placement
+# ignores a plain inclusive region (it honours voltage domains only), so the
+# flops are set on a grid in a band beside their pins, in the order of their
+# pins, and held there through the timing-driven global placement. The
+# paths from the band to the SRAMs have the whole cycle.
 
-proc line_register_flops {block} {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_verify/line_(data|id|mac)_q\\?\[} [$inst getName]]} { lappend flops $inst }
-  }
-  if {![llength $flops]} { error "line register: no flops found" }
-  return $flops
-}
-
-proc line_register_band {block band_height} {
-  set dbu [$block getDbUnitsPerMicron]
-  set x0 1e12; set x1 -1e12
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^cph_line_(valid|ready|id|mac|data)} [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-  }
-  if {$x1 < $x0} { error "line register: no cipher line pins" }
-  set core [$block getCoreArea]
-  set margin [expr {round(5.0 * $dbu)}]
-  # Leave the first two rows to the port buffers
-  set y0 [expr {[$core yMin] + round(2.16 * $dbu)}]
-  return [list [expr {max([$core xMin], $x0 - $margin)}] $y0 \
-               [expr {min([$core xMax], $x1 + $margin)}] [expr {$y0 + round($band_height * $dbu)}]]
-}
-
-# Place the flops on a grid in the band, in the order of their cipher pins,
-# so that no two overlap: fixed cells that overlap drove global placement
-# to diverge (GPL-0305) when the flops were only squeezed into the band
-proc line_register_gather {block band_height} {
-  lassign [line_register_band $block $band_height] bx0 by0 bx1 by1
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set flops [line_register_flops $block]
-  set row_height [[[lindex $flops 0] getMaster] getHeight]
-  set site_width [expr {round(0.054 * $dbu)}]
-  set widest 0
-  foreach inst $flops { set widest [expr {max($widest, [[$inst getMaster] getWidth])}] }
-
-  # Each flop's order key is the x of its data pin
+# Flops whose names match pattern, each with the port that its bit pairs
+# with: the name's field and bit index make the port name by format
+proc band_flops {block pattern port_format} {
   set keyed {}
-  foreach inst $flops {
-    regexp {^u_verify/line_(data|id|mac)_q\\?\[([0-9]+)} [$inst getName] -> field bit
-    set bterm [$block findBTerm cph_line_${field}\[$bit\]]
-    if {$bterm eq "NULL"} { error "line register: no pin cph_line_${field}\[$bit\]" }
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]] || ![regexp {\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} continue
+    regexp $pattern [$inst getName] -> field
+    set port [format $port_format $field $bit]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "register band: no port $port for [$inst getName]" }
     lappend keyed [list [[$bterm getBBox] xMin] $inst]
   }
-  set keyed [lsort -integer -index 0 $keyed]
+  if {![llength $keyed]} { error "register band: no flops match $pattern" }
+  return [lsort -integer -index 0 $keyed]
+}
+
+# The band beside the pins: as wide as they are plus 5 um, cut back from
+# any macro beside it, and band_height high, leaving two rows at the edge
+# to the port buffers
+proc band_box {block keyed edge band_height} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set x0 [lindex $keyed 0 0]
+  set x1 [lindex $keyed end 0]
+  set margin [expr {round(5.0 * $dbu)}]
+  set bx0 [expr {max([$core xMin], $x0 - $margin)}]
+  set bx1 [expr {min([$core xMax], $x1 + $margin)}]
+  set edge_rows [expr {round(2.16 * $dbu)}]
+  if {$edge eq "south"} {
+    set by0 [expr {[$core yMin] + $edge_rows}]
+    set by1 [expr {$by0 + round($band_height * $dbu)}]
+  } else {
+    set by1 [expr {[$core yMax] - $edge_rows}]
+    set by0 [expr {$by1 - round($band_height * $dbu)}]
+  }
+  set halo [expr {round($::env(MACRO_HALO_X) * $dbu)}]
+  set centre [expr {($bx0 + $bx1) / 2}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $by0 || [$box yMin] >= $by1 || [$box xMax] <= $bx0 || [$box xMin] >= $bx1} continue
+    if {([$box xMin] + [$box xMax]) / 2 > $centre} {
+      set bx1 [expr {min($bx1, [$box xMin] - $halo)}]
+    } else {
+      set bx0 [expr {max($bx0, [$box xMax] + $halo)}]
+    }
+  }
+  return [list $bx0 $by0 $bx1 $by1]
+}
+
+# Set the flops on a grid in the band, in the order of their pins, so that
+# no two overlap: fixed cells that overlap drove global placement to diverge
+# (GPL-0305) when the flops were only squeezed into the band
+proc band_gather {block name pattern port_format edge band_height} {
+  set keyed [band_flops $block $pattern $port_format]
+  lassign [band_box $block $keyed $edge $band_height] bx0 by0 bx1 by1
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex $keyed 0 1] getMaster] getHeight]
+  set site_width [expr {round(0.054 * $dbu)}]
+  set widest 0
+  foreach item $keyed { set widest [expr {max($widest, [[[lindex $item 1] getMaster] getWidth])}] }
 
   # Columns at twice the widest flop, rows spread over the band
+  set count [llength $keyed]
   set columns [expr {max(1, ($bx1 - $bx0) / (2 * $widest))}]
-  set rows [expr {int(ceil([llength $flops] / double($columns)))}]
-  set band_rows [expr {($by1 - $by0) / $row_height}]
-  if {$rows > $band_rows} { error "line register: $rows rows of flops do not fit in $band_rows rows" }
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set first_row [expr {int(ceil(double($by0 - [$core yMin]) / $row_height))}]
+  set band_rows [expr {($by1 - [$core yMin]) / $row_height - $first_row}]
+  if {$rows > $band_rows} { error "register band $name: $rows rows of flops do not fit in $band_rows rows" }
   set row_step [expr {$band_rows / $rows}]
   set pitch [expr {($bx1 - $bx0) / $columns}]
-  set row0 [expr {int(ceil(double($by0 - [$core yMin]) / $row_height))}]
-  # Fixed cells already in the band (taps, spares), by row
+
+  # Fixed cells already in the band (taps, spares, the other band), by row
   set taken [dict create]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
@@ -82,34 +95,50 @@ proc line_register_gather {block band_height} {
       dict lappend taken $y [list [$box xMin] [$box xMax]]
     }
   }
+
   set index 0
+  set flops {}
   foreach item $keyed {
     set inst [lindex $item 1]
     set column [expr {$index / $rows}]
     set row [expr {$index % $rows}]
     set x [expr {$bx0 + $column * $pitch}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + ($row0 + $row * $row_step) * $row_height}]
+    set y [expr {[$core yMin] + ($first_row + $row * $row_step) * $row_height}]
     set width [[$inst getMaster] getWidth]
     set moved 1
     while {$moved} {
       set moved 0
       foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
         lassign $span x0 x1
-        if {$x < $x1 && $x + $width > $x0} { set x [expr {$x0 + (($x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]; set moved 1 }
+        if {$x < $x1 && $x + $width > $x0} {
+          set x [expr {$x0 + (($x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+          set moved 1
+        }
       }
     }
     dict lappend taken $y [list $x [expr {$x + $width}]]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
+    lappend flops $inst
     incr index
   }
-  puts [format "Line register: %d flops held in %d columns of %d rows, x %.2f to %.2f, y %.2f to %.2f um" \
-    [llength $flops] $columns $rows [expr {$bx0 / double($dbu)}] [expr {$bx1 / double($dbu)}] \
+  puts [format "Register band %s: %d flops held in %d columns of %d rows, x %.2f to %.2f, y %.2f to %.2f um" \
+    $name $count $columns $rows [expr {$bx0 / double($dbu)}] [expr {$bx1 / double($dbu)}] \
     [expr {$by0 / double($dbu)}] [expr {$by1 / double($dbu)}]]
   return $flops
 }
 
-proc line_register_release {flops} {
+# The line register; returns the flops to release after global placement.
+# The return register's band (band_gather $block return
+# {^u_verify/ret_(data)\\?\[} ret_%s\[%d\] north $band_height) was tried in
+# slice-grt-7 and left out: its flops' clocks came 57 ps before the tree's
+# mean, from which the ret_ready budget counts, and global routing ended at
+# -68.7 ps against -3.0 without it.
+proc register_bands_gather {block band_height} {
+  return [band_gather $block line {^u_verify/line_(data|id|mac)_q\\?\[} cph_line_%s\[%d\] south $band_height]
+}
+
+proc register_bands_release {flops} {
   foreach inst $flops { $inst setPlacementStatus PLACED }
 }

@@ -91,8 +91,13 @@ puts "Added $tie_cells tie cells"
 source $::env(COMMON_DIR)/ties.tcl
 puts "Gave [split_port_ties $block] output ports a tie cell of their own"
 
-# Slew, capacitance and fanout
-repair_design
+# Slew, capacitance, fanout and wire length. The limits on fanout and wire
+# length are the flow's own, not the specification's: in slice-final-3 the
+# write-data merge's select reached about 256 mux inputs over 124 um through
+# a BUFx10 with 93 loads, 552 ps from the clock, where global routing had
+# estimated the slice 85 ps better than extraction found it.
+set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup at the slow corner

@@ -73,5 +73,5 @@ export PLACE_DENSITY = 0.50
 export LINE_REGION_HEIGHT = 24
 export REPAIR_VT     = SLVT
 # The flow's own repair limits: fanout and wire length (um)
-export REPAIR_MAX_FANOUT = 20
-export REPAIR_MAX_WIRE   = 80
+export REPAIR_MAX_FANOUT = 32
+export REPAIR_MAX_WIRE   = 160

@@ -95,7 +95,9 @@ puts "Gave [split_port_ties $block] output ports a tie cell of their own"
 # length are the flow's own, not the specification's: in slice-final-3 the
 # write-data merge's select reached about 256 mux inputs over 124 um through
 # a BUFx10 with 93 loads, 552 ps from the clock, where global routing had
-# estimated the slice 85 ps better than extraction found it.
+# estimated the slice 85 ps better than extraction found it. A first try
+# at 20 loads and 80 um added 4,665 buffers, read -26.7 ps and 48.51% at
+# placement, and repair_design warned that wires under 151 um add delay.
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 set_case_analysis 0 [get_ports scan_en]

@@ -72,9 +72,9 @@ Against ``signoff-slice-2`` (``slice-final-2``):
 
 The worst setup path and its cause are in ``slice-route-3.rst``. The
 ``shift`` hold misses are ``scan_en`` into the scan-enable pins of spare
-flops: the spares are ``dont_touch``, so the hold repair of the clock tree
-and global routing stages, which runs with ``scan_en`` free, cannot buffer
-in front of them; not yet traced further. The two routing markers are the
+flops. The spares are ``dont_touch``, which may keep the hold repair of
+the clock tree and global routing stages (run with ``scan_en`` free) from
+buffering in front of them; this was not traced. The two routing markers are the
 abutted SRAMs' (``slice-route-3.rst``); the floorplan now keeps the
 stacked macros 0.192 um apart. ``runs/signoff.csv`` carries the figures of
 this run.

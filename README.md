@@ -10,14 +10,15 @@ poisoned when the check fails. It is built in ASAP7 at 1.12 GHz as four
 hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 37 SRAM macros.
 
-![Routed slice, run slice-final-2](runs/images/slice-route-2.png)
+![Routed slice, run slice-final-3](runs/images/slice-route-3.png)
 
 ![Routed top, run top-final-1](runs/images/top-route-3.png)
 
-The routed slice (run `slice-final-2`): the tag data, tag and key memories
+The routed slice (run `slice-final-3`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
-and cipher pins. Below it, the routed top (run `top-final-1`, its GDS with
+and cipher pins, with the verify unit's line register held in a band above
+its cipher pins. Below it, the routed top (run `top-final-1`, its GDS with
 the slices' GDS inside): four R0 slices in a row under the strip of the top's
 own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
 the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
@@ -25,9 +26,10 @@ the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
 
 ## Targets and results
 
-The first full pass is under way and nothing is signed off. The rebuilt slice
-has had its full sign-off (`signoff-slice-2`, `runs/signoff-slice-2.rst`):
-slack, electrical and routing miss, every other group passes. The top has had
+The first full pass is under way and nothing is signed off. The slice, rebuilt
+with its line register beside its pins, has had its full sign-off
+(`signoff-slice-4`, `runs/signoff-slice-4.rst`): SIGNOFF OPEN, slack,
+electrical and routing miss, the other 25 groups pass. The top has had
 its first full sign-off (`signoff-top-2`, `runs/signoff-top-2.rst`): SIGNOFF
 FAIL with 21 groups passing (drc and routing among them) and slack,
 electrical, LVS, clocks, IR drop and levels missing, each listed in
@@ -37,29 +39,33 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -58.4 ps, 573 endpoints, -8.52 ns (tag data SRAM write data and the verify unit's `line_data_q`) | `signoff-slice-2`, `signoff-slice-3` |
-| Hold, FF | 8 ps uncertainty | slice -10.5 ps in `func` (key SRAM write data), -21.8 ps in `shift` (`scan_en` into SE pins) | `signoff-slice-2` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -89.5 ps, 265 endpoints, -5.02 ns (the write-data merge's select into the tag data SRAMs, then `ret_ready` into the return register) | `signoff-slice-4` |
+| Hold, FF | 8 ps uncertainty | slice -0.3 ps in `func` (one scan input), -33.9 ps in `shift` (`scan_en` into spare flops' SE pins) | `signoff-slice-4` |
 | Core clock at the top | 892 ps | top WNS -340.3 ps at SS (2,588 endpoints, -172.7 ns), hold -96.3 ps at SS and -93.3 ps at FF, on the routed slice's views; flat across the hierarchy -583.2 ps setup at SS, -164.7 ps at FF, hold -114.7 ps | `signoff-top-2`, flat timing on `top-final-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
-| Slice utilization and aspect | 48%, 3:2 | 48.61% routed (47.17% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-2` |
-| SLVT share | at most 25% of cells | slice 2.21%, top 0.00% | own check on `slice-final-2`, `top-final-1` |
+| Slice utilization and aspect | 48%, 3:2 | 48.46% routed (47.19% placed) in a 265.68 x 177.12 um core (3:2) | `signoff-slice-4` (placement), `slice-place-4`; own check `slice_outline` last run on `slice-final-2` (48.61%) |
+| SLVT share | at most 25% of cells | slice 2.1% (`slice-final-3`'s final stage; 2.21% by the own check on `slice-final-2`), top 0.00% | `slice-final-3`, own check on `slice-final-2`, `top-final-1` |
 | Spares | 3% of cell area, spread evenly | slice 3.16%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-2`, `top-final-1` |
 | Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-1`, floorplan check |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations at SRAM pin edges; top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-2`, `top-route-2`, `top-route-3` |
-| Slice size | 25,000 cells planned | 94,919 instances with macros and taps before fill | `slice-route-2` |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations where an SRAM's lowest pin meets the SRAM abutted below it (the floorplan now keeps them 0.192 um apart, not yet routed); top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-4`, `top-route-2`, `top-route-3` |
+| Slice size | 25,000 cells planned | 89,631 placed cells | `signoff-slice-4` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| Power | | top 352.4 mW with each slice at 80.83 mW | `signoff-top-2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-4`, `signoff run --only coverage` |
+| Power | | slice 80.82 mW at TT in the workload; top 352.4 mW with each slice at 80.83 mW | `signoff-slice-4`, `signoff-top-2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.34% VDD, 1.13% VSS; top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 1.358% VDD and 1.082% VSS, and 0.418% and 0.298% on the grid with M7 straps twice as close (power grid stage only) | `signoff-slice-2`, `signoff-top-2`, `top_ir` on `top-final-1` and on a scratch grid (`runs/top-route-4.rst`) |
+| Static IR drop | 2% slice, 1% top | slice 1.34% (`signoff-slice-4`); top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 1.358% VDD and 1.082% VSS, and 0.418% and 0.298% on the grid with M7 straps twice as close (power grid stage only) | `signoff-slice-2`, `signoff-top-2`, `top_ir` on `top-final-1` and on a scratch grid (`runs/top-route-4.rst`) |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
-the commits named in each record (the routed slice: 81d5f63 and 22de58a; the
-rebuilt top through global route: 12739e5). The runs are recorded in `runs/`.
+the commits named in each record (the routed slice `slice-final-3`: 887a2d8;
+the routed top `top-final-1` and its sign-off: on the earlier slice
+`slice-final-2`; the rebuilt top through global route: 12739e5 and 9a43fc0).
+The runs are recorded in `runs/`. The slice flow has moved on since
+887a2d8 (stacked macros apart, repair limits on fanout and wire length),
+measured only up to global routing in a scratch build (`slice-route-3.rst`).
 
 ## RTL freeze
 
@@ -87,40 +93,50 @@ coverage); the constraints of both modes; the slice flow from synthesis to
 GDS and views, with a designed clock tree; the top flow from synthesis to
 GDS, routed without markers; the project's own checks, each shown failing on
 a bad input; a full sign-off run at each level on the routed files
-(`signoff-slice-2` and `-3`, `signoff-top-2`), with every miss listed, and
+(`signoff-slice-4`, `signoff-top-2`), with every miss listed, and
 the own scripts on the final files (the scan shift through every chain
 passes at both levels; flat timing has figures at both corners and modes).
 
 Open:
 
 - No level is signed off, and `make signoff` has not yet run end to end from
-  a clean checkout. From the measured stages it would take about seven hours
-  (slice to its clock tree about 1 h, slice global route 40 min beside the
-  top's tree and global route, slice detailed route 72 min, top detailed
-  route 2 h 4 min on 10 threads, the top's sign-off 3 h 46 min on 8 cores),
-  more than a working session, so it has to become shorter (the top's route
-  and its sign-off's DRC are most of it) before it can run whole.
-- Slice (`signoff-slice-2`): setup -58.4 ps at SS over 573 endpoints
-  (-8.52 ns), most of it the verify unit's 512 `line_data_q` flops enabled
-  from the port `cph_line_valid`, then the tag data SRAMs' write data; hold
-  -10.5 ps at FF in `func` and -21.8 ps in `shift`; 110 pins over the slew
-  limit; the router's 2 M4 spacing violations at SRAM pin edges, which every
-  later route of the slice repeated. The ECO stage repairs the extracted
-  slice to +0.1 ps of setup and +5.0 ps of hold with 250 cells, but no route
-  of the repaired slice keeps it: routed from guides after an incremental
-  global route, setup fell to -330.7 ps (`slice-eco-3`), and after a fresh
-  global route to -210.4 ps (`slice-eco-4`), because the tag data SRAMs'
-  read-data nets across the SRAM channel come back from each route up to
-  2.3 times as long (`runs/slice-eco-1.rst`). The ECO stays out of the chain;
-  those nets need buffering before routing. The spare outputs now get a tie
-  cell each at placement, which the top's LVS needs; no slice has been built
-  with it yet.
+  a clean checkout. Its critical path, from the measured stages, is about
+  ten hours: the slice from synthesis to its views 2 h 40 min of stage time
+  (6 threads to global routing, 12 for the detailed route,
+  `slice-route-3.rst`), the top from its floorplan to GDS on those views
+  about 3 h 30 min (tree 49 min on 6 threads, detailed route 2 h 4 min on
+  10), and the top's sign-off 3 h 46 min on 8 cores; the slice's sign-off
+  (1 h 1 min on 8 cores) runs beside the top. That is more than a working
+  session, so it has to become shorter (the top's route and its sign-off's
+  DRC are most of it) before it can run whole.
+- Slice (`signoff-slice-4`, `runs/signoff-slice-4.rst`): setup -89.5 ps at
+  SS over 265 endpoints (-5.02 ns), hold -0.3 ps at FF in `func` and
+  -33.9 ps in `shift` (`scan_en` into spare flops' SE pins), 17 pins over the
+  slew limit by at most 12.6 ps, and the 2 M4 spacing violations that every
+  route of the slice has left. Holding the verify unit's 574 line register
+  flops in a band above their cipher pins removed the largest class of
+  `signoff-slice-2` (325 `line_data_q` endpoints, -5.31 ns) and the second
+  slew repair at global routing took the slew pins from 110 to 17
+  (`runs/slice-route-3.rst`). The worst paths are now the write-data merge's
+  select, two flops whose tree reaches about 256 mux inputs over 124 um
+  through a `BUFx10` with 93 loads (552 ps from the clock to the mux output,
+  where global routing had estimated the slice at -3.0 ps), and the port
+  `ret_ready` into the return register. A band for the return register made
+  it worse (`slice-grt-7`: -68.7 ps, its flops clocked 57 ps before the tree
+  mean that the port budget counts from) and is left out. The 2 markers come
+  from SRAMs stacked without a gap: a fakeram's lowest M4 pin lies 0.048 um
+  above its edge. The flow now keeps stacked macros 0.192 um apart and caps
+  repair at 32 loads and 160 um wires; that build reached only its clock
+  tree in this pass (`slice-cts-8`: -3.6 ps, 48.35%), so neither change is
+  routed yet. The ECO stage stays out of the chain (`runs/slice-eco-1.rst`:
+  no repair on one route's extraction survived the next route). The spare
+  outputs' own tie cells, which the top's LVS needs, are in `slice-final-3`.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
   -59.0 ps; 407 pins over the slew limit and 8,940 south ports with no
   buffer (R13); LVS finds each slice's four spare outputs joined; port skew
   93.9 ps against 44.6 and 377 clock pins over 60 ps of slew at TT. The flow
-  now answers each of these except LVS, which needs the rebuilt slice: a
+  now answers each of these, LVS with the rebuilt slice's tie cells: a
   south buffer strip of 12 rows under the slices with a buffer on every port,
   wires cut at 100 um, the trunk balanced to the routed slice's insertion,
   and a register tree of smaller leaves whose early leaves get delay
@@ -130,7 +146,11 @@ Open:
   of it paths into slice pins that the slice itself misses, and clean hold
   on placement estimates. Its detailed route went from 23,330 markers after
   the first pass to 4,301 after the next, as the first top's did, and was
-  stopped there at the end of the session. The IR drop that sign-off reads (7.32% and
+  stopped there at the end of the session. Rebuilt once more with the M7
+  straps at 4.32 um (`top-grt-3`), placement and the tree came out the same
+  and global routing again found no overflow, with M7 0.13% used; it was not
+  routed, since the slice was rebuilt beside it and a top must be built on
+  the views of the slice that it is signed off with. The IR drop that sign-off reads (7.32% and
   11.83%) loads each slice at one point per supply stripe; a second run with
   the same signoff gave 7.32% again. The own stand-in check `top_ir`, which
   loads each slice along its stripes, reads 1.358% on VDD and 1.082% on VSS

@@ -45,9 +45,9 @@ are estimates.
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
-| Slice utilization and aspect | 48%, 3:2 | 48.46% routed (47.19% placed) in a 265.68 x 177.12 um core (3:2) | `signoff-slice-4` (placement), `slice-place-4`; own check `slice_outline` last run on `slice-final-2` (48.61%) |
-| SLVT share | at most 25% of cells | slice 2.1% (`slice-final-3`'s final stage; 2.21% by the own check on `slice-final-2`), top 0.00% | `slice-final-3`, own check on `slice-final-2`, `top-final-1` |
-| Spares | 3% of cell area, spread evenly | slice 3.16%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-2`, `top-final-1` |
+| Slice utilization and aspect | 48%, 3:2 | 48.46% routed (47.19% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-3`, `signoff-slice-4`, `slice-place-4` |
+| SLVT share | at most 25% of cells | slice 2.41% of 89,631 cells, top 0.00% | own check on `slice-final-3`, `top-final-1` |
+| Spares | 3% of cell area, spread evenly | slice 3.18%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-3`, `top-final-1` |
 | Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-1`, floorplan check |
 | Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations where an SRAM's lowest pin meets the SRAM abutted below it (the floorplan now keeps them 0.192 um apart, not yet routed); top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-4`, `top-route-2`, `top-route-3` |
 | Slice size | 25,000 cells planned | 89,631 placed cells | `signoff-slice-4` |
@@ -131,6 +131,12 @@ Open:
   routed yet. The ECO stage stays out of the chain (`runs/slice-eco-1.rst`:
   no repair on one route's extraction survived the next route). The spare
   outputs' own tie cells, which the top's LVS needs, are in `slice-final-3`.
+  The own checks on `slice-final-3` pass: outline (48.46%, 3:2), SLVT share
+  (2.41%), spares (3.18% in 232 groups), the scan shift through its 4
+  chains, the four-state reset check, and the bench return latency from
+  `signoff-slice-4`'s runs (worst 5 cycles). Read against the top's
+  `signoff-top-2` folder as well, the latency check fails: that run's
+  gate-level runs failed and print no latency figure.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
   -59.0 ps; 407 pins over the slew limit and 8,940 south ports with no

@@ -45,8 +45,12 @@ set_case_analysis 0 [get_ports scan_en]
 # cells after the first pass: slice-grt-3 ended with 110 pins over the slew
 # limit, among them a return_data flop's output with a load 106 um away
 # (0.61 ns), and signoff-slice-2 read the same pins on the routed slice.
-# The margin covers the detailed routes' detours.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(REPAIR_MAX_WIRE)
+# The margin covers the detailed routes' detours. Slew and capacitance only:
+# with the fanout and wire limits this late pass put a BUFx2 on 32 loads of
+# a repaired path (slice-grt-8: -2.3 ps after setup repair, -106.3 ps at the
+# end of the stage), and no setup repair follows it.
+set_max_fanout 100000 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

@@ -534,3 +534,39 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 
      - 48.85%
+   * - ``slice-place-6``
+     - slice
+     - placement with stacked macros apart and repair limits of 32 loads and 160 um, scratch (``slice-route-3.rst``)
+     - -7.2
+     - -65.0
+     - 
+     - 
+     - 
+     - 47.34%
+   * - ``slice-cts-8``
+     - slice
+     - clock tree of ``slice-place-6``, scratch (``slice-route-3.rst``)
+     - -3.6
+     - -20.2
+     - +7.4
+     - 
+     - 
+     - 48.35%
+   * - ``slice-grt-8``
+     - slice
+     - global route of ``slice-cts-8``; its late repair undid setup (``slice-route-3.rst``)
+     - -106.3
+     - -7,968.5
+     - +7.1
+     - 0 on every layer
+     - 
+     - 48.61%
+   * - ``slice-grt-9``
+     - slice
+     - the same with the late repair on slew and capacitance only; 338 scan-enable pins over the slew limit (``slice-route-3.rst``)
+     - -2.8
+     - -13.2
+     - +8.3
+     - 0 on every layer
+     - 
+     - 48.59%

@@ -175,3 +175,76 @@ and the 446 ps input delay then left less than the path's 408 ps. The
 return register's band is therefore left out of the flow (its code stays in
 ``line_region.tcl``), its detailed route was stopped after a few minutes,
 and the stacked macros' gap goes on in the next build.
+
+The next build, to global routing (slice-place-6 to slice-grt-9)
+----------------------------------------------------------------
+
+The flow after this record's build, in a scratch folder from the floorplan:
+the stacked macros 0.192 um apart and repair limits of 32 loads and 160 um
+wires in placement and global routing, aimed at the merge select's tree.
+Not routed in this pass.
+
+.. code-block:: text
+
+   u_tag_engine/u_tag_memory/u_macro   fakeram7_128x64   MY (2.160, 73.488)
+   u_verify/u_hold_low/u_macro         fakeram7_64x256   R0 (234.590, 85.488)
+   u_verify/u_expected_tag/u_macro     fakeregfile_64x64 R0 (259.480, 57.264)
+
+   first try, 20 loads and 80 um (placement only):
+   [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+   [INFO RSZ-0035] Found 961 fanout violations.
+   [INFO RSZ-0037] Found 2179 long wires.
+   [INFO RSZ-0038] Inserted 4665 buffers in 3138 nets.
+   worst setup slack -26.7 ps, total negative slack -523.1 ps, utilization 48.51 %
+
+   slice-place-6, 32 loads and 160 um:
+   [INFO RSZ-0035] Found 338 fanout violations.
+   [INFO RSZ-0037] Found 108 long wires.
+   [INFO RSZ-0038] Inserted 1058 buffers in 489 nets.
+   worst setup slack -7.2 ps, total negative slack -65.0 ps, utilization 47.34 %
+   slice-cts-8:
+   [INFO RSZ-0032] Inserted 4119 hold buffers.
+   worst setup slack -3.6 ps, total negative slack -20.2 ps, worst slack min 7.4, utilization 48.35 %
+   slice-grt-8:
+   Before repair
+   worst slack max -60.2            (slice-grt-5: -107.1)
+   final | 12 | 1300 | 43 | 8 | 17 | +0.0% | -2.298 | -5.7 | -9.1 | 10 | u_tag_engine/fill_held_tline\[20\]$_DFFE_PP_/D
+   Total          5206545       1449012           27.83%             0 /  0 /  0
+   worst setup slack -106.3 ps, total negative slack -7968.5 ps, worst slack min 7.1, utilization 48.61 %
+
+The routes' estimate before repair came out 47 ps better than in
+``slice-grt-5``, but the stage ended 104 ps worse than its own setup repair:
+the repair_design pass after hold repair still had the fanout and wire
+limits, and put a ``BUFx2`` on 32 loads of a repaired path that no later
+setup repair saw:
+
+.. code-block:: text
+
+     4    7.4   12.2   23.0  979.5 ^ u_verify/fanout27569/Y (BUFx16f_ASAP7_75t_SL)
+    32   40.1  255.3  118.9 1098.4 ^ u_verify/fanout28582/Y (BUFx2_ASAP7_75t_L)
+                            -106.3   slack (VIOLATED)   (u_verify/line_id_q[1] to u_verify/ret_data[418])
+
+That pass now repairs slew and capacitance only. ``slice-grt-9`` is the
+global routing stage run again on ``slice-cts-8`` with that fix (make's
+``-o`` on the placement and clock tree databases, since the placement
+script had changed only in a comment since ``slice-place-6``):
+
+.. code-block:: text
+
+   == grt: 1821 s, exit 0     (12 threads)
+   [INFO RSZ-0032] Inserted 833 hold buffers.
+   [INFO RSZ-0034] Found 19 slew violations.
+   [INFO RSZ-0038] Inserted 38 buffers in 19 nets.
+   Total          5206545       1449012           27.83%             0 /  0 /  0
+   worst setup slack -2.8 ps, total negative slack -13.2 ps, worst slack min 8.3, utilization 48.59 %
+
+Setup and hold on the global routes come out as in ``slice-grt-5`` (-3.0 ps,
+-11.8 ps, +4.8 ps), from a start 47 ps better, but 338 pins are over the
+slew limit, all of them scan-enable (``SE``) pins, worst 362 ps: the
+placement stage split the ``scan_en`` tree into groups of 32 loads, and the
+global routing stage's repair skips ``scan_en``, which it holds at 0 by
+case analysis. Its two repair passes now free ``scan_en`` as the placement
+stage does; that change has not been run.
+
+The 4,119 hold buffers of ``slice-cts-8`` (1,861 in ``slice-cts-5``) are not
+yet explained.

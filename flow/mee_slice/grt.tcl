@@ -22,9 +22,15 @@ estimate_parasitics -global_routing
 puts "Before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# The placement stage's fanout and wire-length limits (place.tcl)
+# The placement stage's fanout and wire-length limits (place.tcl), with
+# scan_en free so that its tree is repaired too: repair_design skips a net
+# held by case analysis, and slice-grt-9 ended with 338 scan-enable pins
+# over the slew limit after the placement stage had split that tree into
+# groups of 32 loads
 set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -50,7 +56,9 @@ set_case_analysis 0 [get_ports scan_en]
 # a repaired path (slice-grt-8: -2.3 ps after setup repair, -106.3 ps at the
 # end of the stage), and no setup repair follows it.
 set_max_fanout 100000 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

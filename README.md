@@ -126,9 +126,12 @@ Open:
   mean that the port budget counts from) and is left out. The 2 markers come
   from SRAMs stacked without a gap: a fakeram's lowest M4 pin lies 0.048 um
   above its edge. The flow now keeps stacked macros 0.192 um apart and caps
-  repair at 32 loads and 160 um wires; that build reached only its clock
-  tree in this pass (`slice-cts-8`: -3.6 ps, 48.35%), so neither change is
-  routed yet. The ECO stage stays out of the chain (`runs/slice-eco-1.rst`:
+  repair at 32 loads and 160 um wires; that build reached global routing in
+  a scratch folder (`slice-grt-9`: -2.8 ps, TNS -13.2 ps, hold +8.3 ps,
+  48.59%, from an estimate before repair 47 ps better than `slice-grt-5`'s),
+  with 338 scan-enable pins over the slew limit, since global routing's
+  repair skipped the case-held `scan_en`; its repair now frees `scan_en`,
+  not yet run, and neither change is routed. The ECO stage stays out of the chain (`runs/slice-eco-1.rst`:
   no repair on one route's extraction survived the next route). The spare
   outputs' own tie cells, which the top's LVS needs, are in `slice-final-3`.
   The own checks on `slice-final-3` pass: outline (48.46%, 3:2), SLVT share

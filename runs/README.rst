@@ -570,3 +570,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0 on every layer
      - 
      - 48.59%
+   * - ``slice-grt-10``
+     - slice
+     - global route of ``slice-cts-8`` with ``scan_en`` free in both design repairs and budgeted in the hold repair (``slice-route-4.rst``)
+     - -8.0
+     - -8.7
+     - +5.6
+     - 0 on every layer
+     - 
+     - 48.77%

@@ -43,8 +43,15 @@ repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 # enable's own tree get hold repair too (signoff-slice-1: scan_en hold
 # -32.8 ps in shift). The scan flops' SI hold differs between the modes, and
 # a repair with scan_en free alone left -7.9 ps on SI pins in func.
+# Freed, scan_en gets the shift mode's hold budget (0 from the tree's mean
+# arrival): unconstrained, its paths went unrepaired, and signoff-slice-4 read
+# -33.9 ps in shift on spare flops' SE pins one buffer from the port. Its
+# setup side gets no budget, so that hold repair may spend the period, of
+# which shift mode's 10 ns clock leaves plenty.
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Slew and capacitance again, since setup repair removes buffers and sizes

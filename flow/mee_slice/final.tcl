@@ -45,6 +45,12 @@ write_spef $work/final.spef
 # Read the parasitics for each corner, since one read left the fast corner's
 # hold a few picoseconds off sign-off's
 foreach corner {ss ff} { read_spef -corner $corner $work/final.spef }
+# Read the constraints again on the extracted parasitics. The port budgets
+# count from the register nearest the tree's mean arrival, chosen when the
+# SDC is read; read before any parasitics, it is chosen on cell delays
+# alone, where sign-off reads the SDC after the parasitics. On slice-grt-10
+# that choice lay 1.8 ps from the mean at SS; on the top it lay 60 ps off.
+read_sdc $::env(FUNC_SDC_FILE)
 
 # Timing on extracted parasitics, each corner
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/final_paths.rpt

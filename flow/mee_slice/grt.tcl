@@ -19,6 +19,11 @@ global_route -congestion_iterations 60 -congestion_report_file $reports/grt_cong
 
 # Repair on routed parasitics, then route what legalization moved
 estimate_parasitics -global_routing
+# Read the constraints again on the routes' parasitics, so that the port
+# budgets count from the register nearest the mean arrival with wires, as
+# sign-off reads them; read only before any parasitics, the reference is
+# chosen on cell delays alone (slice-grt-10: 1.8 ps from the mean at SS)
+read_sdc $::env(FUNC_SDC_FILE)
 puts "Before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -29,6 +29,11 @@ puts "final: wrote $out/final_SS.spef and final_FF.spef"
 # Time both corners on the extracted parasitics
 read_spef -corner ss $out/final_SS.spef
 read_spef -corner ff $out/final_FF.spef
+# Read the constraints again on the extracted parasitics, as sign-off reads them
+# The port budgets count from the register nearest the mean arrival, chosen when the SDC is read; load_stage reads it
+# before any parasitics, on cell delays alone.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 set lines [report_corners "final, extracted"]
 
 file mkdir $out/reports

@@ -16,6 +16,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_grt_co
 
 # Time on the global routes
 estimate_parasitics -global_routing
+# Read the constraints again on the routes' parasitics
+# The port budgets count from the register nearest the mean arrival, chosen when the SDC is read. Read by load_stage
+# before any parasitics, it was chosen on cell delays alone: top-grt-3 counted its ports from spare_115_11_flop_clk,
+# 712.2 ps at SS on placement parasitics against the register tree's mean of 651.6 ps, and reported cph_line_valid[2]
+# into slice 2 at -271.5 ps, where the same path read -143.8 ps from a reference chosen with the parasitics.
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+free_scan_enable
 set before [report_corners "global route"]
 
 # No repair on the global routes

@@ -305,6 +305,102 @@ dict for {slice names} $added {
 }
 detailed_placement
 
+# Move late port registers onto leaves near the mean
+# Sign-off holds every register on a port path within 5% of the period (44.6 ps) of the mean arrival at each corner.
+# The leaf balance above only delays early leaves, and a group split off a long leaf takes the delay put in front of
+# its leaf as well as its own: on top-cts-4, 43 port registers (the spine lanes' entry registers behind such groups)
+# ran 46 to 107 ps after the mean at SS. Each port register 30 ps or more from the mean at either corner moves to the
+# nearest leaf within 40 um whose flops lie within 12 ps of the mean at both corners, six at most to a leaf. Tried on
+# top-cts-4's database, that moved 64 registers and left none over 44.6 ps (worst 29.9 ps), on placement parasitics.
+proc port_registers {} {
+  set controls {clk hclk scan_en test_mode rst_n hresetn}
+  set inputs [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $controls || [string match scan_in* $name]} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] { if {[string match scan_out* [get_full_name $port]]} continue; set port }]
+  set found {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] { lappend found [get_full_name [$pin instance]] }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] { lappend found [get_full_name [$pin instance]] }
+  return [lsort -unique $found]
+}
+
+# {instance {ss PS ff PS iterm ITERM}}: each clk register's offset from the mean arrival
+proc register_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set found {}
+  foreach {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    dict set found [get_full_name [$pin instance]] [dict create \
+      ss [expr {([dict get $corners ss] - [dict get $means ss]) * 1e12}] \
+      ff [expr {([dict get $corners ff] - [dict get $means ff]) * 1e12}] iterm $iterm]
+  }
+  return $found
+}
+
+proc port_skew_line {registers label} {
+  set offsets [register_offsets]
+  set over 0
+  set worst 0.0
+  foreach register $registers {
+    if {![dict exists $offsets $register]} continue
+    foreach corner {ss ff} {
+      set offset [dict get $offsets $register $corner]
+      if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    if {abs([dict get $offsets $register ss]) > 44.6 || abs([dict get $offsets $register ff]) > 44.6} { incr over }
+  }
+  return [format "cts: port registers %s: %d over 44.6 ps from the mean, worst %.1f ps" $label $over $worst]
+}
+
+estimate_parasitics -placement
+set port_regs [port_registers]
+puts [port_skew_line $port_regs "before the move"]
+set offsets [register_offsets]
+set leaf_offsets [dict create]
+dict for {register offset} $offsets {
+  if {[string match spare_* $register]} continue
+  dict lappend leaf_offsets [[[dict get $offset iterm] getNet] getName] [list [dict get $offset ss] [dict get $offset ff]]
+}
+set on_time {}
+dict for {net_name values} $leaf_offsets {
+  set ss [expr {[tcl::mathop::+ {*}[lmap value $values { lindex $value 0 }]] / [llength $values]}]
+  set ff [expr {[tcl::mathop::+ {*}[lmap value $values { lindex $value 1 }]] / [llength $values]}]
+  if {abs($ss) > 12.0 || abs($ff) > 12.0} continue
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lappend on_time [list $net_name {*}[[$driver getInst] getLocation]]
+}
+set moved 0
+set taken [dict create]
+foreach register $port_regs {
+  if {![dict exists $offsets $register]} continue
+  if {[dict get $offsets $register ss] < 30.0 && [dict get $offsets $register ff] < 30.0} continue
+  set iterm [dict get $offsets $register iterm]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance [expr {40 * $dbu}]
+  foreach leaf $on_time {
+    lassign $leaf net_name leaf_x leaf_y
+    if {[dict exists $taken $net_name] && [dict get $taken $net_name] >= 6} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= $best_distance} { set best_distance $distance; set best $net_name }
+  }
+  if {$best eq ""} {
+    puts "cts: no leaf near the mean within 40 um of $register"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+  dict incr taken $best
+  incr moved
+}
+estimate_parasitics -placement
+puts "cts: $moved port registers moved to leaves near the mean"
+puts [port_skew_line $port_regs "after the move"]
+
 # Give the trunk double width and spacing on M4 to M7
 create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M3 *1 M4:M7 *2}
 set trunk_nets {}

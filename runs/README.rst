@@ -579,3 +579,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0 on every layer
      - 
      - 48.77%
+   * - ``slice-route-4``
+     - slice
+     - detailed route of ``slice-grt-10`` (``slice-route-4.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 48.77%
+   * - ``slice-final-4``
+     - slice
+     - fill, final database and extraction of ``slice-route-4`` (``slice-route-4.rst``)
+     - -52.0
+     - -848.6
+     - -6.5
+     - 
+     - 0
+     - 48.77%

@@ -62,3 +62,63 @@ printed 1,861. Counting the cells named ``hold*`` in the two clock tree
 databases gives 4,126 (``slice-cts-8``) and 4,514 (``slice-cts-5``), and the
 stages' area grew by 1.3% and 1.5%: the earlier stage's line counted fewer
 cells than it placed, and the later build holds fewer hold cells, not more.
+
+The build moved into the slice's build folder (make ``all``)
+------------------------------------------------------------
+
+The scratch folder became the slice's build folder, and ``make -C
+flow/mee_slice THREADS=12 all`` carried it on from ``slice-grt-10``. Its
+first try reran the floorplan stage (stopped within a minute): the stamps
+hold the values of ``STAGES`` and ``REPORTS``, which name the folder, so a
+moved build folder counts as changed. The stamps were rewritten in place
+(only those two lines differed in each) and dated back, and the rewritten
+``floorplan.odb`` dated back to the original (same size); no later stage
+reran.
+
+Detailed routing (slice-route-4)
+--------------------------------
+
+.. code-block:: text
+
+   == route: 3722 s, exit 0     (12 threads, peak 35.7 GB)
+   [INFO DRT-0199]   Number of violations = 21225.
+   [INFO DRT-0199]   Number of violations = 3473.
+   [INFO DRT-0199]   Number of violations = 2337.
+   [INFO DRT-0199]   Number of violations = 79.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 853960 um.
+
+No marker is left (picture: ``images/slice-route-4.png``): the two M4 spacing markers that every earlier route of
+the slice left (``slice-route-3``: 2) are gone with the 0.192 um between
+stacked macros. The route took 3,722 s against 4,647 s for
+``slice-route-3``.
+
+Final stage (slice-final-4)
+---------------------------
+
+The final stage ran with the constraints read again after the extracted
+parasitics (commit ab5ae72), as sign-off reads them.
+
+.. code-block:: text
+
+   == final: 221 s, exit 0
+   u_tag_engine/decide_commit$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1116.1 1168.1  -52.0 (VIOLATED)
+   Corner ff
+   u_tag_engine/g_data_memory[3].u_data_memory/u_macro/wd_in[124] (fakeram_256x128)  268.0  261.4   -6.5 (VIOLATED)
+   worst slack max -52.0
+   worst slack min -6.5
+   tns max -848.6
+   final_electrical.rpt: 6 pins over the slew limit, worst u_verify/place16089/A 365.17 ps against 320
+
+Against ``slice-final-3`` (-89.5 ps, -4.84 ns): setup 37.5 ps better and
+TNS down by a factor of 5.7. The worst path is now ``compare_tline[0]`` into
+``decide_commit``, which global routing had at -8.0 ps: its select passes a
+``BUFx3`` on 32 loads (109.6 ps of slew) into an ``OA211x2`` that takes
+173.6 ps, and the capture flop is clocked 43.4 ps before the launch flop.
+The merge select tree into the tag data SRAMs' write data, the worst class
+of ``signoff-slice-4``, is not among the final stage's worst paths.
+
+.. image:: images/slice-route-4.png

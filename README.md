@@ -109,37 +109,28 @@ Open:
   (1 h 1 min on 8 cores) runs beside the top. That is more than a working
   session, so it has to become shorter (the top's route and its sign-off's
   DRC are most of it) before it can run whole.
-- Slice (`signoff-slice-4`, `runs/signoff-slice-4.rst`): setup -89.5 ps at
-  SS over 265 endpoints (-5.02 ns), hold -0.3 ps at FF in `func` and
-  -33.9 ps in `shift` (`scan_en` into spare flops' SE pins), 17 pins over the
-  slew limit by at most 12.6 ps, and the 2 M4 spacing violations that every
-  route of the slice has left. Holding the verify unit's 574 line register
-  flops in a band above their cipher pins removed the largest class of
-  `signoff-slice-2` (325 `line_data_q` endpoints, -5.31 ns) and the second
-  slew repair at global routing took the slew pins from 110 to 17
-  (`runs/slice-route-3.rst`). The worst paths are now the write-data merge's
-  select, two flops whose tree reaches about 256 mux inputs over 124 um
-  through a `BUFx10` with 93 loads (552 ps from the clock to the mux output,
-  where global routing had estimated the slice at -3.0 ps), and the port
-  `ret_ready` into the return register. A band for the return register made
-  it worse (`slice-grt-7`: -68.7 ps, its flops clocked 57 ps before the tree
-  mean that the port budget counts from) and is left out. The 2 markers come
-  from SRAMs stacked without a gap: a fakeram's lowest M4 pin lies 0.048 um
-  above its edge. The flow now keeps stacked macros 0.192 um apart and caps
-  repair at 32 loads and 160 um wires; that build reached global routing in
-  a scratch folder (`slice-grt-9`: -2.8 ps, TNS -13.2 ps, hold +8.3 ps,
-  48.59%, from an estimate before repair 47 ps better than `slice-grt-5`'s),
-  with 338 scan-enable pins over the slew limit, since global routing's
-  repair skipped the case-held `scan_en`; its repair now frees `scan_en`,
-  not yet run, and neither change is routed. The ECO stage stays out of the chain (`runs/slice-eco-1.rst`:
-  no repair on one route's extraction survived the next route). The spare
-  outputs' own tie cells, which the top's LVS needs, are in `slice-final-3`.
-  The own checks on `slice-final-3` pass: outline (48.46%, 3:2), SLVT share
-  (2.41%), spares (3.18% in 232 groups), the scan shift through its 4
-  chains, the four-state reset check, and the bench return latency from
-  `signoff-slice-4`'s runs (worst 5 cycles). Read against the top's
-  `signoff-top-2` folder as well, the latency check fails: that run's
-  gate-level runs failed and print no latency figure.
+- Slice (`signoff-slice-5`, `runs/signoff-slice-5.rst`, on `slice-final-4`):
+  setup -52.0 ps at SS over 73 endpoints (-0.848 ns), hold -6.5 ps at FF in
+  both modes over 6 endpoints (`return_data` into the tag data SRAMs' write
+  data, which need 50 ps of hold), and 6 pins over the slew limit in the
+  verify unit by at most 45.2 ps. Routing has no marker left. The worst
+  classes are the tag compare's select from `compare_tline` into the
+  `decide_*` registers (26 endpoints, worst -52.0 ps: a `BUFx3` on 32 loads,
+  and the capture flop clocked 43 ps before the launch flop) and the data
+  SRAMs' read data through the merge into another data SRAM's write data (38
+  endpoints, worst -31.7 ps). This build (`runs/slice-route-4.rst`) keeps
+  stacked macros 0.192 um apart, which removed the 2 M4 markers that every
+  earlier route left (a fakeram's lowest M4 pin lies 0.048 um above its
+  edge), caps repair at 32 loads and 160 um wires, which took the merge
+  select class of `signoff-slice-4` (265 endpoints, -89.5 ps) out of the
+  misses, and frees and budgets `scan_en` in global routing's repairs,
+  which took the shift-mode hold misses on spare flops (-33.9 ps) and the
+  338 scan-enable slew pins of the scratch build `slice-grt-9` away. The
+  ECO stage stays out of the chain (`runs/slice-eco-1.rst`: no repair on one
+  route's extraction survived the next route). The own checks on
+  `slice-final-4` pass: outline (48.77%, 3:2), SLVT share (2.73%), spares
+  (3.14% in 232 groups), the scan shift through its 4 chains and the
+  four-state reset check.
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
   -59.0 ps; 407 pins over the slew limit and 8,940 south ports with no

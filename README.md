@@ -10,11 +10,11 @@ poisoned when the check fails. It is built in ASAP7 at 1.12 GHz as four
 hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 37 SRAM macros.
 
-![Routed slice, run slice-final-3](runs/images/slice-route-3.png)
+![Routed slice, run slice-final-4](runs/images/slice-route-4.png)
 
 ![Routed top, run top-final-1](runs/images/top-route-3.png)
 
-The routed slice (run `slice-final-3`): the tag data, tag and key memories
+The routed slice (run `slice-final-4`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
 and cipher pins, with the verify unit's line register held in a band above
@@ -26,10 +26,10 @@ the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
 
 ## Targets and results
 
-The first full pass is under way and nothing is signed off. The slice, rebuilt
-with its line register beside its pins, has had its full sign-off
-(`signoff-slice-4`, `runs/signoff-slice-4.rst`): SIGNOFF OPEN, slack,
-electrical and routing miss, the other 25 groups pass. The top has had
+The first full pass is under way and nothing is signed off. The slice,
+rebuilt with its stacked macros apart and its repair limits, has had its full
+sign-off (`signoff-slice-6`, `runs/signoff-slice-5.rst`): SIGNOFF OPEN,
+slack and electrical miss, the other 26 groups pass, routing among them. The top has had
 its first full sign-off (`signoff-top-2`, `runs/signoff-top-2.rst`): SIGNOFF
 FAIL with 21 groups passing (drc and routing among them) and slack,
 electrical, LVS, clocks, IR drop and levels missing, each listed in
@@ -39,33 +39,31 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -89.5 ps, 265 endpoints, -5.02 ns (the write-data merge's select into the tag data SRAMs, then `ret_ready` into the return register) | `signoff-slice-4` |
-| Hold, FF | 8 ps uncertainty | slice -0.3 ps in `func` (one scan input), -33.9 ps in `shift` (`scan_en` into spare flops' SE pins) | `signoff-slice-4` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -52.0 ps, 73 endpoints, -0.848 ns (the tag compare's select into the `decide_*` registers, then the data SRAMs' read data through the merge into write data) | `signoff-slice-6` |
+| Hold, FF | 8 ps uncertainty | slice -6.5 ps in both modes (6 tag data SRAM write-data pins) | `signoff-slice-6` |
 | Core clock at the top | 892 ps | top WNS -340.3 ps at SS (2,588 endpoints, -172.7 ns), hold -96.3 ps at SS and -93.3 ps at FF, on the routed slice's views; flat across the hierarchy -583.2 ps setup at SS, -164.7 ps at FF, hold -114.7 ps | `signoff-top-2`, flat timing on `top-final-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
-| Slice utilization and aspect | 48%, 3:2 | 48.46% routed (47.19% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-3`, `signoff-slice-4`, `slice-place-4` |
-| SLVT share | at most 25% of cells | slice 2.41% of 89,631 cells, top 0.00% | own check on `slice-final-3`, `top-final-1` |
-| Spares | 3% of cell area, spread evenly | slice 3.18%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-3`, `top-final-1` |
+| Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-4`, `slice-place-6` |
+| SLVT share | at most 25% of cells | slice 2.73% of 90,688 cells, top 0.00% | own check on `slice-final-4`, `top-final-1` |
+| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-4`, `top-final-1` |
 | Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-1`, floorplan check |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with 2 M4 spacing violations where an SRAM's lowest pin meets the SRAM abutted below it (the floorplan now keeps them 0.192 um apart, not yet routed); top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-4`, `top-route-2`, `top-route-3` |
-| Slice size | 25,000 cells planned | 89,631 placed cells | `signoff-slice-4` |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker, the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-6`, `top-route-2`, `top-route-3` |
+| Slice size | 25,000 cells planned | 90,688 placed cells | own check on `slice-final-4` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-4`, `signoff run --only coverage` |
-| Power | | slice 80.82 mW at TT in the workload; top 352.4 mW with each slice at 80.83 mW | `signoff-slice-4`, `signoff-top-2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-6`, `signoff run --only coverage` |
+| Power | | slice 80.99 mW at TT in the workload; top 352.4 mW with each slice at 80.83 mW | `signoff-slice-6`, `signoff-top-2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.34% (`signoff-slice-4`); top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 1.358% VDD and 1.082% VSS, and 0.418% and 0.298% on the grid with M7 straps twice as close (power grid stage only) | `signoff-slice-2`, `signoff-top-2`, `top_ir` on `top-final-1` and on a scratch grid (`runs/top-route-4.rst`) |
+| Static IR drop | 2% slice, 1% top | slice 1.357% (`signoff-slice-6`); top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 1.358% VDD and 1.082% VSS, and 0.418% and 0.298% on the grid with M7 straps twice as close (power grid stage only) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-1` and on a scratch grid (`runs/top-route-4.rst`) |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
-the commits named in each record (the routed slice `slice-final-3`: 887a2d8;
-the routed top `top-final-1` and its sign-off: on the earlier slice
-`slice-final-2`; the rebuilt top through global route: 12739e5 and 9a43fc0).
-The runs are recorded in `runs/`. The slice flow has moved on since
-887a2d8 (stacked macros apart, repair limits on fanout and wire length),
-measured only up to global routing in a scratch build (`slice-route-3.rst`).
+the commits named in each record (the routed slice `slice-final-4`: global
+routing 821589f, detailed routing and final stage ab5ae72; the routed top
+`top-final-1` and its sign-off: on the earlier slice `slice-final-2`).
+The runs are recorded in `runs/`.
 
 ## RTL freeze
 
@@ -93,7 +91,7 @@ coverage); the constraints of both modes; the slice flow from synthesis to
 GDS and views, with a designed clock tree; the top flow from synthesis to
 GDS, routed without markers; the project's own checks, each shown failing on
 a bad input; a full sign-off run at each level on the routed files
-(`signoff-slice-4`, `signoff-top-2`), with every miss listed, and
+(`signoff-slice-6`, `signoff-top-2`), with every miss listed, and
 the own scripts on the final files (the scan shift through every chain
 passes at both levels; flat timing has figures at both corners and modes).
 
@@ -109,7 +107,7 @@ Open:
   (1 h 1 min on 8 cores) runs beside the top. That is more than a working
   session, so it has to become shorter (the top's route and its sign-off's
   DRC are most of it) before it can run whole.
-- Slice (`signoff-slice-5`, `runs/signoff-slice-5.rst`, on `slice-final-4`):
+- Slice (`signoff-slice-6`, `runs/signoff-slice-5.rst`, on `slice-final-4`):
   setup -52.0 ps at SS over 73 endpoints (-0.848 ns), hold -6.5 ps at FF in
   both modes over 6 endpoints (`return_data` into the tag data SRAMs' write
   data, which need 50 ps of hold), and 6 pins over the slew limit in the
@@ -130,7 +128,8 @@ Open:
   route's extraction survived the next route). The own checks on
   `slice-final-4` pass: outline (48.77%, 3:2), SLVT share (2.73%), spares
   (3.14% in 232 groups), the scan shift through its 4 chains and the
-  four-state reset check.
+  four-state reset check, and the bench return latency from
+  `signoff-slice-6`'s runs (worst 5 cycles).
 - Top (`signoff-top-2`, `runs/signoff-top-2.rst`): setup -340.3 ps at SS
   (2,588 endpoints), output setup -44.5 ps, hold -96.3 ps and output hold
   -59.0 ps; 407 pins over the slew limit and 8,940 south ports with no

@@ -597,3 +597,48 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 48.77%
+   * - ``top-place-12``
+     - top
+     - placement on ``slice-final-4``'s views (``top-route-5.rst``)
+     - -41.7 (worst path in the stage's log)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-5``
+     - top
+     - clock tree with the port registers moved near the mean, and repair (``top-route-5.rst``)
+     - -109.0
+     - -46,931.5
+     - +9.7 at FF
+     - 
+     - 
+     - 
+   * - ``top-grt-4``
+     - top
+     - global route of ``top-cts-5`` (``top-route-5.rst``)
+     - -240.5 (estimate)
+     - -310,251.7 (estimate)
+     - -87.3 at FF (estimate)
+     - 0 on every layer
+     - 
+     - 
+   * - ``top-route-5``
+     - top
+     - detailed route of ``top-grt-4`` on 14 threads (``top-route-5.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - ``top-final-2``
+     - top
+     - fill, final database, extraction and GDS of ``top-route-5`` (``top-route-5.rst``)
+     - -260.7
+     - -386,356.0
+     - -52.9 at FF, -13.6 at SS
+     - 
+     - 0
+     - 7,396.6 (standard cells)

@@ -136,3 +136,40 @@ That takes hold from -87.3 to -68.7 ps; it is not in the flow. The cause,
 clock wires slower on the routes than the clock tree stage's estimate, is
 left for the next build, with the top's hold to be closed by an ECO on the
 routed database.
+
+Detailed route (top-route-5) and final stage (top-final-2)
+----------------------------------------------------------
+
+The route ran on 14 threads once the slice's sign-off had ended:
+
+.. code-block:: text
+
+   make -f flow/mee_top/Makefile THREADS=14 gds image
+   [INFO DRT-0199]   Number of violations = 21899.
+   [INFO DRT-0199]   Number of violations = 4245.
+   [INFO DRT-0199]   Number of violations = 2698.
+   [INFO DRT-0199]   Number of violations = 173.
+   [INFO DRT-0199]   Number of violations = 13.
+   [INFO DRT-0199]   Number of violations = 0.
+   == 8_route: 5585 s, peak 19.2 GB, exit 0
+   == 9_final: 241 s, peak 3.2 GB, exit 0
+   final, extracted ss: setup WNS -260.7 ps, TNS -386356.0 ps, hold WNS -13.6 ps
+   final, extracted ff: worst setup slack 59.8 ps, worst hold slack -52.9 ps
+   == 10_gds: 57 s   (the slices' GDS of slice-final-4 inside)
+
+Stage times on this build: floorplan 9 s, power grid 235 s, spares 3 s,
+placement 551 s, scan 95 s, clock tree 2,099 s (6 threads), global routing
+575 s, detailed routing 5,585 s (14 threads), final 241 s, GDS 57 s: 2 h 36
+min from the floorplan to the GDS.
+
+The route converged to no marker after its 5th optimization pass (the first
+top took 2 h 4 min on 10 threads). The final stage reads the constraints
+again after the extracted parasitics (commit ab5ae72), as sign-off does. Its
+worst setup is now inside the top: the landing buffers' ``read_pointer``
+into the spine lanes' entry registers, the select trees that
+``signoff-top-2`` already named (-260.7 ps, 5 of the 5 worst paths), where
+the clock tree stage's repair had reached -109.0 ps on placement estimates
+and global routing had no repair. Hold at FF reads -52.9 ps, on scan paths
+from spare flops into the landing registers and a path into ``cfg_tag_base``,
+against -87.3 ps on the global routes; no top sign-off has run on this
+build, so these are the flow's figures only.

@@ -173,3 +173,8 @@ and global routing had no repair. Hold at FF reads -52.9 ps, on scan paths
 from spare flops into the landing registers and a path into ``cfg_tag_base``,
 against -87.3 ps on the global routes; no top sign-off has run on this
 build, so these are the flow's figures only.
+
+The routed top, drawn from its GDS with the slices' GDS inside
+(``flow/common/layout_image.py``):
+
+.. image:: images/top-route-5.png

@@ -12,13 +12,13 @@ hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 
 ![Routed slice, run slice-final-4](runs/images/slice-route-4.png)
 
-![Routed top, run top-final-1](runs/images/top-route-3.png)
+![Routed top, run top-final-2](runs/images/top-route-5.png)
 
 The routed slice (run `slice-final-4`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
 and cipher pins, with the verify unit's line register held in a band above
-its cipher pins. Below it, the routed top (run `top-final-1`, its GDS with
+its cipher pins. Below it, the routed top (run `top-final-2`, its GDS with
 the slices' GDS inside): four R0 slices in a row under the strip of the top's
 own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
 the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
@@ -41,15 +41,15 @@ are estimates.
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice WNS -52.0 ps, 73 endpoints, -0.848 ns (the tag compare's select into the `decide_*` registers, then the data SRAMs' read data through the merge into write data) | `signoff-slice-6` |
 | Hold, FF | 8 ps uncertainty | slice -6.5 ps in both modes (6 tag data SRAM write-data pins) | `signoff-slice-6` |
-| Core clock at the top | 892 ps | top WNS -340.3 ps at SS (2,588 endpoints, -172.7 ns), hold -96.3 ps at SS and -93.3 ps at FF, on the routed slice's views; flat across the hierarchy -583.2 ps setup at SS, -164.7 ps at FF, hold -114.7 ps | `signoff-top-2`, flat timing on `top-final-1` |
+| Core clock at the top | 892 ps | top WNS -340.3 ps at SS (2,588 endpoints, -172.7 ns), hold -96.3 ps at SS and -93.3 ps at FF, on the routed slice's views; flat across the hierarchy -583.2 ps setup at SS, -164.7 ps at FF, hold -114.7 ps; the top rebuilt on `slice-final-4`'s views reads -260.7 ps at SS and hold -52.9 ps at FF in its final stage's extraction, not yet signed off | `signoff-top-2`, flat timing on `top-final-1`, `top-final-2` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
 | Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-4`, `slice-place-6` |
-| SLVT share | at most 25% of cells | slice 2.73% of 90,688 cells, top 0.00% | own check on `slice-final-4`, `top-final-1` |
-| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.30%, 131 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-4`, `top-final-1` |
-| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-1`, floorplan check |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker, the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers and no pin-access warning, after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-6`, `top-route-2`, `top-route-3` |
+| SLVT share | at most 25% of cells | slice 2.73% of 90,688 cells, top 0.00% of 57,064 | own check on `slice-final-4`, `top-final-2` |
+| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.18%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-4`, `top-final-2` |
+| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-2`, floorplan check |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker, the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers (`top-route-5`, 5,585 s on 14 threads), after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-6`, `top-route-2`, `top-route-5` |
 | Slice size | 25,000 cells planned | 90,688 placed cells | own check on `slice-final-4` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
@@ -62,7 +62,8 @@ The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
 the commits named in each record (the routed slice `slice-final-4`: global
 routing 821589f, detailed routing and final stage ab5ae72; the routed top
-`top-final-1` and its sign-off: on the earlier slice `slice-final-2`).
+`top-final-1` and its sign-off: on the earlier slice `slice-final-2`; the
+routed top `top-final-2`: 3a48ecc, on `slice-final-4`).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -99,14 +100,15 @@ Open:
 
 - No level is signed off, and `make signoff` has not yet run end to end from
   a clean checkout. Its critical path, from the measured stages, is about
-  ten hours: the slice from synthesis to its views 2 h 40 min of stage time
-  (6 threads to global routing, 12 for the detailed route,
-  `slice-route-3.rst`), the top from its floorplan to GDS on those views
-  about 3 h 30 min (tree 49 min on 6 threads, detailed route 2 h 4 min on
-  10), and the top's sign-off 3 h 46 min on 8 cores; the slice's sign-off
-  (1 h 1 min on 8 cores) runs beside the top. That is more than a working
-  session, so it has to become shorter (the top's route and its sign-off's
-  DRC are most of it) before it can run whole.
+  nine hours: the slice from synthesis to its views about 2 h 40 min of
+  stage time (6 threads to the tree, 12 for global and detailed routing,
+  `slice-route-3.rst` and `slice-route-4.rst`), the top from its floorplan
+  to GDS on those views 2 h 36 min (`top-route-5.rst`: tree 35 min on 6
+  threads, detailed route 1 h 33 min on 14), and the top's sign-off 3 h 46
+  min on 8 cores (`signoff-top-2`); the slice's sign-off (41 min on 8 cores,
+  `signoff-slice-6`) runs beside the top. That is more than a working
+  session, so it has to become shorter (the top's sign-off DRC and the
+  routes are most of it) before it can run whole.
 - Slice (`signoff-slice-6`, `runs/signoff-slice-5.rst`, on `slice-final-4`):
   setup -52.0 ps at SS over 73 endpoints (-0.848 ns), hold -6.5 ps at FF in
   both modes over 6 endpoints (`return_data` into the tag data SRAMs' write
@@ -140,16 +142,19 @@ Open:
   wires cut at 100 um, the trunk balanced to the routed slice's insertion,
   and a register tree of smaller leaves whose early leaves get delay
   buffers (the middle 98% of the flops at SS within 72 ps, against 104 ps
-  before). The rebuilt top (`runs/top-route-4.rst`) globally routes with no
-  overflow; after the tree's repair it reads -157.6 ps of setup at SS, most
-  of it paths into slice pins that the slice itself misses, and clean hold
-  on placement estimates. Its detailed route went from 23,330 markers after
-  the first pass to 4,301 after the next, as the first top's did, and was
-  stopped there at the end of the session. Rebuilt once more with the M7
-  straps at 4.32 um (`top-grt-3`), placement and the tree came out the same
-  and global routing again found no overflow, with M7 0.13% used; it was not
-  routed, since the slice was rebuilt beside it and a top must be built on
-  the views of the slice that it is signed off with. The IR drop that sign-off reads (7.32% and
+  before). The top is now rebuilt on the views of `slice-final-4`
+  (`runs/top-route-5.rst`, flow of commit 3a48ecc): after the tree the
+  port registers more than 30 ps from the mean move to leaves near it (48
+  moved, none left over 44.6 ps on placement estimates), and after the
+  tree's repair setup reads -109.0 ps at SS. The detailed route reached no
+  marker in 5,585 s on 14 threads, and `top-final-2` has its GDS with the
+  slices' GDS inside; its extracted setup is -260.7 ps at SS (the spine's
+  `read_pointer` select trees into the lane registers, which no stage after
+  the tree repairs) and hold -52.9 ps at FF. On the global routes the
+  register tree runs 35 to 53 ps late against the slices that the tree
+  stage balanced it to on its M5 clock-wire estimate. No sign-off has run
+  on `top-final-2` yet; the top's rows in `signoff/pending` are still
+  `signoff-top-2`'s on `top-final-1`. The IR drop that sign-off reads (7.32% and
   11.83%) loads each slice at one point per supply stripe; a second run with
   the same signoff gave 7.32% again. The own stand-in check `top_ir`, which
   loads each slice along its stripes, reads 1.358% on VDD and 1.082% on VSS

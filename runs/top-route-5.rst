@@ -178,3 +178,20 @@ The routed top, drawn from its GDS with the slices' GDS inside
 (``flow/common/layout_image.py``):
 
 .. image:: images/top-route-5.png
+
+Own checks on top-final-2
+-------------------------
+
+.. code-block:: text
+
+   top_channels: PASS, widest 6.480 um
+   slvt_share top: PASS, 0.00 % of 57064 cells (limit 25 %)
+   spares top: PASS, 3.18 % of cell area in 144 groups
+   top_ir: 36488 instances loaded, 348.79 mW in all, 80.99 mW in each of 4 slices
+   top_ir: PASS, VDD 0.418 %, VSS 0.351 % against at most 1.0 %
+   xprop_top: PASS 9 control outputs known in 432 clk cycles after reset
+
+``top_ir`` loads each slice with ``signoff-slice-6``'s power along its
+stripes, and the top's cells by name from ``signoff-top-2``'s power run of
+``top-final-1`` (the power of ``top-final-2`` has not been run); it passes
+with the M7 straps at 4.32 um where ``top-final-1`` read 1.358% and 1.082%.

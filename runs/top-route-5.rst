@@ -195,3 +195,19 @@ Own checks on top-final-2
 stripes, and the top's cells by name from ``signoff-top-2``'s power run of
 ``top-final-1`` (the power of ``top-final-2`` has not been run); it passes
 with the M7 straps at 4.32 um where ``top-final-1`` read 1.358% and 1.082%.
+
+The sign-off IR group alone on top-final-2
+------------------------------------------
+
+``signoff run signoff/mee_top.toml -j 4 --only ir --out <own folder>`` (26 min),
+the ``tool:`` row tried again on the new grid:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1577 s
+           fail drop/VDD: 4.1866 % (at most 1), 29.3 mV at u_slice3 (966.744, 93.168)
+           fail drop/VSS: 5.9173 % (at most 1), 41.4 mV at u_slice3 (966.744, 93.104)
+
+Against 7.32% and 11.83% on ``top-final-1``; the worst node is again a
+slice's centre, where the command loads each of the slice's M6 stripes at
+one point, so the row stays a ``tool:`` row with ``top_ir`` standing in.

@@ -56,7 +56,7 @@ are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-6`, `signoff run --only coverage` |
 | Power | | slice 80.99 mW at TT in the workload; top 352.4 mW with each slice at 80.83 mW | `signoff-slice-6`, `signoff-top-2` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.357% (`signoff-slice-6`); top read by sign-off as 7.32% VDD and 11.83% VSS with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.351% VSS with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-2` |
+| Static IR drop | 2% slice, 1% top | slice 1.357% (`signoff-slice-6`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.351% VSS with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-2` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
@@ -156,7 +156,7 @@ Open:
   on `top-final-2` yet; the top's rows in `signoff/pending` are still
   `signoff-top-2`'s on `top-final-1`. The IR drop that sign-off reads (7.32% and
   11.83%) loads each slice at one point per supply stripe; a second run with
-  the same signoff gave 7.32% again. The own stand-in check `top_ir`, which
+  the same signoff gave 7.32% again, and the group alone on `top-final-2` reads 4.19% and 5.92%, worst again at a slice's centre. The own stand-in check `top_ir`, which
   loads each slice along its stripes, read 1.358% on VDD and 1.082% on VSS
   on `top-final-1` (M7 straps at 8.64 um); on `top-final-2`, with the straps
   at 4.32 um, it passes at 0.418% on VDD and 0.351% on VSS (348.8 mW loaded: each slice at `signoff-slice-6`'s 80.99 mW, and the top's cells by name from `signoff-top-2`'s power run, which finds 36,488 of them; the top's own share is about 25 mW of it). Flat timing of `top-final-1`: setup -583.2 ps at SS and

@@ -161,8 +161,9 @@ Open:
   on `top-final-1` (M7 straps at 8.64 um); on `top-final-2`, with the straps
   at 4.32 um, it passes at 0.418% on VDD and 0.351% on VSS (348.8 mW loaded: each slice at `signoff-slice-6`'s 80.99 mW, and the top's cells by name from `signoff-top-2`'s power run, which finds 36,488 of them; the top's own share is about 25 mW of it). Flat timing of `top-final-1`: setup -583.2 ps at SS and
   -164.7 ps at FF, hold -114.7 ps at SS and -104.2 ps at FF, in both modes.
-  The scan shift through the top's 19 chains passes on the final netlists;
-  the top's other own checks pass.
+  The scan shift through the top's 19 chains passes on `top-final-1`'s
+  netlists and has not been run to its end on `top-final-2`'s; the top's
+  other own checks pass on `top-final-2`.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -37,7 +37,7 @@ place_INPUTS     = place.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
 cts_INPUTS       = cts.tcl $(COMMON)
 grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
-eco_INPUTS       = eco.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
+eco_INPUTS       = eco.tcl eco_extract.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON) mee_slice.shift.sdc
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON)
@@ -101,16 +101,15 @@ route: $(STAGES)/route.odb
 $(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
 	$(call stage,route)
 
-# Repair on extracted parasitics and route again. Not in the chain: the
-# final stage reads the route stage, since the ECO's routed layouts lost more
-# setup than its repair gained (slice-eco-3 and -4).
+# Threshold-voltage swaps on the extracted routed slice, which keep every wire
 eco: $(STAGES)/eco.odb
 $(STAGES)/eco.odb: $(STAGES)/route.odb $(call stamp,eco)
+	$(call stage,eco_extract)
 	$(call stage,eco)
 
 # Fill, final database, netlist, DEF and parasitics
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAGES)/route.odb $(call stamp,final)
+$(WORK)/final.odb: $(STAGES)/eco.odb $(call stamp,final)
 	$(call stage,final)
 
 gds: $(WORK)/final.gds

@@ -71,8 +71,10 @@ proc vt_swap::cell_slack {inst kind} {
   return $worst
 }
 
-# The swappable cells that drive the data pins of a path
-proc vt_swap::path_cells {path_end} {
+# The cells that drive the pins of a path, and for setup the capturing
+# flop, whose faster flavor has a shorter setup time. A slower capturing
+# flop would need more hold, so hold paths leave it out.
+proc vt_swap::path_cells {path_end kind} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     if {[get_property $pin direction] ne "output"} continue
@@ -80,6 +82,10 @@ proc vt_swap::path_cells {path_end} {
     if {$inst eq ""} continue
     if {[lsearch -exact $cells $inst] >= 0} continue
     lappend cells $inst
+  }
+  if {$kind eq "max"} {
+    set inst [get_cells -quiet -of_objects [$path_end pin]]
+    if {$inst ne "" && [lsearch -exact $cells $inst] < 0} { lappend cells $inst }
   }
   return $cells
 }
@@ -120,7 +126,7 @@ proc vt_swap::repair {kind target guard {rounds 20} {paths 400}} {
     # frees the path objects
     set cells {}
     foreach end $ends {
-      foreach inst [path_cells $end] { lappend cells [get_full_name $inst] }
+      foreach inst [path_cells $end $kind] { lappend cells [get_full_name $inst] }
     }
     set path_count [llength $ends]
     unset ends

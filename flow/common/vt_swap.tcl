@@ -11,7 +11,9 @@
 # swapped.
 
 namespace eval vt_swap {
-  # Flavors from slow to fast, and the ones that the level may use
+  # Flavors from slow to fast, and the ones that the level may use. The
+  # level sets allowed: set_dont_use does not show in the lib cells'
+  # dont_use property, which reads only the Liberty attribute.
   variable order {R L SL}
   variable allowed {R L SL}
   variable swaps 0

@@ -34,6 +34,8 @@ proc eco_summary {tag} {
   puts "flavors: [vt_swap::counts]"
 }
 
+# The slice maps to RVT and LVT and offers SLVT to repair
+set vt_swap::allowed {R L SL}
 eco_summary "Before the ECO"
 # Setup to 5 ps with 10 ps of hold kept; slew with the same hold guard; then
 # hold to 5 ps with 12 ps of setup kept

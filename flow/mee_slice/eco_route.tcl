@@ -1,0 +1,146 @@
+# Slice buffering ECO on the swapped routed slice, routing only the changed nets
+#
+# Not in the chain yet. For what the swaps cannot mend: each net with loads
+# over the slew limit gets a buffer in front of those loads, and a select net
+# of 16 loads or more, driven by a buffer, on a setup path below the target
+# gets a copy of that buffer for the loads below it. New cells are legalized alone, the changed
+# nets lose their wires, the incremental global route gives them guides, and
+# every routed net's guides are cleared so that the detailed router takes only
+# the changed nets. With the guides kept on all nets, the router took every
+# net again over its old wires and diverged (slice-eco-1).
+
+source $::env(COMMON_DIR)/stage.tcl
+source $::env(COMMON_DIR)/eco_edits.tcl
+source $::env(COMMON_DIR)/vt_swap.tcl
+load_stage $::env(STAGES)/eco.odb
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set reports $::env(REPORTS)
+# The swaps changed no wire, so the ECO stage's parasitics hold
+foreach corner {ss ff} { read_spef -corner $corner $::env(WORK)/eco_routed.spef }
+read_sdc $::env(FUNC_SDC_FILE)
+
+set setup_target 10.0
+set masters [eco_masters]
+set before [eco_net_pins]
+global_route -start_incremental
+
+# Move the given load pins of one net onto a new buffer at their centroid
+proc eco_split {names master_name tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set iterms {}
+  set sx 0
+  set sy 0
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { error "eco_route: no pin $name" }
+    lappend iterms $iterm
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set net [[lindex $iterms 0] getNet]
+  set driver [$net getFirstOutput]
+  set module [expr {$driver ne "NULL" ? [[$driver getInst] getModule] : "NULL"}]
+  set inst [odb::dbInst_create $block $master eco_${tag}_buf 0 $module]
+  set new_net [odb::dbNet_create $block eco_${tag}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new_net
+  set count [llength $iterms]
+  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $inst setPlacementStatus PLACED
+  puts "eco_route: $count loads of [$net getName] moved to eco_${tag}_buf ($master_name)"
+}
+
+# Drive the given load pins of a buffer's net from a copy of that buffer,
+# fed from the buffer's own input, at the loads' centroid
+proc eco_clone {names driver tag} {
+  set block [ord::get_db_block]
+  set source [$driver getInst]
+  set input [[$source findITerm A] getNet]
+  set iterms {}
+  set sx 0
+  set sy 0
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    lappend iterms $iterm
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set inst [odb::dbInst_create $block [$source getMaster] eco_${tag}_buf 0 [$source getModule]]
+  set new_net [odb::dbNet_create $block eco_${tag}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $new_net
+  set count [llength $iterms]
+  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  $inst setPlacementStatus PLACED
+  puts "eco_route: $count loads of [[$driver getNet] getName] moved to eco_${tag}_buf, a copy of [$source getName]"
+}
+
+# Loads over the slew limit, a buffer for each net
+set by_net [dict create]
+foreach name [vt_swap::slew_violators] {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+  dict lappend by_net [[$iterm getNet] getName] $name
+}
+set index 0
+dict for {net names} $by_net {
+  eco_split $names BUFx6f_ASAP7_75t_SL slew$index
+  incr index
+}
+
+# Buffer-driven nets of 16 loads or more on setup paths below the target
+set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_target]
+set nets {}
+foreach end $ends {
+  foreach pin [[$end path] pins] {
+    if {[get_property $pin direction] ne "output"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] >= 16} {
+      lappend nets [get_full_name $net]
+    }
+  }
+}
+unset ends
+set index 0
+foreach name [lsort -unique $nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set crit {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $pin] slack_max] < $setup_target + 5.0} { lappend crit $pin }
+  }
+  if {[llength $crit] == 0 || [llength $crit] == [llength [$net getITerms]] - 1} continue
+  eco_clone $crit $driver clone$index
+  incr index
+}
+
+eco_legalize $masters
+puts "eco_route: [eco_drop_changed_wires $before] nets changed"
+global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco_route: guides cleared on $cleared routed nets"
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco_route: [eco_markers $reports/eco_route_drc.rpt] markers"
+save_stage eco_route

@@ -642,3 +642,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 7,396.6 (standard cells)
+   * - ``slice-eco-5``
+     - slice
+     - threshold-voltage swaps on the extracted ``slice-route-4`` (``slice-eco-5.rst``)
+     - +2.4
+     - 0
+     - +5.1
+     - 
+     - 
+     - 48.77%
+   * - ``slice-final-5``
+     - slice
+     - fill, final database, extraction, GDS and views of ``slice-eco-5`` (``slice-eco-5.rst``)
+     - +2.4
+     - 0
+     - +5.1
+     - 
+     - 
+     - 48.77%

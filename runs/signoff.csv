@@ -7,26 +7,26 @@ mee_slice,core_area_um2,47057.2
 mee_slice,die_area_um2,48988.8
 mee_slice,excepted_endpoints,0
 mee_slice,exceptions,3
-mee_slice,hold_slack_ns,-0.006526
+mee_slice,hold_slack_ns,0.005056
 mee_slice,period_ns,0.892
-mee_slice,power_mw,80.9887
-mee_slice,setup_slack_ns,-0.051998
+mee_slice,power_mw,81.0121
+mee_slice,setup_slack_ns,0.001872
 mee_slice,synth_cells,75836
 mee_slice,timed_endpoints,54471
 mee_slice,wire_length_um,853855
 mee_top,bench_request_interval_cycles,2
 mee_top,bench_return_latency_cycles,5
 mee_top,bench_verify_interval_cycles,2
-mee_top,cell_area_um2,6488.52
+mee_top,cell_area_um2,7403.37
 mee_top,core_area_um2,261163
 mee_top,die_area_um2,261163
 mee_top,excepted_endpoints,980
 mee_top,exceptions,16
-mee_top,hold_slack_ns,-0.096322
+mee_top,hold_slack_ns,-0.052854
 mee_top,max_delays_ns,2.588
 mee_top,period_ns,0.892
-mee_top,power_mw,352.394
-mee_top,setup_slack_ns,-0.340326
+mee_top,power_mw,358.12
+mee_top,setup_slack_ns,-0.260725
 mee_top,synth_cells,37484
-mee_top,timed_endpoints,51944
-mee_top,wire_length_um,814122
+mee_top,timed_endpoints,51996
+mee_top,wire_length_um,851657

@@ -7,7 +7,10 @@
 # nets lose their wires, the incremental global route gives them guides, and
 # every routed net's guides are cleared so that the detailed router takes only
 # the changed nets. With the guides kept on all nets, the router took every
-# net again over its old wires and diverged (slice-eco-1).
+# net again over its old wires and diverged (slice-eco-1). Its last trial
+# (slice-eco-5) stopped in the first pass on DRT-1231, a pin without an access
+# point on a net that it had not touched; those nets' wires have to be dropped
+# too before routing again.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl
@@ -102,21 +105,29 @@ dict for {net names} $by_net {
 
 # Buffer-driven nets of 16 loads or more on setup paths below the target
 set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_target]
-set nets {}
+# Collect the pins first: a property query may update the timing, which frees
+# the path objects
+set pins {}
 foreach end $ends {
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] ne "output"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] >= 16} {
-      lappend nets [get_full_name $net]
-    }
-  }
+  foreach pin [[$end path] pins] { lappend pins [get_full_name $pin] }
 }
 unset ends
+set nets {}
+foreach name [lsort -unique $pins] {
+  set pin [get_pins -quiet $name]
+  # Data pins only: the path also lists the clock tree up to its launch
+  if {$pin eq "" || [get_property $pin direction] ne "output" || [llength [get_property $pin clocks]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] >= 16} {
+    lappend nets [get_full_name $net]
+  }
+}
 set index 0
 foreach name [lsort -unique $nets] {
   set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+  if {$net eq "NULL"} { error "eco_route: net $name is not in the database" }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set crit {}

@@ -59,7 +59,9 @@ if ! iverilog -g2012 -o "$build/scan_shift.vvp" -I "$build" scripts/own/scan_shi
 fi
 echo "scan_shift: compiled in $((SECONDS - start)) s, shifting"
 start=$SECONDS
-timeout 3600 vvp -n "$build/scan_shift.vvp" "+seed=$seed" 2>&1 | tee "$build/shift.log"
+# The top's 19 chains of 3,976 cycles took 55 minutes on an idle machine and
+# ran out of an hour on a loaded one, so the simulation gets two
+timeout 7200 vvp -n "$build/scan_shift.vvp" "+seed=$seed" 2>&1 | tee "$build/shift.log"
 echo "scan_shift: shifted in $((SECONDS - start)) s"
 
 # Judge the trace and the shift together

@@ -660,3 +660,30 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 
      - 48.77%
+   * - ``signoff-top-3``
+     - top
+     - full sign-off of ``top-final-2`` (``signoff-top-3.rst``)
+     - -260.7
+     - -385,400
+     - -52.9 at FF
+     - 
+     - drc passes
+     - 7,403.4 (standard cells)
+   * - ``signoff-slice-7``
+     - slice
+     - full sign-off of ``slice-final-5`` (``signoff-slice-7.rst``)
+     - +1.9
+     - 0
+     - +5.1
+     - 
+     - drc passes
+     - 48.77%
+   * - ``top-eco-2``
+     - top
+     - threshold-voltage swaps on ``top-final-2`` in STA only (``top-eco-2.rst``)
+     - -89.5
+     - -1,701.1
+     - -52.8 at FF
+     - 
+     - 
+     - 

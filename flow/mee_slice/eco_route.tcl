@@ -28,10 +28,10 @@ set masters [eco_masters]
 set before [eco_net_pins]
 global_route -start_incremental
 
-# Move the given load pins of one net onto a new buffer at their centroid
-proc eco_split {names master_name tag} {
+# A new buffer of the given master, fed from net input, that drives the named
+# load pins on a new net, placed at their centroid
+proc eco_drive_loads {names master input module tag} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
   set iterms {}
   set sx 0
   set sy 0
@@ -43,40 +43,7 @@ proc eco_split {names master_name tag} {
     incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set net [[lindex $iterms 0] getNet]
-  set driver [$net getFirstOutput]
-  set module [expr {$driver ne "NULL" ? [[$driver getInst] getModule] : "NULL"}]
   set inst [odb::dbInst_create $block $master eco_${tag}_buf 0 $module]
-  set new_net [odb::dbNet_create $block eco_${tag}_net]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $new_net
-  set count [llength $iterms]
-  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
-  $inst setPlacementStatus PLACED
-  puts "eco_route: $count loads of [$net getName] moved to eco_${tag}_buf ($master_name)"
-}
-
-# Drive the given load pins of a buffer's net from a copy of that buffer,
-# fed from the buffer's own input, at the loads' centroid
-proc eco_clone {names driver tag} {
-  set block [ord::get_db_block]
-  set source [$driver getInst]
-  set input [[$source findITerm A] getNet]
-  set iterms {}
-  set sx 0
-  set sy 0
-  foreach name $names {
-    set iterm [$block findITerm $name]
-    lappend iterms $iterm
-    set box [[$iterm getInst] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set inst [odb::dbInst_create $block [$source getMaster] eco_${tag}_buf 0 [$source getModule]]
   set new_net [odb::dbNet_create $block eco_${tag}_net]
   foreach iterm $iterms {
     $iterm disconnect
@@ -87,6 +54,25 @@ proc eco_clone {names driver tag} {
   set count [llength $iterms]
   $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
   $inst setPlacementStatus PLACED
+  return $count
+}
+
+# Move the given load pins of one net onto a new buffer in front of them
+proc eco_split {names master_name tag} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm [lindex $names 0]] getNet]
+  set driver [$net getFirstOutput]
+  set module [expr {$driver ne "NULL" ? [[$driver getInst] getModule] : "NULL"}]
+  set count [eco_drive_loads $names [[ord::get_db] findMaster $master_name] $net $module $tag]
+  puts "eco_route: $count loads of [$net getName] moved to eco_${tag}_buf ($master_name)"
+}
+
+# Drive the given load pins of a buffer's net from a copy of that buffer,
+# fed from the buffer's own input
+proc eco_clone {names driver tag} {
+  set source [$driver getInst]
+  set input [[$source findITerm A] getNet]
+  set count [eco_drive_loads $names [$source getMaster] $input [$source getModule] $tag]
   puts "eco_route: $count loads of [[$driver getNet] getName] moved to eco_${tag}_buf, a copy of [$source getName]"
 }
 

@@ -122,3 +122,5 @@ in the chain) was tried three times in a scratch folder:
   again; that was left for a session with the whole machine, since each
   attempt costs a first pass over the whole slice (at the pace to 20%, about
   25 minutes on 7 threads, holding more than the 30.9 GB it had reached).
+  The script was then refactored (one helper builds both kinds of buffer);
+  that form has not been run.

@@ -154,9 +154,9 @@ Open:
   `signoff-top-2`'s power run, which finds 36,488 of them). Flat timing has
   run only on `top-final-1` with `slice-final-2`: setup -583.2 ps at SS and
   -164.7 ps at FF, hold -114.7 ps at SS and -104.2 ps at FF, in both modes.
-  The scan shift through the top's 19 chains passes on `top-final-1`'s
-  netlists; on `top-final-2`'s it ran out of its hour on a loaded machine
-  and now has two. The top's other own checks pass on `top-final-2`.
+  The scan shift through the top's 19 chains (278 to 3,720 flops) passes on
+  `top-final-2`'s netlists (3,223 s; a first run ran out of its one-hour
+  limit on a loaded machine, and the limit is now two hours). The top's other own checks pass on `top-final-2`.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -687,3 +687,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 
      - 
+   * - ``signoff-slice-8``
+     - slice
+     - full sign-off of ``slice-final-5`` with the slack row removed (``signoff-slice-7.rst``): SIGNOFF OPEN, electrical alone
+     - +1.9
+     - 0
+     - +5.1
+     - 
+     - drc passes
+     - 48.77%

@@ -1,5 +1,5 @@
-signoff-slice-7: full sign-off of slice-final-5
-===============================================
+signoff-slice-7 and -8: full sign-off of slice-final-5
+======================================================
 
 ``signoff run signoff/mee_slice.toml -j 8 --record --out build/signoff/mee_slice``
 on ``slice-final-5``: the routed slice of ``slice-route-4`` after the
@@ -73,3 +73,16 @@ Own checks on ``slice-final-5`` (``scripts/own/run_all.sh``): outline
 48.77% and 3:2, SLVT 3.09% of 90,688 cells, spares 3.14% in 232 groups,
 four-state reset check and the scan shift through the 4 chains (2,472 to
 2,473 flops each) pass.
+
+signoff-slice-8
+---------------
+
+The same command on the same files after the slack row's removal, at commit
+``d389881``, 7 cores beside the CI rehearsal, 03:28 to 04:13 (45 min):
+
+.. code-block:: text
+
+   SIGNOFF OPEN mee_slice (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals ``signoff-slice-7``'s (``runs/signoff.csv`` unchanged);
+electrical is the one open group, on the 3 slew pins of its pending row.

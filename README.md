@@ -30,9 +30,10 @@ The first full pass is under way and nothing is signed off. The slice,
 after threshold-voltage swaps on its routed layout (`slice-final-5`,
 `runs/slice-eco-5.rst`), has had its full sign-off (`signoff-slice-7`,
 `runs/signoff-slice-7.rst`): every timing item passes in both modes at SS,
-TT and FF, 26 groups pass, and electrical stays open on 3 slew pins of one
-net; the verdict reads FAIL only because the slack group's pending row then
-excused nothing (the row is now removed). The top has had its full sign-off
+TT and FF, and electrical stays open on 3 slew pins of one net; with the
+slack group's pending row removed, which then excused nothing,
+`signoff-slice-8` reads SIGNOFF OPEN with 27 groups passing and electrical
+alone open. The top has had its full sign-off
 on `top-final-2` (`signoff-top-3`, `runs/signoff-top-3.rst`): SIGNOFF FAIL
 with 23 groups passing (drc, LVS, routing among them; LVS fails only on its
 stale pending row, now removed) and slack, electrical, clocks, IR drop and
@@ -41,7 +42,7 @@ SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +1.9 ps at SS (`ret_ready` into the verify unit's return registers), after 581 threshold-voltage swaps on the routed slice (-52.0 ps over 73 endpoints before, `signoff-slice-6`) | `signoff-slice-7` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +1.9 ps at SS (`ret_ready` into the verify unit's return registers), after 581 threshold-voltage swaps on the routed slice (-52.0 ps over 73 endpoints before, `signoff-slice-6`) | `signoff-slice-7`, `-8` |
 | Hold, FF | 8 ps uncertainty | slice met, +5.1 ps at FF in both modes (-6.5 ps before, `signoff-slice-6`) | `signoff-slice-7` |
 | Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; an STA trial of threshold-voltage swaps takes SS setup to -89.5 ps (`top-eco-2`, not in the layout); flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `top-eco-2`, flat timing on `top-final-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
@@ -112,7 +113,7 @@ Open:
   `signoff-slice-6`) runs beside the top. That is more than a working
   session, so it has to become shorter (the top's sign-off DRC and the
   routes are most of it) before it can run whole.
-- Slice (`signoff-slice-7`, `runs/signoff-slice-7.rst`, on `slice-final-5`):
+- Slice (`signoff-slice-7` and `-8`, `runs/signoff-slice-7.rst`, on `slice-final-5`):
   every timing item passes, setup +1.9 ps at SS and hold +5.1 ps at FF in
   both modes; 3 input pins on one net of the verify unit stay over the
   0.32 ns slew limit at SS (worst 0.3347 ns), driven by the flop

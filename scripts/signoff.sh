@@ -48,9 +48,11 @@ built $?
 built $top_status
 
 # Route the two levels one after the other, because the two detailed routes
-# together need more memory than 47 GB. The slice's final stages, GDS and
-# views follow beside the top's route, once that has read its inputs.
-step slice_route make -C flow/mee_slice THREADS="$threads" route
+# together need more memory than 47 GB. The slice's buffering ECO routes the
+# whole slice again, so it runs before the top's route too. The slice's swap
+# ECO, final stages, GDS and views follow beside the top's route, once that
+# has read its inputs.
+step slice_route make -C flow/mee_slice THREADS="$threads" eco_route
 built $?
 step top_route make -f flow/mee_top/Makefile THREADS=$((threads - 4)) route &
 top_job=$!

@@ -37,23 +37,25 @@ place_INPUTS     = place.tcl $(COMMON_DIR)/ties.tcl $(COMMON)
 cts_INPUTS       = cts.tcl $(COMMON)
 grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
+eco_route_INPUTS = eco_route.tcl eco_extract.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON)
 eco_INPUTS       = eco.tcl eco_extract.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON) mee_slice.shift.sdc
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON)
 
 # Run an openroad stage and keep its log
+# $(1) names the script; $(2), if given, the log, and $(3) sets variables for the run.
 define stage
 	@mkdir -p $(STAGES) $(LOGS) $(REPORTS)
-	@echo "== $(1): openroad $(1).tcl"
+	@echo "== $(or $(2),$(1)): openroad $(1).tcl"
 	@start=$$(date +%s); \
-	openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log; \
+	$(3) openroad -threads $(THREADS) -exit -no_init -no_splash $(SLICE_DIR)/$(1).tcl 2>&1 | tee $(LOGS)/$(or $(2),$(1)).log; \
 	status=$${PIPESTATUS[0]}; \
-	echo "== $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.log; \
+	echo "== $(or $(2),$(1)): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.log; \
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn spares scan gplace place cts grt route eco final gds views early-views image routed-image \
+.PHONY: all synth floorplan pdn spares scan gplace place cts grt route eco_route eco final gds views early-views image routed-image \
         check ci-checks ci-views clean-stages
 all: gds views routed-image
 
@@ -101,10 +103,17 @@ route: $(STAGES)/route.odb
 $(STAGES)/route.odb: $(STAGES)/grt.odb $(call stamp,route)
 	$(call stage,route)
 
+# Buffers for the slew misses and the widest select nets on setup paths, on
+# the extracted routed slice, then a full detailed route from the guides
+eco_route: $(STAGES)/eco_route.odb
+$(STAGES)/eco_route.odb: $(STAGES)/route.odb $(call stamp,eco_route)
+	$(call stage,eco_extract,route_extract,ECO_SOURCE=route)
+	$(call stage,eco_route)
+
 # Threshold-voltage swaps on the extracted routed slice, which keep every wire
 eco: $(STAGES)/eco.odb
-$(STAGES)/eco.odb: $(STAGES)/route.odb $(call stamp,eco)
-	$(call stage,eco_extract)
+$(STAGES)/eco.odb: $(STAGES)/eco_route.odb $(call stamp,eco)
+	$(call stage,eco_extract,eco_extract,ECO_SOURCE=eco_route)
 	$(call stage,eco)
 
 # Fill, final database, netlist, DEF and parasitics

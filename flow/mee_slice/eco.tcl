@@ -10,13 +10,13 @@
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/vt_swap.tcl
-load_stage $::env(STAGES)/route.odb
+load_stage $::env(STAGES)/eco_route.odb
 set ::clock_tree_built 1
 set reports $::env(REPORTS)
 
 # The routed wires' parasitics, extracted by eco_extract.tcl in a session of
 # its own with the final stage's rules
-set spef $::env(WORK)/eco_routed.spef
+set spef $::env(WORK)/eco_route_routed.spef
 foreach corner {ss ff} { read_spef -corner $corner $spef }
 # The port budgets count from the tree's mean arrival, chosen when the SDC is
 # read, so read it on the extracted parasitics

@@ -1,27 +1,31 @@
-# Slice buffering ECO on the swapped routed slice, routing only the changed nets
+# Slice buffering ECO on the routed slice, then a full detailed route
 #
-# Not in the chain yet. For what the swaps cannot mend: each net with loads
-# over the slew limit gets a buffer in front of those loads, and a select net
-# of 16 loads or more, driven by a buffer, on a setup path below the target
-# gets a copy of that buffer for the loads below it. New cells are legalized alone, the changed
-# nets lose their wires, the incremental global route gives them guides, and
-# every routed net's guides are cleared so that the detailed router takes only
-# the changed nets. With the guides kept on all nets, the router took every
-# net again over its old wires and diverged (slice-eco-1). Its last trial
-# (slice-eco-5) stopped in the first pass on DRT-1231, a pin without an access
-# point on a net that it had not touched; those nets' wires have to be dropped
-# too before routing again.
+# For what threshold-voltage swaps cannot mend: each net with loads over the
+# slew limit gets a buffer in front of those loads, and a select net of 16
+# loads or more, driven by a buffer, on a setup path below the target gets a
+# copy of that buffer for the loads below it. New cells are legalized alone,
+# the changed nets lose their wires and get guides from the incremental
+# global route, and then every signal and clock net loses its wires, so that
+# the detailed router routes the whole slice from the guides as the route
+# stage does. Two cheaper forms failed (runs/slice-eco-5.rst): with every
+# other net's wires and guides kept, the router took every net again over its
+# old wires and diverged (slice-eco-1); with the other nets' guides cleared,
+# it routed only the changed nets, but swept the whole slice at the memory of
+# a full route and stopped on DRT-1231 for a pin of a net it had not touched.
+# The threshold-voltage swaps of the ECO stage follow on the new routes.
 
 source $::env(COMMON_DIR)/stage.tcl
 source $::env(COMMON_DIR)/eco_edits.tcl
 source $::env(COMMON_DIR)/vt_swap.tcl
-load_stage $::env(STAGES)/eco.odb
+load_stage $::env(STAGES)/route.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
-# The swaps changed no wire, so the ECO stage's parasitics hold
-foreach corner {ss ff} { read_spef -corner $corner $::env(WORK)/eco_routed.spef }
+# The routed wires' parasitics, extracted in a session of their own
+foreach corner {ss ff} { read_spef -corner $corner $::env(WORK)/route_routed.spef }
 read_sdc $::env(FUNC_SDC_FILE)
+puts "eco_route: before, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  [sta::max_slew_violation_count] pins over the slew limit"
 
 set setup_target 10.0
 set masters [eco_masters]
@@ -130,14 +134,16 @@ foreach name [lsort -unique $nets] {
 eco_legalize $masters
 puts "eco_route: [eco_drop_changed_wires $before] nets changed"
 global_route -end_incremental -congestion_report_file $reports/eco_route_congestion.rpt
-set cleared 0
+set missing 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
-  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} { incr missing }
 }
-puts "eco_route: guides cleared on $cleared routed nets"
+if {$missing} { error "eco_route: $missing routable nets have no guides" }
+puts "eco_route: wires dropped on [eco_drop_all_wires] nets"
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-puts "eco_route: [eco_markers $reports/eco_route_drc.rpt] markers"
+set markers [eco_markers $reports/eco_route_drc.rpt]
+puts "eco_route: $markers markers"
+if {$markers} { error "eco_route: the detailed route ends with $markers markers" }
 save_stage eco_route

@@ -31,6 +31,7 @@ VIEWS := $(foreach corner,SS TT FF,$(ROOT)/$(VIEW_DIR)/mee_slice_$(corner).lib)
 
 export SLICE_VIEWS NETLIST VIEW_DIR
 export SDC_FUNC := flow/mee_top/mee_top.func.sdc
+export SDC_SHIFT := flow/mee_top/mee_top.shift.sdc
 export OUT_DIR := build/mee_top
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TOP_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_L
@@ -56,8 +57,10 @@ views_SETTINGS := SLICE_CLOCK_PIN_CAP
 STAGE_INPUTS := $(TOP)/stage.tcl $(SDCS) $(VIEWS)
 scan_INPUTS := $(TOP)/scan.tcl $(STAGE_INPUTS)
 cts_INPUTS := $(TOP)/cts.tcl $(STAGE_INPUTS)
-grt_INPUTS := $(TOP)/grt.tcl $(STAGE_INPUTS)
+grt_INPUTS := $(TOP)/grt.tcl $(ROOT)/flow/common/vt_swap.tcl $(STAGE_INPUTS)
 route_INPUTS := $(TOP)/route.tcl $(STAGE_INPUTS)
+eco_INPUTS := $(TOP)/eco.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/vt_swap.tcl $(TOP)/mee_top.shift.sdc \
+              $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
 final_INPUTS := $(TOP)/final.tcl $(STAGE_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 gds_INPUTS := $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(call in_root,$(SLICE_GDS)))
 gds_SETTINGS := SLICE_GDS ALLOW_MISSING_SLICE_GDS
@@ -77,7 +80,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn spares place check check-case views scan cts grt route final gds image place-image \
+.PHONY: all synth floorplan pdn spares place check check-case views scan cts grt route eco final gds image place-image \
         timing
 all: gds
 synth: $(SYNTH_NETLIST)
@@ -90,6 +93,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 image: $(BUILD)/mee_top_routed.png
@@ -154,8 +158,13 @@ $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(VIEWS) $(call stamp,grt)
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(VIEWS) $(call stamp,route)
 	$(call stage,8_route,flow/mee_top/route.tcl)
 
+# Threshold-voltage swaps on the extracted routed top, which keep every wire
+$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(VIEWS) $(call stamp,eco)
+	$(call stage,8_eco_extract,flow/mee_top/eco_extract.tcl)
+	$(call stage,8_eco,flow/mee_top/eco.tcl)
+
 # Final database, netlist, DEF and parasitics
-$(BUILD)/final.odb: $(BUILD)/8_route.odb $(VIEWS) $(call stamp,final)
+$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(VIEWS) $(call stamp,final)
 	$(call stage,9_final,flow/mee_top/final.tcl)
 
 $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef: $(BUILD)/final.odb
@@ -174,9 +183,11 @@ else
 GDS_ALLOW_EMPTY := fake.*
 endif
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
             $(SLICE_DIR)/mee_slice.lef
-GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 SLICE_GDS_FILE := $(call in_root,$(SLICE_GDS))
 $(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,gds)
 	@if [ ! -f $(SLICE_GDS_FILE) ]; then \

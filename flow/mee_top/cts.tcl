@@ -114,44 +114,6 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Put a buffer in front of some clock pins
-proc delay_pins {iterms master_name name x y} {
-  global block
-  set input_net [[lindex $iterms 0] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output_net
-  }
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $output_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
-# Clock buffers between a pin and the clock port
-proc upstream {iterm} {
-  set found {}
-  while {1} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} { return $found }
-    set inst [$driver getInst]
-    lappend found $inst
-    set iterm [$inst findITerm A]
-  }
-}
-
-# Put a buffer behind a tree's root
-proc delay_root {root master_name name} {
-  set loads [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] eq $root} continue
-    set iterm
-  }]
-  delay_pins $loads $master_name $name {*}[$root getLocation]
-}
-
 # Split long leaves
 # A few leaves of the tree builder reach sinks over 100 um apart, mostly spare flops in the strip's empty north rows,
 # and their clock pins then see over 60 ps of slew at TT. Each group of sinks more than 25 um from its leaf buffer
@@ -189,24 +151,6 @@ foreach net [$block getNets] {
 }
 puts "cts: $split buffers for sinks far from their leaf buffer"
 estimate_parasitics -placement
-
-# Mean arrival at SS of the flops behind each leaf buffer, spare flops left out
-proc leaf_means {} {
-  set arrivals [dict create]
-  foreach {pin corners} [lindex [::clock_arrival::measure clk] 1] {
-    if {[string match spare_* [get_full_name $pin]]} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    dict lappend arrivals [[$driver getInst] getName] [sta::time_sta_ui [dict get $corners ss]]
-  }
-  set means [dict create]
-  dict for {leaf values} $arrivals {
-    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
 
 # Balance the leaves
 # The tree builder balances wire, not load: the leaves under one branch ran up to 110 ps after those under another, and
@@ -429,10 +373,11 @@ set before [report_corners "after the tree"]
 # The functional case analysis is lifted for the first step, as in placement, because scan_en and test_mode switch
 # in shift. The south ports' hold repair lands in the south strip.
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 100
+repair_design -max_wire_length 100 -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 10
+puts "cts: [rebuffer_outputs cts] output ports buffered again"
 
 # Legalize the repair
 detailed_placement

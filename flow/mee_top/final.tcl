@@ -1,13 +1,15 @@
 # Top final database, netlist and parasitics
 
 source [file dirname [info script]]/stage.tcl
-load_stage 8_route 1
+load_stage 8_eco 1
 set out $::env(OUT_DIR)
 
 # Fill the rows
 # Only fillers go in after routing, because decap cells carry M1 shapes that can break spacing to the wires.
-# Each threshold voltage has its own implant, so the LVT clock buffers need LVT fill beside them (DPL-0050).
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Each threshold voltage has its own implant, so the LVT clock buffers and the SLVT cells need fill of their own
+# flavor beside them (DPL-0050).
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

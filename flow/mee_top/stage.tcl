@@ -5,8 +5,9 @@ set lib_dir $platform_dir/lib/NLDM
 
 # Read both corners
 # The standard cells come first, because the first library sets the units (ps, fF). The LVT buffers serve the clock
-# trees only. The policy table has only a typical view, so both corners take it. The slice views are the run-time
-# copies in VIEW_DIR.
+# trees only. SLVT serves timing repair from the clock tree stage on: top-eco-2 swapped 7,157 cells (12.5%) to SLVT on
+# the routed top of top-final-2 and took SS setup from -260.7 to -89.5 ps in STA. The policy table has only a typical
+# view, so both corners take it. The slice views are the run-time copies in VIEW_DIR.
 proc read_corners {} {
   global lib_dir
   suppress_message STA 1111
@@ -15,7 +16,9 @@ proc read_corners {} {
   define_corners ss ff
   foreach {corner tag} {ss SS ff FF} {
     foreach family {AO_RVT_%s_nldm_211120.lib.gz INVBUF_RVT_%s_nldm_220122.lib.gz OA_RVT_%s_nldm_211120.lib.gz
-                    SIMPLE_RVT_%s_nldm_211120.lib.gz SEQ_RVT_%s_nldm_220123.lib INVBUF_LVT_%s_nldm_220122.lib.gz} {
+                    SIMPLE_RVT_%s_nldm_211120.lib.gz SEQ_RVT_%s_nldm_220123.lib INVBUF_LVT_%s_nldm_220122.lib.gz
+                    AO_SLVT_%s_nldm_211120.lib.gz INVBUF_SLVT_%s_nldm_220122.lib.gz OA_SLVT_%s_nldm_211120.lib.gz
+                    SIMPLE_SLVT_%s_nldm_211120.lib.gz SEQ_SLVT_%s_nldm_220123.lib} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $family $tag]
     }
     read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
@@ -29,9 +32,12 @@ proc load_stage {name {tree_built 0}} {
   puts "Loading $name"
   read_db $::env(OUT_DIR)/$name.odb
 
-  # Add the LVT cells for the clock trees
+  # Add the LVT cells for the clock trees and the SLVT cells for repair
   if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] eq "NULL"} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  }
+  if {[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
   read_corners
 
@@ -170,4 +176,90 @@ proc tree_summary {} {
       [join [lmap offset $offsets { format %.1f $offset }] ", "]]
   }
   return $lines
+}
+
+# Put a buffer in front of some clock pins
+proc delay_pins {iterms master_name name x y} {
+  set block [ord::get_db_block]
+  set input_net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Clock buffers between a pin and the clock port
+proc upstream {iterm} {
+  set found {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return $found }
+    set inst [$driver getInst]
+    lappend found $inst
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Put a buffer behind a tree's root
+proc delay_root {root master_name name} {
+  set loads [lmap iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $root} continue
+    set iterm
+  }]
+  delay_pins $loads $master_name $name {*}[$root getLocation]
+}
+
+# Mean arrival at SS of the flops behind each leaf buffer, spare flops left out
+proc leaf_means {} {
+  set arrivals [dict create]
+  foreach {pin corners} [lindex [::clock_arrival::measure clk] 1] {
+    if {[string match spare_* [get_full_name $pin]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend arrivals [[$driver getInst] getName] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  set means [dict create]
+  dict for {leaf values} $arrivals {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Buffer each output port that logic drives directly
+# buffer_ports in the placement stage buffers every port, but later repair took the buffers of 14 scan_out ports off
+# again (signoff-top-3, port_buffers). The driver moves to a new net and a BUFx2 at the port drives the port's net,
+# which keeps its name. insert_buffer crashed here (signal 11 in dbBlock::makeNewInstName). Returns the number added.
+proc rebuffer_outputs {tag} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $name] || [string match TIE* $name] || [[[$driver getInst] getMaster] isBlock]} continue
+    set buffer [odb::dbInst_create $block $master ${tag}_port_buffer_$added]
+    set inner [odb::dbNet_create $block ${tag}_port_buffer_${added}_net]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
 }

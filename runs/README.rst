@@ -696,3 +696,84 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - drc passes
      - 48.77%
+   * - ``slice-route-5``
+     - slice
+     - buffering stage on ``slice-route-4``: 13 buffers, then a full detailed route from the guides (``slice-eco-6.rst``)
+     - -62.9 (extracted, before swaps)
+     - -1,086.0
+     - -5.8
+     - 
+     - 0
+     - 48.77%
+   * - ``slice-eco-6``
+     - slice
+     - threshold-voltage swaps on the extracted ``slice-route-5`` (``slice-eco-6.rst``)
+     - +5.7
+     - 0
+     - +5.0
+     - 
+     - 
+     - 48.77%
+   * - ``slice-final-6``
+     - slice
+     - fill, final database, extraction, GDS and views of ``slice-eco-6`` (``slice-eco-6.rst``)
+     - +5.7
+     - 0
+     - +5.0
+     - 
+     - 
+     - 48.77%
+   * - ``top-grt-5``
+     - top
+     - global route trials on ``top-cts-5``: clock balance on the routes, stopped on EST-0104 (``top-route-6.rst``)
+     - -207.9 (estimate, balanced)
+     - 
+     - -45.9 at FF (estimate)
+     - 
+     - 
+     - 
+   * - ``top-place-13``
+     - top
+     - placement on ``slice-final-5``'s views (``top-route-6.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-cts-6``
+     - top
+     - clock tree and repair with SLVT (``top-route-6.rst``)
+     - -87.8
+     - -3,878.2
+     - +10.0 at FF
+     - 
+     - 
+     - 
+   * - ``top-grt-6``
+     - top
+     - global route, clock balance, slew and hold repair and swaps on the routes (``top-route-6.rst``)
+     - -173.2 (estimate, fresh session)
+     - -4,218.2 (estimate)
+     - -7.4 at FF (estimate)
+     - 0 on every layer
+     - 
+     - 
+   * - ``signoff-slice-9``
+     - slice
+     - full sign-off of ``slice-final-6``, stopped after 10 minutes on the stale electrical row (``signoff-slice-10.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff-slice-10``
+     - slice
+     - full sign-off of ``slice-final-6`` (``signoff-slice-10.rst``): SIGNOFF PASS
+     - +5.7
+     - 0
+     - +5.0
+     - 
+     - drc passes
+     - 48.77%

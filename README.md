@@ -10,11 +10,11 @@ poisoned when the check fails. It is built in ASAP7 at 1.12 GHz as four
 hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 37 SRAM macros.
 
-![Routed slice, run slice-final-5](runs/images/slice-final-5.png)
+![Routed slice, run slice-final-6](runs/images/slice-final-6.png)
 
 ![Routed top, run top-final-2](runs/images/top-route-5.png)
 
-The routed slice (run `slice-final-5`, the layout of `slice-final-4` with threshold-voltage swaps): the tag data, tag and key memories
+The routed slice (run `slice-final-6`, signed off in `signoff-slice-10`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
 and cipher pins, with the verify unit's line register held in a band above
@@ -26,47 +26,46 @@ the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
 
 ## Targets and results
 
-The first full pass is under way and nothing is signed off. The slice,
-after threshold-voltage swaps on its routed layout (`slice-final-5`,
-`runs/slice-eco-5.rst`), has had its full sign-off (`signoff-slice-7`,
-`runs/signoff-slice-7.rst`): every timing item passes in both modes at SS,
-TT and FF, and electrical stays open on 3 slew pins of one net; with the
-slack group's pending row removed, which then excused nothing,
-`signoff-slice-8` reads SIGNOFF OPEN with 27 groups passing and electrical
-alone open. The top has had its full sign-off
-on `top-final-2` (`signoff-top-3`, `runs/signoff-top-3.rst`): SIGNOFF FAIL
-with 23 groups passing (drc, LVS, routing among them; LVS fails only on its
-stale pending row, now removed) and slack, electrical, clocks, IR drop and
-levels open, each listed in `signoff/pending`. Timing figures rest on the
-SRAMs' typical-only views, so they are estimates.
+The slice is signed off: `signoff-slice-10` reads SIGNOFF PASS on
+`slice-final-6` (`runs/signoff-slice-10.rst`), the routed slice after a
+buffering stage for its last slew misses, a full detailed route and
+threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not: its last
+full sign-off, on `top-final-2` (`signoff-top-3`, `runs/signoff-top-3.rst`),
+reads SIGNOFF FAIL with 23 groups passing (drc, LVS, routing among them) and
+slack, electrical, clocks, IR drop and levels open, each listed in
+`signoff/pending`. The top is being rebuilt with SLVT, its clock trees
+balanced and hold repaired on the global routes, and swaps after the route
+(`runs/top-route-6.rst`); that build has not been signed off. Timing figures
+rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +1.9 ps at SS (`ret_ready` into the verify unit's return registers), after 581 threshold-voltage swaps on the routed slice (-52.0 ps over 73 endpoints before, `signoff-slice-6`) | `signoff-slice-7`, `-8` |
-| Hold, FF | 8 ps uncertainty | slice met, +5.1 ps at FF in both modes (-6.5 ps before, `signoff-slice-6`) | `signoff-slice-7` |
-| Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; an STA trial of threshold-voltage swaps takes SS setup to -89.5 ps (`top-eco-2`, not in the layout); flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `top-eco-2`, flat timing on `top-final-1` |
+| Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +5.7 ps at SS (data memory 2's read data into data memory 0's write data), after 574 threshold-voltage swaps on the rerouted slice (-62.9 ps before them) | `signoff-slice-10` |
+| Hold, FF | 8 ps uncertainty | slice met, +5.0 ps at FF in both modes | `signoff-slice-10` |
+| Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; the rebuilt top's global routes read -173.2 ps at SS (TNS -4.2 ns) and hold -7.4 ps at FF (`top-grt-6`, estimates, not signed off); flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `top-grt-6`, flat timing on `top-final-1` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
-| Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-5`, `slice-place-6` |
-| SLVT share | at most 25% of cells | slice 3.09% of 90,688 cells, top 0.00% of 57,064 | own check on `slice-final-5`, `top-final-2` |
-| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.18%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-5`, `top-final-2` |
+| Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-6`, `slice-place-6` |
+| SLVT share | at most 25% of cells | slice 3.07% of 90,701 cells, top 0.00% of 57,064 (the rebuilt top swaps to SLVT) | own check on `slice-final-6`, `top-final-2` |
+| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.18%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-6`, `top-final-2` |
 | Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-2`, floorplan check |
-| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker, the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers (`top-route-5`, 5,585 s on 14 threads), after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-7`, `signoff-top-3`, `top-route-5` |
+| Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker (routed again whole in its buffering stage, `slice-route-5`), the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers (`top-route-5`, 5,585 s on 14 threads), after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-10`, `signoff-top-3`, `top-route-5` |
 | Slice size | 25,000 cells planned | 90,688 placed cells | own check on `slice-final-4` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-7`, `signoff-top-3` |
-| Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-7`, `signoff-top-3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.357% (`signoff-slice-6`, ir passes in `signoff-slice-7`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.351% VSS with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-2` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
+| Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff-slice-10`, `signoff run --only mutants` |
+| Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.351% VSS with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-2` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
-the commits named in each record (the routed slice `slice-final-5`: global
-routing ab5ae72, ECO and final stage 7040a4d, sign-off `signoff-slice-7`
-run at 7a4e699; the routed top `top-final-2`: 3a48ecc, on `slice-final-4`'s
-views, sign-off `signoff-top-3` run at 1a10bf0).
+the commits named in each record (the routed slice `slice-final-6`: global
+routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
+`signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
+`slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
+rebuilt top's global routes `top-grt-6`: 510d5f2, on `slice-final-5`'s views).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -94,43 +93,34 @@ testbench (all 11 runs pass at both levels, with 100% line and branch
 coverage); the constraints of both modes; the slice flow from synthesis to
 GDS and views, with a designed clock tree; the top flow from synthesis to
 GDS, routed without markers; the project's own checks, each shown failing on
-a bad input; a full sign-off run at each level on the routed files
-(`signoff-slice-7`, `signoff-top-3`), with every miss listed, and
+a bad input; the slice signed off (SIGNOFF PASS in `signoff-slice-10` on
+`slice-final-6`); a full sign-off run at the top on its routed files
+(`signoff-top-3`), with every miss listed; and
 the own scripts on the final files (the scan shift through every chain
 passes at both levels; flat timing has figures at both corners and modes).
 
 Open:
 
-- No level is signed off, and `make signoff` has not yet run end to end from
-  a clean checkout. Its critical path, from the measured stages, is about
-  nine hours: the slice from synthesis to its views about 2 h 50 min of
+- The top is not signed off, and `make signoff` has not yet run end to end
+  from a clean checkout. Its critical path, from the measured stages, is
+  about ten hours: the slice from synthesis to its views about 3 h 50 min of
   stage time (6 threads to the tree, 12 for global and detailed routing,
-  `slice-route-3.rst` and `slice-route-4.rst`, and 10 minutes of ECO
-  swaps, `slice-eco-5.rst`), the top from its floorplan
-  to GDS on those views 2 h 36 min (`top-route-5.rst`: tree 35 min on 6
-  threads, detailed route 1 h 33 min on 14), and the top's sign-off 3 h 46
-  min on 8 cores (`signoff-top-2`); the slice's sign-off (41 min on 8 cores,
-  `signoff-slice-6`) runs beside the top. That is more than a working
-  session, so it has to become shorter (the top's sign-off DRC and the
-  routes are most of it) before it can run whole.
-- Slice (`signoff-slice-7` and `-8`, `runs/signoff-slice-7.rst`, on `slice-final-5`):
-  every timing item passes, setup +1.9 ps at SS and hold +5.1 ps at FF in
-  both modes; 3 input pins on one net of the verify unit stay over the
-  0.32 ns slew limit at SS (worst 0.3347 ns), driven by the flop
-  `u_verify/line_data_q[395]`, already SLVT. The ECO stage
-  (`flow/mee_slice/eco.tcl`, `runs/slice-eco-5.rst`) now swaps threshold
-  voltages on the extracted routed slice, which keeps every wire: 581 swaps
-  took setup from -52.0 ps (73 endpoints) and hold from -6.5 ps to met, and
-  the slew pins from 6 to 3. The three pins need a buffer, so a placement and
-  a route: the buffering ECO (`flow/mee_slice/eco_route.tcl`, not in the
-  chain) routes only the changed nets when every routed net's guides are
-  cleared, but its first pass sweeps the whole slice (more than 30 GB) and
-  stopped on a pin without an access point on an untouched net (DRT-1231),
-  whose remedy is to drop that net's wires too. The setup margin (+1.9 ps)
-  is thin. The own checks on `slice-final-5` pass: outline (48.77%, 3:2),
-  SLVT share (3.09%), spares (3.14% in 232 groups), the scan shift through
-  its 4 chains and the four-state reset check, and the bench return latency
-  (worst 5 cycles).
+  `slice-route-3.rst` and `slice-route-4.rst`, then the buffering stage's
+  second full detailed route, 73 min on 11 threads, and 5 minutes of swaps,
+  `slice-eco-6.rst`), the top from its floorplan to GDS on those views about
+  3 hours (`top-route-5.rst`, `top-route-6.rst`: tree 32 min and global
+  route 66 min on 4 threads, detailed route 1 h 33 min on 14), and the
+  top's sign-off 3 h 46 min on 8 cores (`signoff-top-2`); the slice's
+  sign-off (64 min on 6 cores, `signoff-slice-10`) runs beside the top. That
+  is more than a working session, so it has to become shorter (the top's
+  sign-off DRC and the routes are most of it) before it can run whole.
+- Slice (`signoff-slice-10`, `runs/signoff-slice-10.rst`, on
+  `slice-final-6`): signed off. The margins are thin: setup +5.7 ps at SS,
+  hold +5.0 ps at FF (flat timing on the earlier pair read hold inside a
+  block a few picoseconds worse than the block alone), and the worst slew
+  pin 0.3195 ns against 0.32. The own checks on `slice-final-6` pass:
+  outline (48.77%, 3:2), SLVT share (3.07%), spares (3.14% in 232 groups),
+  the scan shift through its 4 chains and the four-state reset check.
 - Top (`signoff-top-3`, `runs/signoff-top-3.rst`, on `top-final-2` with
   `slice-final-4`'s views): setup -260.7 ps at SS (3,176 endpoints,
   -385.4 ns; the spine's `read_pointer` select trees into the lane
@@ -141,12 +131,15 @@ Open:
   `scan_out` ports have no buffer (the south buffer strip took the 8,940
   south ports of `signoff-top-2` off that list); port skew 60.7 ps against
   44.6 (251 registers, now early ones). LVS is clean and the clock slew
-  misses are gone. An STA trial of threshold-voltage swaps on the routed top
-  (`runs/top-eco-2.rst`) takes SS setup to -89.5 ps with 7,157 SLVT cells
-  (12.5%), checked in a fresh session; it needs the SLVT views and fill in
-  the top's ECO, final and GDS stages before it enters the chain, and the
-  hold misses need delay cells, a buffering ECO. The top is not yet rebuilt
-  on `slice-final-5`'s views. The IR drop that sign-off reads (4.19% and
+  misses are gone. The top is being rebuilt (`runs/top-route-6.rst`): SLVT
+  from the tree stage on, the clock trees balanced again on the global
+  routes, slew, capacitance and hold repaired there, setup swapped to SLVT,
+  the 14 `scan_out` buffers restored, and swaps on the extracted routed top
+  in a new ECO stage. Its global routes read -173.2 ps of setup at SS (TNS
+  -4.2 ns, against -240.5 ps and -310.3 ns in `top-grt-4`), now on the top's
+  paths into the slices' `key_valid`, `rst_n` and `cph_line_valid`, and
+  -7.4 ps of hold at FF; its placement to global routing ran on
+  `slice-final-5`'s views and its later stages on `slice-final-6`'s. The IR drop that sign-off reads (4.19% and
   5.92% on `top-final-2`, 7.32% and 11.83% on `top-final-1`) loads each slice at
   one point per supply stripe; the own stand-in check `top_ir`, which loads
   each slice along its stripes, passes at 0.418% on VDD and 0.351% on VSS

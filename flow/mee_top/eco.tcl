@@ -31,6 +31,11 @@ set before [eco_summary "before the ECO"]
 vt_swap::repair max 5 10 8 400
 vt_swap::repair_slew 10
 vt_swap::repair min 5 12
+# After thousands of swaps the session's worst slack no longer matches its paths (top-eco-2, and a trial of this stage
+# on top-final-2 read -953.4 ps at SS and -622.5 ps of setup at FF); reading the constraints again times the design
+# afresh
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 set after [eco_summary "after $vt_swap::swaps swaps"]
 
 # The shift mode, whose scan_en is free, on the same swaps

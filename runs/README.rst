@@ -777,3 +777,39 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - drc passes
      - 48.77%
+   * - ``top-route-6``
+     - top
+     - detailed route of ``top-grt-6`` on 10 threads (``top-route-6.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - ``top-eco-3``
+     - top
+     - 2,251 threshold-voltage swaps on the extracted ``top-route-6`` (``top-route-6.rst``)
+     - -117.0
+     - -994.4
+     - -46.5 at FF
+     - 
+     - 
+     - 
+   * - ``top-final-3``
+     - top
+     - fill, final database, extraction and GDS of ``top-eco-3`` (``top-route-6.rst``)
+     - -117.0
+     - -994.4
+     - -46.5 at FF, -20.1 at SS
+     - 
+     - 0
+     - 7,592.7 (standard cells)
+   * - ``signoff-top-4``
+     - top
+     - parasitics, slack, electrical and corners of ``top-final-3`` (``top-route-6.rst``): SIGNOFF PARTIAL
+     - -117.0
+     - -962.3
+     - -46.5 at FF
+     - 
+     - not run
+     - 

@@ -137,3 +137,61 @@ stages too. The abstract LEF is the same in both.
 The detailed route (``top-route-6``) started at 07:12 on 10 threads, with
 ``make -f flow/mee_top/Makefile THREADS=10 -o .../4_place.odb -o .../5_scan.odb
 -o .../6_cts.odb -o .../7_grt.odb route``.
+It converged to no marker (per pass, the violations that each optimization pass left):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24689, 4901, 3320, 134, 13, 1, 1, 0
+   [INFO DRT-0267] cpu time = 15:24:13, elapsed time = 01:48:14, memory = 13742.27 (MB), peak = 17457.74 (MB)
+   route: 0 violations left
+   == 8_route: 6910 s, peak 17.0 GB, exit 0
+
+top-eco-3, top-final-3 and their timing
+---------------------------------------
+
+``make -f flow/mee_top/Makefile THREADS=8 -o ... -o .../8_route.odb gds image``
+(extraction 78 s, swaps 549 s, final 255 s):
+
+.. code-block:: text
+
+   before the ECO ss: setup WNS -117.0 ps, TNS -23332.6 ps, hold WNS -20.1 ps
+   before the ECO ff: worst setup slack 94.7 ps, worst hold slack -51.2 ps
+   before the ECO: 92 pins over the slew limit, R 58638 L 2062 SL 3755
+   after 2251 swaps ss: setup WNS -117.0 ps, TNS -994.4 ps, hold WNS -20.1 ps
+   after 2251 swaps ff: worst setup slack 97.2 ps, worst hold slack -46.5 ps
+   after 2251 swaps: 43 pins over the slew limit, R 56439 L 2062 SL 5954
+   final, extracted ss: setup WNS -117.0 ps, TNS -994.4 ps, hold WNS -20.1 ps
+   final, extracted ff: worst setup slack 97.2 ps, worst hold slack -46.5 ps
+
+``signoff-top-4``: ``signoff run signoff/mee_top.toml -j 8 --only
+parasitics,slack,electrical,corners --out build/signoff/top4_timing`` on
+``top-final-3`` with ``slice-final-6``'s views (1,417 s). SIGNOFF PARTIAL:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 9 pins over; worst wire23513/A 0.3977 ns; FF: 42 pins over
+   OPEN  slack        29 of 36 items passed
+         setup/func/SS: -0.11705 ns, u_key_loader.key_valid[3]/QN to u_slice3/key_valid; 31 of 20616 endpoints miss, by 0.9623 ns in all
+         hold/func/SS: -0.020131 ns (4 endpoints); TT -0.029841 ns (20); FF -0.046469 ns (104, 0.9341 ns in all), walk_count into the policy table's address
+   PASS  corners      11 of 11 items passed
+
+Capacitance and the port buffers now pass; setup at TT and FF, and output
+setup and hold, pass. Against ``signoff-top-3``: setup -117.0 ps over 31
+endpoints for -260.7 ps over 3,176; FF hold -46.5 ps over 104 for -52.9 over
+843; 9 slew pins at SS for 274; SLVT 5,954 cells. The worst setup paths now
+run from the top's registers into slice 3's ports (``key_valid``,
+``core_key``, its reset stage), which want buffering or sizing on the routes;
+the FF hold misses are the policy table's address and write data and some
+spare-flop scan paths, which appeared between the global and the detailed
+route (-7.4 ps estimated on the global routes). Clocks, IR drop, DRC, LVS and
+the other groups have not run on ``top-final-3``.
+
+Flat timing on ``top-final-3`` with ``slice-final-6`` (``FLAT_OUT=build/flat6
+scripts/flat_timing/run.sh``): SS func setup -271.9 ps (3,623 violators,
+-154.0 ns), hold -20.1 ps (12); FF func setup +63.6 ps, hold -46.5 ps (2,271,
+-27.4 ns), across the slice boundary -29.0 ps; shift the same hold, setup
+met. Flat setup at SS is much worse than the top's view-based -117.0 ps.
+
+.. image:: images/top-final-3.png

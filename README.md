@@ -12,13 +12,13 @@ hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 
 ![Routed slice, run slice-final-6](runs/images/slice-final-6.png)
 
-![Routed top, run top-final-2](runs/images/top-route-5.png)
+![Routed top, run top-final-3](runs/images/top-final-3.png)
 
 The routed slice (run `slice-final-6`, signed off in `signoff-slice-10`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
 and cipher pins, with the verify unit's line register held in a band above
-its cipher pins. Below it, the routed top (run `top-final-2`, its GDS with
+its cipher pins. Below it, the routed top (run `top-final-3`, its GDS with
 the slices' GDS inside): four R0 slices in a row under the strip of the top's
 own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
 the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
@@ -33,16 +33,18 @@ threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not: its last
 full sign-off, on `top-final-2` (`signoff-top-3`, `runs/signoff-top-3.rst`),
 reads SIGNOFF FAIL with 23 groups passing (drc, LVS, routing among them) and
 slack, electrical, clocks, IR drop and levels open, each listed in
-`signoff/pending`. The top is being rebuilt with SLVT, its clock trees
+`signoff/pending`. The top has been rebuilt with SLVT, its clock trees
 balanced and hold repaired on the global routes, and swaps after the route
-(`runs/top-route-6.rst`); that build has not been signed off. Timing figures
+(`top-final-3`, `runs/top-route-6.rst`); only the timing groups of sign-off
+have run on it (`signoff-top-4`, SIGNOFF PARTIAL): setup -117.0 ps at SS over
+31 endpoints, hold -46.5 ps at FF over 104, 9 slew pins at SS. Timing figures
 rest on the SRAMs' typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +5.7 ps at SS (data memory 2's read data into data memory 0's write data), after 574 threshold-voltage swaps on the rerouted slice (-62.9 ps before them) | `signoff-slice-10` |
 | Hold, FF | 8 ps uncertainty | slice met, +5.0 ps at FF in both modes | `signoff-slice-10` |
-| Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; the rebuilt top's global routes read -173.2 ps at SS (TNS -4.2 ns) and hold -7.4 ps at FF (`top-grt-6`, estimates, not signed off); flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `top-grt-6`, flat timing on `top-final-1` |
+| Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; the rebuilt top `top-final-3` reads -117.0 ps at SS (31 endpoints, TNS -0.96 ns), hold -46.5 ps at FF (104) and -20.1 ps at SS in sign-off's slack group (`signoff-top-4`); flat timing on it with `slice-final-6` reads -271.9 ps setup at SS and -46.5 ps hold at FF; flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `signoff-top-4`, flat timing on `top-final-3` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
@@ -65,7 +67,7 @@ the commits named in each record (the routed slice `slice-final-6`: global
 routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
 `signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
 `slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
-rebuilt top's global routes `top-grt-6`: 510d5f2, on `slice-final-5`'s views).
+rebuilt top `top-final-3`: 510d5f2 and 0f2c0b8's ECO change, placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` and flat timing on it at that commit).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -135,22 +137,27 @@ Open:
   from the tree stage on, the clock trees balanced again on the global
   routes, slew, capacitance and hold repaired there, setup swapped to SLVT,
   the 14 `scan_out` buffers restored, and swaps on the extracted routed top
-  in a new ECO stage. Its global routes read -173.2 ps of setup at SS (TNS
-  -4.2 ns, against -240.5 ps and -310.3 ns in `top-grt-4`), now on the top's
-  paths into the slices' `key_valid`, `rst_n` and `cph_line_valid`, and
-  -7.4 ps of hold at FF; its placement to global routing ran on
-  `slice-final-5`'s views and its later stages on `slice-final-6`'s. The IR drop that sign-off reads (4.19% and
+  in a new ECO stage. The rebuilt `top-final-3` (routed with 0 markers)
+  reads in sign-off's timing groups only (`signoff-top-4`): setup -117.0 ps
+  at SS over 31 endpoints (the top's registers into slice 3's `key_valid`,
+  `core_key` and reset ports, which want buffering on the routes), hold
+  -46.5 ps at FF over 104 endpoints (the policy table's address and write
+  data), 9 slew pins at SS, capacitance and port buffers met. Its clocks,
+  IR, DRC, LVS and other groups have not run. Flat timing on it with
+  `slice-final-6` reads setup -271.9 ps at SS (3,623 endpoints) and hold
+  -46.5 ps at FF. Its placement to global routing ran on `slice-final-5`'s
+  views and its later stages on `slice-final-6`'s. The IR drop that sign-off reads (4.19% and
   5.92% on `top-final-2`, 7.32% and 11.83% on `top-final-1`) loads each slice at
   one point per supply stripe; the own stand-in check `top_ir`, which loads
   each slice along its stripes, passes at 0.418% on VDD and 0.351% on VSS
   with the M7 straps at 4.32 um (348.8 mW loaded: each slice at
   `signoff-slice-6`'s 80.99 mW, and the top's cells by name from
-  `signoff-top-2`'s power run, which finds 36,488 of them). Flat timing has
-  run only on `top-final-1` with `slice-final-2`: setup -583.2 ps at SS and
-  -164.7 ps at FF, hold -114.7 ps at SS and -104.2 ps at FF, in both modes.
+  `signoff-top-2`'s power run, which finds 36,488 of them). Flat timing on the
+  earlier pair (`top-final-1` with `slice-final-2`) read setup -583.2 ps at
+  SS and hold -114.7 ps at SS and -104.2 ps at FF.
   The scan shift through the top's 19 chains (278 to 3,720 flops) passes on
   `top-final-2`'s netlists (3,223 s; a first run ran out of its one-hour
-  limit on a loaded machine, and the limit is now two hours). The top's other own checks pass on `top-final-2`.
+  limit on a loaded machine, and the limit is now two hours). The top's other own checks passed on `top-final-2` and have not run on `top-final-3`.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -67,7 +67,7 @@ the commits named in each record (the routed slice `slice-final-6`: global
 routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
 `signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
 `slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
-rebuilt top `top-final-3`: 510d5f2 and 0f2c0b8's ECO change, placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` and flat timing on it at that commit).
+rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` and flat timing on it at that commit).
 The runs are recorded in `runs/`.
 
 ## RTL freeze

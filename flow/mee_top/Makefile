@@ -59,6 +59,8 @@ scan_INPUTS := $(TOP)/scan.tcl $(STAGE_INPUTS)
 cts_INPUTS := $(TOP)/cts.tcl $(STAGE_INPUTS)
 grt_INPUTS := $(TOP)/grt.tcl $(ROOT)/flow/common/vt_swap.tcl $(STAGE_INPUTS)
 route_INPUTS := $(TOP)/route.tcl $(STAGE_INPUTS)
+eco_route_INPUTS := $(TOP)/eco_route.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/eco_edits.tcl \
+                    $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
 eco_INPUTS := $(TOP)/eco.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/vt_swap.tcl $(TOP)/mee_top.shift.sdc \
               $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
 final_INPUTS := $(TOP)/final.tcl $(STAGE_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
@@ -81,7 +83,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn spares place check check-case views scan cts grt route eco final gds image place-image \
-        timing
+        timing eco-route
 all: gds
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -93,6 +95,7 @@ scan: $(BUILD)/5_scan.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
+eco-route: $(BUILD)/8_eco_route.odb
 eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -158,8 +161,16 @@ $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(VIEWS) $(call stamp,grt)
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(VIEWS) $(call stamp,route)
 	$(call stage,8_route,flow/mee_top/route.tcl)
 
-# Threshold-voltage swaps on the extracted routed top, which keep every wire
-$(BUILD)/8_eco.odb: $(BUILD)/8_route.odb $(VIEWS) $(call stamp,eco)
+# Slew, capacitance and hold repaired on the extracted routed top, then a full detailed route
+$(BUILD)/8_eco_route.odb: export ECO_SOURCE := 8_route
+$(BUILD)/8_eco_route.odb: $(BUILD)/8_route.odb $(VIEWS) $(call stamp,eco_route)
+	$(call stage,8_route_extract,flow/mee_top/eco_extract.tcl)
+	$(call stage,8_eco_route,flow/mee_top/eco_route.tcl)
+	test -f $@
+
+# Threshold-voltage swaps on the extracted repaired top, which keep every wire
+$(BUILD)/8_eco.odb: export ECO_SOURCE := 8_eco_route
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco_route.odb $(VIEWS) $(call stamp,eco)
 	$(call stage,8_eco_extract,flow/mee_top/eco_extract.tcl)
 	$(call stage,8_eco,flow/mee_top/eco.tcl)
 

@@ -1,5 +1,6 @@
 # Top ECO on the routed database: threshold-voltage swaps
 #
+# It follows the repair ECO (eco_route.tcl), whose full detailed route gives the wires that the swaps keep.
 # The kit's R, L and SL cells share footprint and pin shapes, so a swap changes no wire and the extracted parasitics
 # stay exact (flow/common/vt_swap.tcl). Setup paths and the drivers of pins over the slew limit take SLVT while hold
 # through each swapped cell keeps a guard; hold paths then take RVT back where setup keeps one. The top's logic maps to
@@ -8,13 +9,13 @@
 
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/../common/vt_swap.tcl
-load_stage 8_route 1
+load_stage 8_eco_route 1
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
 
 # The routed wires' parasitics, extracted by eco_extract.tcl in a session of its own
-foreach corner {ss ff} { read_spef -corner $corner $out/8_route.spef }
+foreach corner {ss ff} { read_spef -corner $corner $out/8_eco_route.spef }
 # The port budgets count from the tree's mean arrival, chosen when the SDC is read, so read it on the parasitics
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

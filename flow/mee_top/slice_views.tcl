@@ -3,6 +3,8 @@
 # usage: tclsh slice_views.tcl SOURCE_DIR TARGET_DIR [CLOCK_PIN_CAP]
 lassign $argv source_dir target_dir pin_cap
 set limit 50.0
+# Slew limit of the slice's data inputs, in ps
+set max_transition 320.0
 file mkdir $target_dir
 
 foreach corner {SS TT FF} {
@@ -31,6 +33,26 @@ foreach corner {SS TT FF} {
     set text [string replace $text {*}$cap_range $pin_cap]
     puts "slice_views: $corner clk pin load taken as $pin_cap fF (SLICE_CLOCK_PIN_CAP)"
   }
+
+  # Give each data input the slew limit of the cells behind it
+  # The abstract's input pins carry no max_transition, so neither the top's repair nor its slew check looked at them:
+  # on top-final-3 the key bus from the top's middle reached slice 3's key pins through 280 to 390 um of wire with
+  # one buffer, 46 slice pins were over 320 ps at SS, key_valid at 847 ps, and that wire alone took 283 ps of the
+  # worst setup path. Behind each such pin the slice has a port buffer, whose limit is the kit's 320 ps.
+  set limited 0
+  set pieces {}
+  set start 0
+  foreach {match name} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\s*direction : input;(?!\s*clock : true;)} \
+                          $text] {
+    set pin [string range $text {*}$name]
+    if {$pin in {VDD VSS}} continue
+    lappend pieces [string range $text $start [lindex $match 1]] "\n      max_transition : $max_transition;"
+    set start [expr {[lindex $match 1] + 1}]
+    incr limited
+  }
+  lappend pieces [string range $text $start end]
+  set text [join $pieces ""]
+  puts [format "slice_views: %s max_transition %.1f ps on %d input pins" $corner $max_transition $limited]
 
   # Rewrite the copy only when it changes
   set target $target_dir/mee_slice_$corner.lib

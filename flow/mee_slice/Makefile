@@ -41,7 +41,7 @@ eco_route_INPUTS = eco_route.tcl eco_extract.tcl $(COMMON_DIR)/eco_edits.tcl $(C
 eco_INPUTS       = eco.tcl eco_extract.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON) mee_slice.shift.sdc
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
-views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON)
+views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON_DIR)/input_slew_limit.tcl $(COMMON)
 
 # Run an openroad stage and keep its log
 # $(1) names the script; $(2), if given, the log, and $(3) sets variables for the run.

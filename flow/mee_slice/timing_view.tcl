@@ -35,4 +35,14 @@ if {$stage eq "final"} {
 file mkdir $::env(WORK)/abstract
 set view_file $::env(WORK)/abstract/mee_slice_$corner.lib
 write_timing_model -library_name mee_slice_$corner $view_file
+
+# Give the data inputs the slew limit of the port buffers behind them (flow/common/input_slew_limit.tcl)
+source $::env(COMMON_DIR)/input_slew_limit.tcl
+set channel [open $view_file]
+lassign [input_slew_limit [read $channel] 320.0] text limited
+close $channel
+set channel [open $view_file w]
+puts -nonewline $channel $text
+close $channel
+puts "timing_view: max_transition 320 ps on $limited input pins"
 puts "Wrote $view_file"

@@ -52,7 +52,7 @@ pdn_INPUTS := $(TOP)/pdn.tcl
 spares_INPUTS := $(TOP)/spares.tcl $(ROOT)/flow/common/spare_groups.tcl
 place_INPUTS := $(TOP)/place.tcl $(TOP)/views.tcl $(ROOT)/flow/common/spare_groups.tcl $(SDCS) \
                 $(SLICE_DIR)/mee_slice_SS.lib
-views_INPUTS := $(TOP)/slice_views.tcl $(foreach corner,SS TT FF,$(SLICE_DIR)/mee_slice_$(corner).lib)
+views_INPUTS := $(TOP)/slice_views.tcl $(ROOT)/flow/common/input_slew_limit.tcl $(foreach corner,SS TT FF,$(SLICE_DIR)/mee_slice_$(corner).lib)
 views_SETTINGS := SLICE_CLOCK_PIN_CAP
 STAGE_INPUTS := $(TOP)/stage.tcl $(SDCS) $(VIEWS)
 scan_INPUTS := $(TOP)/scan.tcl $(STAGE_INPUTS)

@@ -2,6 +2,7 @@
 
 # usage: tclsh slice_views.tcl SOURCE_DIR TARGET_DIR [CLOCK_PIN_CAP]
 lassign $argv source_dir target_dir pin_cap
+source [file dirname [info script]]/../common/input_slew_limit.tcl
 set limit 50.0
 # Slew limit of the slice's data inputs, in ps
 set max_transition 320.0
@@ -35,24 +36,11 @@ foreach corner {SS TT FF} {
   }
 
   # Give each data input the slew limit of the cells behind it
-  # The abstract's input pins carry no max_transition, so neither the top's repair nor its slew check looked at them:
-  # on top-final-3 the key bus from the top's middle reached slice 3's key pins through 280 to 390 um of wire with
-  # one buffer, 46 slice pins were over 320 ps at SS, key_valid at 847 ps, and that wire alone took 283 ps of the
-  # worst setup path. Behind each such pin the slice has a port buffer, whose limit is the kit's 320 ps.
-  set limited 0
-  set pieces {}
-  set start 0
-  foreach {match name} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\s*direction : input;(?!\s*clock : true;)} \
-                          $text] {
-    set pin [string range $text {*}$name]
-    if {$pin in {VDD VSS}} continue
-    lappend pieces [string range $text $start [lindex $match 1]] "\n      max_transition : $max_transition;"
-    set start [expr {[lindex $match 1] + 1}]
-    incr limited
-  }
-  lappend pieces [string range $text $start end]
-  set text [join $pieces ""]
-  puts [format "slice_views: %s max_transition %.1f ps on %d input pins" $corner $max_transition $limited]
+  # On top-final-3, whose views had none, the key bus from the top's middle reached slice 3's key pins through 280
+  # to 390 um of wire with one buffer: 46 slice pins were over 320 ps at SS, key_valid at 847 ps, and that wire alone
+  # took 283 ps of the worst setup path. The slice's own views carry the limit from then on; older ones get it here.
+  lassign [input_slew_limit $text $max_transition] text limited
+  puts [format "slice_views: %s max_transition %.1f ps added on %d input pins" $corner $max_transition $limited]
 
   # Rewrite the copy only when it changes
   set target $target_dir/mee_slice_$corner.lib

@@ -66,7 +66,7 @@ eco_INPUTS := $(TOP)/eco.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/vt_swap.
 final_INPUTS := $(TOP)/final.tcl $(STAGE_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 gds_INPUTS := $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(call in_root,$(SLICE_GDS)))
 gds_SETTINGS := SLICE_GDS ALLOW_MISSING_SLICE_GDS
-image_INPUTS := $(TOP)/route_image.py
+image_INPUTS := $(ROOT)/flow/common/layout_image.py
 
 # Run an openroad stage, keep its log and report its run time and peak memory
 define stage
@@ -220,8 +220,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(call stamp,gds)
 	echo "10_gds $$(( $$(date +%s) - start ))" >> $(LOGS)/times.txt; exit $$status
 
 # Pictures
-$(BUILD)/mee_top_routed.png: $(BUILD)/final.def $(call stamp,image)
-	$(PYTHON_EXE) $(TOP)/route_image.py $(BUILD)/final.def $@ 2400 520 $(GDS_LEFS)
+$(BUILD)/mee_top_routed.png: $(BUILD)/final.gds $(call stamp,image)
+	$(PYTHON_EXE) $(ROOT)/flow/common/layout_image.py $(BUILD)/final.gds $@ 2400 1000
 
 place-image: $(BUILD)/4_place.odb
 	echo 'read_db $(BUILD)/4_place.odb; write_def $(BUILD)/4_place.def' | $(OPENROAD)

@@ -22,7 +22,8 @@ its cipher pins. Below it, the routed top (run `top-final-3`, its GDS with
 the slices' GDS inside): four R0 slices in a row under the strip of the top's
 own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
 the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
-(the top's `image` target drew an empty frame from its DEF, not yet traced).
+(the `image` target now draws this from the GDS: its earlier script read the DEF
+without the LEFs that it was handed, and drew only the die frame).
 
 ## Targets and results
 

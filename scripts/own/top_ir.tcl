@@ -170,11 +170,13 @@ if {[catch {
   }
 
   # Read the top with the slice abstract
+  # The top maps to RVT, its clock trees to LVT and its repair to SLVT (from top-final-3 on), so all three are read.
   puts "top_ir: reading $top_def"
   if {[catch {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
     read_lef $platform/lef/fakeram7_256x32.lef
     read_lef $slice_lef
     read_def $top_def

@@ -813,3 +813,48 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - not run
      - 
+   * - ``signoff-top-5``
+     - top
+     - full sign-off of ``top-final-3`` (``signoff-top-5.rst``): SIGNOFF FAIL, 24 groups pass, slack, electrical, clocks, IR open, levels failed on its stale row
+     - -117.0
+     - -962.3
+     - -46.5 at FF
+     - 
+     - 0 (drc PASS)
+     - 7,599.5 (sign-off's cell area)
+   * - ``top-eco-route-1``
+     - top
+     - slew, capacitance and hold repair on the extracted ``top-route-6`` (117 + 1,821 buffers), full detailed route, 0 markers (``top-eco-route-1.rst``)
+     - -113.7
+     - -23,869.4
+     - +5.0 at FF
+     - 
+     - 0
+     - 7,738.0 (standard cells)
+   * - ``top-eco-4``
+     - top
+     - 2,291 threshold-voltage swaps on the extracted ``top-eco-route-1`` (``top-eco-route-1.rst``)
+     - -59.2
+     - -784.4
+     - +4.9 at FF
+     - 
+     - 
+     - 7,738.0 (standard cells)
+   * - ``top-final-4``
+     - top
+     - fill, final database, extraction and GDS of ``top-eco-4`` (``top-eco-route-1.rst``)
+     - -59.2
+     - -784.4
+     - +4.9 at FF
+     - 
+     - 0
+     - 7,738.0 (standard cells)
+   * - ``signoff-top-6``
+     - top
+     - parasitics, slack, electrical and corners of ``top-final-4`` (``top-eco-route-1.rst``): SIGNOFF PARTIAL, 18 slew pins at SS
+     - -58.6
+     - -769.3
+     - +3.9 at FF
+     - 
+     - not run
+     - 

@@ -63,8 +63,10 @@ wait "$top_job"
 built $?
 built $slice_status
 
-# Slice sign-off beside the top's final stages, which take the routed slice's
-# views and GDS without routing the top again
+# Slice sign-off beside the top's last stages, which take the routed slice's
+# views and GDS without a new global route: the repair ECO on the extracted
+# routes (a full detailed route of its own, 2 h 48 min on 7 threads in
+# top-eco-route-1), the swaps, the final database and the GDS
 step signoff_slice signoff run signoff/mee_slice.toml -j 8 --record --out build/signoff/mee_slice &
 slice_job=$!
 step top_all make -f flow/mee_top/Makefile THREADS="$top_threads" -o "$PWD/build/mee_top/8_route.odb" all image

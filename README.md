@@ -12,13 +12,13 @@ hardened slices `mee_slice`, one per subchannel, under the top `mee_top`, with
 
 ![Routed slice, run slice-final-6](runs/images/slice-final-6.png)
 
-![Routed top, run top-final-3](runs/images/top-final-3.png)
+![Routed top, run top-final-4](runs/images/top-final-4.png)
 
 The routed slice (run `slice-final-6`, signed off in `signoff-slice-10`): the tag data, tag and key memories
 along the north-west edge, the hold buffers and expected-tag register file in
 the north-east, and the logic in the south half above the 2,231 memory-side
 and cipher pins, with the verify unit's line register held in a band above
-its cipher pins. Below it, the routed top (run `top-final-3`, its GDS with
+its cipher pins. Below it, the routed top (run `top-final-4`, its GDS with
 the slices' GDS inside): four R0 slices in a row under the strip of the top's
 own logic. The slice picture comes from `make -C flow/mee_slice routed-image`,
 the top's from `flow/common/layout_image.py` on `build/mee_top/final.gds`
@@ -31,28 +31,31 @@ The slice is signed off: `signoff-slice-10` reads SIGNOFF PASS on
 `slice-final-6` (`runs/signoff-slice-10.rst`), the routed slice after a
 buffering stage for its last slew misses, a full detailed route and
 threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not: its last
-full sign-off, on `top-final-2` (`signoff-top-3`, `runs/signoff-top-3.rst`),
-reads SIGNOFF FAIL with 23 groups passing (drc, LVS, routing among them) and
-slack, electrical, clocks, IR drop and levels open, each listed in
-`signoff/pending`. The top has been rebuilt with SLVT, its clock trees
-balanced and hold repaired on the global routes, and swaps after the route
-(`top-final-3`, `runs/top-route-6.rst`); only the timing groups of sign-off
-have run on it (`signoff-top-4`, SIGNOFF PARTIAL): setup -117.0 ps at SS over
-31 endpoints, hold -46.5 ps at FF over 104, 9 slew pins at SS. Timing figures
-rest on the SRAMs' typical-only views, so they are estimates.
+full sign-off, on `top-final-3` (`signoff-top-5`, `runs/signoff-top-5.rst`),
+reads SIGNOFF FAIL with 24 groups passing (drc, LVS, routing, gatesim,
+crossings among them), slack, electrical, clocks and IR drop open, each
+listed in `signoff/pending`, and levels failed only on a pending row that
+had nothing left to excuse (removed). A repair stage on the routed top
+then added slew and hold buffers and routed it again (`top-final-4`,
+`runs/top-eco-route-1.rst`); sign-off's timing groups on it
+(`signoff-top-6`, SIGNOFF PARTIAL) read setup -58.6 ps at SS over 27
+endpoints, hold met at every corner, and 18 slew pins at SS, now counting
+the slices' input pins, which the slice views had left without a limit.
+Timing figures rest on the SRAMs' typical-only views, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 892 ps, 27 ps setup uncertainty | slice met, +5.7 ps at SS (data memory 2's read data into data memory 0's write data), after 574 threshold-voltage swaps on the rerouted slice (-62.9 ps before them) | `signoff-slice-10` |
 | Hold, FF | 8 ps uncertainty | slice met, +5.0 ps at FF in both modes | `signoff-slice-10` |
-| Core clock at the top | 892 ps | top WNS -260.7 ps at SS (3,176 endpoints, -385.4 ns), -3.5 ps at TT, met at FF; hold -52.9 ps at FF (843 endpoints), -33.8 ps at TT, -13.6 ps at SS, on `slice-final-4`'s views; the rebuilt top `top-final-3` reads -117.0 ps at SS (31 endpoints, TNS -0.96 ns), hold -46.5 ps at FF (104) and -20.1 ps at SS in sign-off's slack group (`signoff-top-4`); flat timing on it with `slice-final-6` reads -271.9 ps setup at SS and -46.5 ps hold at FF; flat across the hierarchy, on the earlier pair, -583.2 ps setup at SS and hold -114.7 ps | `signoff-top-3`, `signoff-top-4`, flat timing on `top-final-3` |
+| Core clock at the top | 892 ps | `top-final-4`: setup -58.6 ps at SS (27 endpoints, TNS -0.77 ns, the input port `fab_ready[0]` into the spine), met at TT and FF; hold met at SS, TT and FF (+3.9 ps at FF); flat timing with `slice-final-6` reads -112.4 ps setup at SS (3,145 endpoints) and -15.7 ps hold at FF (1,858, input ports into slices 0 and 1). `top-final-3`: -117.0 ps at SS, hold -46.5 ps at FF; flat -271.9 ps and -46.5 ps | `signoff-top-6`, `signoff-top-5`, flat timing on `top-final-4` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
 | Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-6`, `slice-place-6` |
-| SLVT share | at most 25% of cells | slice 3.07% of 90,701 cells, top 0.00% of 57,064 (the rebuilt top swaps to SLVT) | own check on `slice-final-6`, `top-final-2` |
-| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.18%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-6`, `top-final-2` |
-| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-2`, floorplan check |
+| SLVT share | at most 25% of cells | slice 3.07% of 90,701 cells, top 9.81% of 61,619 | own check on `slice-final-6`, `top-final-4` |
+| Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.04%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-6`, `top-final-4` |
+| Channels between slices | at most 12 um | 6.48 um, every slice pin on a top track | own check on `top-final-4`, floorplan check |
 | Routing | M1 to M6 in the slice, every third M6 track free, M1 to M7 at the top | slice routed with no marker (routed again whole in its buffering stage, `slice-route-5`), the stacked SRAMs 0.192 um apart; top routed on M2 to M7 with 0 markers (`top-route-5`, 5,585 s on 14 threads), after a first route stopped on 21 Rect Only markers on the double-width trunk | `signoff-slice-10`, `signoff-top-3`, `top-route-5` |
 | Slice size | 25,000 cells planned | 90,688 placed cells | own check on `slice-final-4` |
 | Top size, own logic | 12,000 cells planned | 35,936 cells synthesized | `top-place-7` |
@@ -60,7 +63,7 @@ rest on the SRAMs' typical-only views, so they are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
 | Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff-slice-10`, `signoff run --only mutants` |
-| Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.351% VSS with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-2`, `top_ir` on `top-final-2` |
+| Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), and 4.19% and 5.92% again on `top-final-3` (`signoff-top-5`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.419% VDD and 0.347% VSS on `top-final-4` with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-5`, `top_ir` on `top-final-4` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
 the tag engine's checks keeps the synthesized logic) and the flow of
@@ -68,7 +71,7 @@ the commits named in each record (the routed slice `slice-final-6`: global
 routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
 `signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
 `slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
-rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` and flat timing on it at that commit).
+rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` at that commit, `signoff-top-5` at a579b12; the repaired top `top-final-4`: its repair stage 854bf07, its views c093517, sign-off `signoff-top-6`, flat timing and the own checks on it at c093517 with `top_ir` reading SLVT from the commit after it).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -106,14 +109,17 @@ Open:
 
 - The top is not signed off, and `make signoff` has not yet run end to end
   from a clean checkout. Its critical path, from the measured stages, is
-  about ten hours: the slice from synthesis to its views about 3 h 50 min of
+  about twelve hours: the slice from synthesis to its views about 3 h 50 min of
   stage time (6 threads to the tree, 12 for global and detailed routing,
   `slice-route-3.rst` and `slice-route-4.rst`, then the buffering stage's
   second full detailed route, 73 min on 11 threads, and 5 minutes of swaps,
   `slice-eco-6.rst`), the top from its floorplan to GDS on those views about
   3 hours (`top-route-5.rst`, `top-route-6.rst`: tree 32 min and global
-  route 66 min on 4 threads, detailed route 1 h 33 min on 14), and the
-  top's sign-off 3 h 46 min on 8 cores (`signoff-top-2`); the slice's
+  route 66 min on 4 threads, detailed route 1 h 33 min on 14), now with a
+  repair stage that routes the top again whole (2 h 48 min on 7 threads
+  beside a sign-off run, `top-eco-route-1.rst`), and the top's sign-off
+  3 h 46 min on 8 cores (`signoff-top-2`; 4 h 11 min for `signoff-top-5`
+  on a loaded machine); the slice's
   sign-off (64 min on 6 cores, `signoff-slice-10`) runs beside the top. That
   is more than a working session, so it has to become shorter (the top's
   sign-off DRC and the routes are most of it) before it can run whole.
@@ -124,41 +130,37 @@ Open:
   pin 0.3195 ns against 0.32. The own checks on `slice-final-6` pass:
   outline (48.77%, 3:2), SLVT share (3.07%), spares (3.14% in 232 groups),
   the scan shift through its 4 chains and the four-state reset check.
-- Top (`signoff-top-3`, `runs/signoff-top-3.rst`, on `top-final-2` with
-  `slice-final-4`'s views): setup -260.7 ps at SS (3,176 endpoints,
-  -385.4 ns; the spine's `read_pointer` select trees into the lane
-  registers), -3.5 ps at TT, output setup -41.5 ps (98 ports); hold
-  -52.9 ps at FF (843 endpoints; the spare flops' scan paths into the
-  spine's landing registers), -33.8 ps at TT and -13.6 ps at SS; 274 pins
-  over the slew limit at SS and 1 over the capacitance limit; the 14
-  `scan_out` ports have no buffer (the south buffer strip took the 8,940
-  south ports of `signoff-top-2` off that list); port skew 60.7 ps against
-  44.6 (251 registers, now early ones). LVS is clean and the clock slew
-  misses are gone. The top is being rebuilt (`runs/top-route-6.rst`): SLVT
-  from the tree stage on, the clock trees balanced again on the global
-  routes, slew, capacitance and hold repaired there, setup swapped to SLVT,
-  the 14 `scan_out` buffers restored, and swaps on the extracted routed top
-  in a new ECO stage. The rebuilt `top-final-3` (routed with 0 markers)
-  reads in sign-off's timing groups only (`signoff-top-4`): setup -117.0 ps
-  at SS over 31 endpoints (the top's registers into slice 3's `key_valid`,
-  `core_key` and reset ports, which want buffering on the routes), hold
-  -46.5 ps at FF over 104 endpoints (the policy table's address and write
-  data), 9 slew pins at SS, capacitance and port buffers met. Its clocks,
-  IR, DRC, LVS and other groups have not run. Flat timing on it with
-  `slice-final-6` reads setup -271.9 ps at SS (3,623 endpoints) and hold
-  -46.5 ps at FF. Its placement to global routing ran on `slice-final-5`'s
-  views and its later stages on `slice-final-6`'s. The IR drop that sign-off reads (4.19% and
-  5.92% on `top-final-2`, 7.32% and 11.83% on `top-final-1`) loads each slice at
+- Top (`signoff-top-5`, `runs/signoff-top-5.rst`, the full run on
+  `top-final-3`; `signoff-top-6`, its timing groups on `top-final-4`,
+  `runs/top-eco-route-1.rst`): `top-final-4` is `top-final-3`'s routes
+  repaired on their extraction (117 slew buffers, 1,821 hold buffers) and
+  routed again whole with 0 markers, then swapped. Setup -58.6 ps at SS
+  over 27 endpoints (-0.77 ns; the input port `fab_ready[0]` into the
+  spine's `read_pointer` registers, then the slices' key pins); hold met at
+  every corner and mode; 18 pins over the slew limit at SS, 10 of them
+  slice key pins (now checked: the slice views carry a 320 ps limit on
+  their data inputs), the rest repair buffers on the same nets and five
+  leaf clock buffers. Port skew 84.4 ps against 44.6 on `top-final-3`
+  (152 port registers, late spine lane registers); the clock group has not
+  finished on `top-final-4`. DRC, LVS, routing, gatesim, crossings and the
+  other groups pass on `top-final-3`, and have not run on `top-final-4`.
+  Flat timing on `top-final-4` with `slice-final-6` reads setup -112.4 ps
+  at SS over 3,145 endpoints (-87.3 ns; 3,112 of them paths from the top
+  into the slices, from the input ports `cph_line_valid`, `rd_valid` and
+  `cph_wmac_valid`, the slices' reset stages and the key loader; the worst
+  slice flop is clocked 91 ps earlier than the view's insertion puts it)
+  and hold -15.7 ps at FF over 1,858 (input ports into slices 0 and
+  1), so the views still hide most of the boundary's misses. The IR drop
+  that sign-off reads (4.19% and 5.92% on `top-final-2` and `top-final-3`,
+  7.32% and 11.83% on `top-final-1`) loads each slice at
   one point per supply stripe; the own stand-in check `top_ir`, which loads
-  each slice along its stripes, passes at 0.418% on VDD and 0.351% on VSS
-  with the M7 straps at 4.32 um (348.8 mW loaded: each slice at
-  `signoff-slice-6`'s 80.99 mW, and the top's cells by name from
-  `signoff-top-2`'s power run, which finds 36,488 of them). Flat timing on the
+  each slice along its stripes, passes at 0.419% on VDD and 0.347% on VSS
+  on `top-final-4` (each slice at `signoff-slice-10`'s power, the top's
+  cells by name from `signoff-top-5`'s power run). Flat timing on the
   earlier pair (`top-final-1` with `slice-final-2`) read setup -583.2 ps at
-  SS and hold -114.7 ps at SS and -104.2 ps at FF.
-  The scan shift through the top's 19 chains (278 to 3,720 flops) passes on
-  `top-final-2`'s netlists (3,223 s; a first run ran out of its one-hour
-  limit on a loaded machine, and the limit is now two hours). The top's other own checks passed on `top-final-2` and have not run on `top-final-3`.
+  SS. The scan shift through the top's 19 chains (278 to 3,720 flops)
+  passes on `top-final-3`'s netlists; the top's other own checks pass on
+  `top-final-4`.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

@@ -201,9 +201,8 @@ Own checks on ``top-final-4`` (``OWN_BUILD=build/own11c``): SLVT share
 9.81% of 61,619 cells, spares 3.04% of cell area in 144 groups (3.09% on
 ``top-final-3``; the ECO's buffers add area, no spare), channels 6.48 um,
 four-state reset check 9 control outputs known after 432 cycles: all PASS.
-The scan shift through the top's chains was still running on
-``top-final-4``'s netlist when this record was written; on
-``top-final-3``'s it passed (19 chains of 278 to 3,720 flops).
+The scan shift through the top's chains on ``top-final-4``'s netlists:
+PASS, 19 chains of 278 to 3,720 flops.
 ``top_ir`` on ``top-final-4``'s DEF with ``signoff-top-5``'s instance
 power (of ``top-final-3``; the 1,938 new buffers have no figure and carry
 no load): PASS, 0.419% VDD and 0.347% VSS. It first failed to read the

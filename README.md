@@ -159,8 +159,7 @@ Open:
   cells by name from `signoff-top-5`'s power run). Flat timing on the
   earlier pair (`top-final-1` with `slice-final-2`) read setup -583.2 ps at
   SS. The scan shift through the top's 19 chains (278 to 3,720 flops)
-  passes on `top-final-3`'s netlists; the top's other own checks pass on
-  `top-final-4`.
+  and the top's other own checks pass on `top-final-4`.
 - The return latency bound of six cycles holds in every bench run (worst 5),
   but reasoning finds a rarer case that needs seven. It is listed in
   `signoff/pending`.

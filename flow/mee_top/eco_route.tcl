@@ -14,12 +14,18 @@
 
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/../common/eco_edits.tcl
+source [file dirname [info script]]/../common/vt_swap.tcl
 load_stage 8_route 1
 set out $::env(OUT_DIR)
 set reports $out/reports
 set block [ord::get_db_block]
 
-# The routed wires' parasitics, extracted by eco_extract.tcl in a session of its own
+# The routed wires' parasitics, extracted by eco_extract.tcl in a session of its own. Placement estimates come
+# first and give the resizer a source for the nets that it makes or changes; read over them, the extracted figures
+# stand for every other net. Without the estimates the new nets had no wire at all (EST-0027: "no estimated
+# parasitics"), so a new BUFx2 drove 38 fF of wire to slice 3's key_valid at 222 ps of slew, and 45 pins were over
+# the limit again after the route (top-eco-route-1).
+estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $out/8_route.spef }
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -30,9 +36,46 @@ proc eco_route_summary {tag} {
   lappend lines "$tag: [sta::max_slew_violation_count] pins over the slew limit,\
     [sta::max_capacitance_violation_count] over the capacitance limit"
   puts [lindex $lines end]
+  set over [vt_swap::slew_violators]
+  if {[llength $over] <= 20} { lappend lines "$tag: over the slew limit: [join $over {, }]" }
+  puts [lindex $lines end]
   return $lines
 }
 set before [eco_route_summary "before the repair"]
+
+# The resizer leaves clock nets alone. A clock pin over its slew limit gets a stronger driver: the next LVT buffer,
+# as the trees use, and past the largest one its SLVT twin, which has the same footprint. On top-final-4 five leaf
+# buffers' inputs were at 0.322 to 0.328 ns at SS; a trial of this stage found seven on the route stage's
+# extraction, all on one net from the LVT BUFx16f clkbuf_5_21_0_clk. New masters are legalized and their nets
+# routed again with the others.
+proc eco_clock_drivers {} {
+  set ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+              BUFx16f_ASAP7_75t_SL}
+  set count 0
+  foreach round {1 2 3} {
+    set changed 0
+    foreach name [vt_swap::slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || ![llength [get_property $pin clocks]]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_name [get_lib_cells -of_objects $inst]]
+        set index [lsearch -exact $ladder $master]
+        if {$index < 0 || $index == [llength $ladder] - 1} {
+          puts "eco_route: clock pin $name over the slew limit, driver [get_full_name $inst] ($master) not in the ladder"
+          continue
+        }
+        set stronger [lindex $ladder [expr {$index + 1}]]
+        replace_cell $inst [get_lib_cells */$stronger]
+        puts "eco_route: [get_full_name $inst] $master -> $stronger for $name"
+        incr changed
+      }
+    }
+    incr count $changed
+    if {!$changed} break
+  }
+  return $count
+}
 
 set masters [eco_masters]
 set pins_before [eco_net_pins]
@@ -41,7 +84,8 @@ global_route -start_incremental
 # Slew and capacitance with test_mode free, so that both modes' loads count; hold with scan_en free, as in the global
 # route stage, so that the chains' SI pins are repaired too
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
+puts "eco_route: [eco_clock_drivers] clock drivers made stronger"
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 10
 puts "eco_route: [rebuffer_outputs eco_route] output ports buffered again"

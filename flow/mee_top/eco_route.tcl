@@ -66,7 +66,7 @@ proc eco_clock_drivers {} {
           continue
         }
         set stronger [lindex $ladder [expr {$index + 1}]]
-        replace_cell $inst [get_lib_cells */$stronger]
+        replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
         puts "eco_route: [get_full_name $inst] $master -> $stronger for $name"
         incr changed
       }

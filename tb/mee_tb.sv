@@ -197,6 +197,7 @@ module mee_tb;
   bit     mem_hold [4];
   int     cph_delay_extra [4];
   bit     cph_hold [4];
+  bit     fab_hold [2];
   bit     block_after_fetch;
   bit     gen_on;
   int     gen_write_pct;
@@ -327,6 +328,8 @@ module mee_tb;
   int         held_lines_passed;
   int         port_lines [2];
   longint     held_out_edge;
+  bit         order_on;
+  int         order_log [4][$];
 
   // Next values of the clk-domain inputs
   logic          nxt_rst_n;
@@ -851,6 +854,8 @@ module mee_tb;
       poison_count++;
     if (log_on && s == log_slice)
       fab_log.push_back(edge_now);
+    if (order_on)
+      order_log[s].push_back(id);
     // Record the held read's own departure, not a later reuse of its id
     if (held_id == 64 * s + id && held_fill_edge != 0 && held_out_edge == 0) begin
       held_out_edge = edge_now;
@@ -1129,7 +1134,7 @@ module mee_tb;
       end
     end
     for (int p = 0; p < 2; p++)
-      nxt_fab_ready[p] = chance(p_fab_ready);
+      nxt_fab_ready[p] = !fab_hold[p] && chance(p_fab_ready);
   endfunction
 
   // One clk cycle of the environment, sampled at the falling edge
@@ -1664,6 +1669,23 @@ module mee_tb;
     for (int i = 0; i < 64; i++)
       rq_hold[s][i] = 0;
   endfunction
+
+  // Present one read and return its id
+  task automatic present_read(int s, bit [7:0] keyid, bit [30:0] addr, int delay, output int id);
+    push_request(s, 1'b0, keyid, addr, 0, delay);
+    while (dir_queue.size() != 0) @(negedge clk);
+    id = dir_last_id;
+  endtask
+
+  // Wait for the cph_line_ transfer of one read
+  task automatic wait_line_in(int s, int id, string what);
+    longint start;
+    start = cyc;
+    while (!rq_ret_done[s][id] && cyc - start <= 2000)
+      @(negedge clk);
+    if (!rq_ret_done[s][id])
+      fail($sformatf("%s: line %0d.%0d not transferred after 2000 cycles", what, s, id));
+  endtask
 
   // Fast environment with every ready high
   task automatic knobs_fast(int cph_delay);
@@ -2849,6 +2871,95 @@ module mee_tb;
     flush_every_line();
   endtask
 
+  // A held line that ends a direct run resets the run, so the fourth direct line
+  // after it still goes ahead of a held line. The port is released at either
+  // parity of the cycles that the fourth line has waited in the slice.
+  task automatic direct_before_held(int s, int phase);
+    int p;
+    int other;
+    int held_first;
+    int held_late;
+    int sibling [2];
+    int direct [4];
+    int waiting;
+    bit [30:0] addr;
+    longint start;
+    string order;
+    p = s / 2;
+    other = s ^ 1;
+    note($sformatf("slice %0d: direct line behind a stalled port, held tag arriving, release at parity %0d", s, phase));
+    knobs_fast(8);
+
+    // Warm one tag line
+    addr = make_addr(70, 72, 0);
+    push_request(s, 1'b0, good_keyid(s, addr), addr);
+    wait_idle(4000);
+
+    // End any direct run with a held line
+    mem_hold[s] = 1;
+    addr = make_addr(71 + phase, 74 + 2 * phase, 1);
+    present_read(s, good_keyid(s, addr), addr, 2, held_first);
+    wait_line_in(s, held_first, "first held line");
+    clk_cycles(20);
+    mem_hold[s] = 0;
+    wait_idle(4000);
+
+    // Hold a second line for its tag
+    mem_hold[s] = 1;
+    addr = make_addr(71 + phase, 75 + 2 * phase, 2);
+    present_read(s, good_keyid(s, addr), addr, 2, held_late);
+    wait_line_in(s, held_late, "second held line");
+    clk_cycles(20);
+
+    // Fill the port's output queue with two lines of the sibling slice
+    fab_hold[p] = 1;
+    for (int k = 0; k < 2; k++)
+      present_read(other, KID_PLAIN, make_addr(70, 72, 5 + k), 2, sibling[k]);
+    for (int k = 0; k < 2; k++)
+      wait_line_in(other, sibling[k], "sibling line");
+    clk_cycles(20);
+
+    // Send four direct lines, so that the last one waits in the verify unit
+    order_log[s].delete();
+    order_on = 1;
+    for (int k = 0; k < 4; k++) begin
+      addr = make_addr(70, 72, 1 + k);
+      present_read(s, good_keyid(s, addr), addr, 30, direct[k]);
+    end
+    for (int k = 0; k < 4; k++)
+      wait_line_in(s, direct[k], "direct line");
+    waiting = direct[0];
+    for (int k = 1; k < 4; k++)
+      if (rq_line_edge[s][direct[k]] > rq_line_edge[s][waiting])
+        waiting = direct[k];
+
+    // Deliver the held line's tag while the port is still stalled
+    mem_hold[s] = 0;
+    start = cyc;
+    while (fetches_out(s) != 0 && cyc - start <= 2000)
+      @(negedge clk);
+    clk_cycles(40);
+
+    // Release the port at the chosen parity
+    while ((cyc - rq_line_edge[s][waiting]) % 2 != phase)
+      @(negedge clk);
+    note($sformatf("slice %0d: port %0d released %0d cycles after line %0d arrived", s, p,
+                   cyc - rq_line_edge[s][waiting], waiting));
+    fab_hold[p] = 0;
+    wait_idle(4000);
+    order_on = 0;
+
+    // Expect the four direct lines first, the held line last
+    order = "";
+    foreach (order_log[s][i])
+      order = {order, $sformatf(" %0d", order_log[s][i])};
+    if (order_log[s].size() != 5 || order_log[s][4] != held_late)
+      fail($sformatf("slice %0d returned lines%s after the stall, expected the direct lines %0d %0d %0d %0d before held line %0d",
+                     s, order, direct[0], direct[1], direct[2], direct[3], held_late));
+    else
+      note($sformatf("slice %0d returned lines%s, held line %0d last", s, order, held_late));
+  endtask
+
   task automatic test_hold();
     bit [31:0] data;
     bit [30:0] addr;
@@ -2878,6 +2989,11 @@ module mee_tb;
     wait_idle(4000);
     clk_cycles(400);
     reg_expect(REG_HOLD, 32'h0, '1);
+
+    // Direct line behind a stalled port and a held line whose tag arrives meanwhile
+    for (int s = 0; s < 4; s++)
+      for (int phase = 0; phase < 2; phase++)
+        direct_before_held(s, phase);
 
     // Held line while its port is saturated by direct lines
     note("held line under a saturated port");
@@ -3162,6 +3278,7 @@ module mee_tb;
     for (int p = 0; p < 2; p++) begin
       fab_ready_low_edge[p] = 0;
       fab_seen[p] = 0;
+      fab_hold[p] = 0;
     end
     model_core_reset();
     unit_model = 0;
@@ -3192,6 +3309,7 @@ module mee_tb;
     held_fill_edge = 0;
     held_port_mark = 0;
     held_lines_passed = 0;
+    order_on = 0;
     port_lines[0] = 0;
     port_lines[1] = 0;
     last_dir_edge = 0;

@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 THREADS ?= 4
 
-.PHONY: ci units bench model slice-place top-place early slice top signoff own-checks flat-timing clean
+.PHONY: ci units formal bench model slice-place top-place early slice top signoff own-checks flat-timing clean
 
 # Landing checks
 ci:
@@ -12,6 +12,10 @@ ci:
 # Own unit tests
 units:
 	@for script in tests/unit/run_*.sh; do echo "== $$script"; bash $$script || exit 1; done
+
+# Formal proofs
+formal:
+	bash tests/formal/run_multiplier_steps.sh
 
 # Testbench through sign-off, both levels
 bench:

@@ -46,6 +46,7 @@ step tag_model python3 model/tag_model.py
 for script in tests/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
+step multiplier_steps bash tests/formal/run_multiplier_steps.sh
 
 # Run the flow beside the functional checks; both pin their thread counts
 flow_steps > build/ci/flow_steps.out 2>&1 &

@@ -28,12 +28,12 @@ The four direct lines must leave before the held line. On the mutant, the second
 BENCH FAIL 2420.0 ns: slice 1 returned lines 7 26 14 21 38 after the stall, expected the direct lines 7 26 14 38 before held line 21
 ```
 
-The step adds about 2,000 cycles, and the hold run now takes 0.39 s instead of 0.22 s. The mutants check drew the same mutants on commit 7876d22:
+The step adds about 2,000 cycles, and the hold run now takes 0.39 s instead of 0.22 s. The mutants check drew the same mutants with the bench of commit 250af3c:
 
 | Run | all | control | Survivors |
 |---|---|---|---|
 | Before (627b685) | 29 of 30, 96.667% | 19 of 20, 95% | 11, 103 |
-| After (7876d22) | 29 of 30, 96.667% | 20 of 20, 100% | 11 |
+| After (250af3c) | 29 of 30, 96.667% | 20 of 20, 100% | 11 |
 
 Mutant 103 is now caught by `test=hold`. Every bench entry passes, both in `tb/run.sh` and in the sign-off bench group (15 of 15 items).
 

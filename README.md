@@ -62,7 +62,7 @@ estimates.
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
 | Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20, top 30 of 30 and 19 of 20 | `signoff-slice-10`, `signoff run --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20; top 29 of 30 and 20 of 20 with the hold test's stalled-port step (29 and 19 before it), the survivor proved equivalent by the multiplier step proof (`tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 250af3c |
 | Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), and 4.19% and 5.92% again on `top-final-3` (`signoff-top-5`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.419% VDD and 0.347% VSS on `top-final-4` with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-5`, `top_ir` on `top-final-4` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
@@ -166,6 +166,14 @@ Open:
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
   counter that only a 16th fetch in flight reaches, and the link that makes a
   fill wait for its way's writeback, which the base issue order never needs.
+  At the top one survives: bit 2 of the tweak multiplier's step counter
+  stuck at 0, which no stimulus reaches at a 32-bit digit. The sign-off's
+  own equivalence proof of it runs out of time, so the project's proof
+  (`make formal`, `tests/formal/`) stands in: it proves the bit stays 0 at
+  a 32-bit digit and fails, as it must, at a 16-bit digit. The other top
+  survivor of earlier runs, the verify unit's result flag inverted, is now
+  caught by a step of the hold test that stalls the fabric port
+  (`tb/survivors.md`).
 - The slice is 2.3 times its planned size (specification, Size).
 
 ## Using the repository
@@ -175,6 +183,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the locked-limits comparison, the model self-tests, the unit tests,
+the multiplier step proof (`make formal`),
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 slice flow through legal placement with its checks (utilization is judged on
 the legal placement) and `signoff run --early` at both levels.
@@ -182,6 +191,7 @@ the legal placement) and `signoff run --early` at both levels.
 | Target | What it does |
 |---|---|
 | `make units` | own unit tests of the tweak unit, tag engine, verify unit, slice and top |
+| `make formal` | the proof that the tweak multiplier's step counter never sets bit 2 at a 32-bit digit, and its failing run at a 16-bit digit |
 | `make bench` | the top-level testbench at both levels through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the tag protocol (Debian package `rumur`), outside CI |
 | `make slice-place` | the slice from synthesis to placement, one database per stage under `build/mee_slice` |

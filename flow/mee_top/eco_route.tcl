@@ -18,6 +18,7 @@ source [file dirname [info script]]/../common/vt_swap.tcl
 load_stage 8_route 1
 set out $::env(OUT_DIR)
 set reports $out/reports
+file mkdir $reports
 set block [ord::get_db_block]
 
 # The routed wires' parasitics, extracted by eco_extract.tcl in a session of its own. Placement estimates come

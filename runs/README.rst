@@ -858,3 +858,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - not run
      - 
+   * - ``signoff-top-7``
+     - top
+     - full sign-off of ``top-final-4`` (``signoff-top-7.rst``): SIGNOFF OPEN, 25 groups pass, slack, electrical, clocks and IR drop open and listed
+     - -58.6
+     - -769.3
+     - +3.9 at FF
+     - 
+     - drc passes
+     - 7,744.8 (sign-off's)
+   * - ``top-eco-route-2``
+     - top
+     - repair ECO with wire estimates for its new nets on ``top-route-6`` (``top-eco-route-2.rst``): first run stopped on STA-0116, second on ODB-0269 after its detailed route
+     - -89.0 (before the route, estimate)
+     - -29,057.8 (estimate)
+     - 0.0 at FF (estimate)
+     - 
+     - 1 (last iteration, not saved)
+     - 

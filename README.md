@@ -30,17 +30,18 @@ without the LEFs that it was handed, and drew only the die frame).
 The slice is signed off: `signoff-slice-10` reads SIGNOFF PASS on
 `slice-final-6` (`runs/signoff-slice-10.rst`), the routed slice after a
 buffering stage for its last slew misses, a full detailed route and
-threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not: its last
-full sign-off, on `top-final-3` (`signoff-top-5`, `runs/signoff-top-5.rst`),
-reads SIGNOFF FAIL with 24 groups passing (drc, LVS, routing, gatesim,
-crossings among them), slack, electrical, clocks and IR drop open, each
-listed in `signoff/pending`, and levels failed only on a pending row that
-had nothing left to excuse (removed). A repair stage on the routed top
-then added slew and hold buffers and routed it again (`top-final-4`,
-`runs/top-eco-route-1.rst`); sign-off's timing groups on it
-(`signoff-top-6`, SIGNOFF PARTIAL) read setup -58.6 ps at SS over 27
-endpoints, hold met at every corner, and 18 slew pins at SS, now counting
-the slices' input pins, which the slice views had left without a limit.
+threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not. Its
+last full sign-off, `signoff-top-7` on `top-final-4`
+(`runs/signoff-top-7.rst`), reads SIGNOFF OPEN: 25 groups pass (DRC, LVS,
+routing, gatesim, crossings and levels among them) and every miss is listed
+in `signoff/pending`, in four groups: slack (setup -58.6 ps at SS over 27
+endpoints, hold met at every corner), electrical (18 slew pins at SS, now
+counting the slices' input pins), clocks (port skew 85.2 ps against 44.6 ps
+at SS) and IR drop (a tool limitation, with the own check `top_ir`
+standing in). `top-final-4` is `top-final-3` after a repair stage that
+added slew and hold buffers on the extracted routes and routed the top
+again whole (`runs/top-eco-route-1.rst`); on `top-final-3` the same
+command read SIGNOFF FAIL (`signoff-top-5`).
 Timing figures rest on the SRAMs' typical-only views, so they are
 estimates.
 
@@ -71,7 +72,7 @@ the commits named in each record (the routed slice `slice-final-6`: global
 routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
 `signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
 `slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
-rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` at that commit, `signoff-top-5` at a579b12; the repaired top `top-final-4`: its repair stage 854bf07, its views c093517, sign-off `signoff-top-6`, flat timing and the own checks on it at c093517 with `top_ir` reading SLVT from the commit after it).
+rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` at that commit, `signoff-top-5` at a579b12; the repaired top `top-final-4`: its repair stage 854bf07, its views c093517, sign-off `signoff-top-6`, flat timing and the own checks on it at c093517 with `top_ir` reading SLVT from the commit after it, the full sign-off `signoff-top-7` at 627b685; the top's mutants figure with the hold test's new step on the bench of 250af3c).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -130,29 +131,40 @@ Open:
   pin 0.3195 ns against 0.32. The own checks on `slice-final-6` pass:
   outline (48.77%, 3:2), SLVT share (3.07%), spares (3.14% in 232 groups),
   the scan shift through its 4 chains and the four-state reset check.
-- Top (`signoff-top-5`, `runs/signoff-top-5.rst`, the full run on
-  `top-final-3`; `signoff-top-6`, its timing groups on `top-final-4`,
-  `runs/top-eco-route-1.rst`): `top-final-4` is `top-final-3`'s routes
+- Top (`signoff-top-7`, `runs/signoff-top-7.rst`, the full run on
+  `top-final-4`, SIGNOFF OPEN): `top-final-4` is `top-final-3`'s routes
   repaired on their extraction (117 slew buffers, 1,821 hold buffers) and
   routed again whole with 0 markers, then swapped. Setup -58.6 ps at SS
   over 27 endpoints (-0.77 ns; the input port `fab_ready[0]` into the
-  spine's `read_pointer` registers, then the slices' key pins); hold met at
-  every corner and mode; 18 pins over the slew limit at SS, 10 of them
-  slice key pins (now checked: the slice views carry a 320 ps limit on
-  their data inputs), the rest repair buffers on the same nets and five
-  leaf clock buffers. Port skew 84.4 ps against 44.6 on `top-final-3`
-  (152 port registers, late spine lane registers); the clock group has not
-  finished on `top-final-4`. DRC, LVS, routing, gatesim, crossings and the
-  other groups pass on `top-final-3`, and have not run on `top-final-4`.
+  spine's `read_pointer` registers, whose leaf runs about 104 ps ahead of
+  the budget's reference); hold met at every corner and mode; 18 pins over
+  the slew limit at SS, 10 of them slice key pins (now checked: the slice
+  views carry a 320 ps limit on their data inputs), the rest repair
+  buffers on the same nets and five leaf clock buffers. Port skew 85.2 ps
+  at SS, 71.3 at TT and 63.0 at FF against 44.6 (183 port registers at SS,
+  the spine lanes' entry registers behind split leaf groups). DRC, LVS,
+  routing and the other groups pass. A second repair stage
+  (`runs/top-eco-route-2.rst`) gives the resizer wire estimates for the
+  nets it makes (the first left them wireless, so 45 slew pins came back
+  after its route); its runs so far stopped on two faults of the stage,
+  both fixed.
   Flat timing on `top-final-4` with `slice-final-6` reads setup -112.4 ps
   at SS over 3,145 endpoints (-87.3 ns; 3,112 of them paths from the top
   into the slices, from the input ports `cph_line_valid`, `rd_valid` and
   `cph_wmac_valid`, the slices' reset stages and the key loader; the worst
   slice flop is clocked 91 ps earlier than the view's insertion puts it)
   and hold -15.7 ps at FF over 1,858 (input ports into slices 0 and
-  1), so the views still hide most of the boundary's misses. The IR drop
+  1), so the views still hide most of the boundary's misses. One cause is
+  measured: the views' setup and hold figures are scalars written for
+  ideal edges, so a slice pin reached at 300 ps of slew is timed up to
+  57 ps optimistic for setup, and the clock pin's real edge moves the
+  slice's insertion and hold figures by 3.6 ps at FF and 10.1 ps at SS
+  (`runs/slice-views-slew.rst`). Views written with the data inputs'
+  transition as `-max` and the clock pin's own transition fix that, but
+  they feed the top from placement on, so they wait for its next rebuild. The IR drop
   that sign-off reads (4.19% and 5.92% on `top-final-2` and `top-final-3`,
-  7.32% and 11.83% on `top-final-1`) loads each slice at
+  7.32% and 11.83% on `top-final-1`, 4.19% and 5.92% again on `top-final-4`
+  in `signoff-top-7`) loads each slice at
   one point per supply stripe; the own stand-in check `top_ir`, which loads
   each slice along its stripes, passes at 0.419% on VDD and 0.347% on VSS
   on `top-final-4` (each slice at `signoff-slice-10`'s power, the top's

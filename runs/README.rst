@@ -869,7 +869,7 @@ SRAM views are typical only, so every figure here is an estimate.
      - 7,744.8 (sign-off's)
    * - ``top-eco-route-2``
      - top
-     - repair ECO with wire estimates for its new nets on ``top-route-6`` (``top-eco-route-2.rst``): first run stopped on STA-0116, second on ODB-0269 after its detailed route
+     - repair ECO with wire estimates for its new nets on ``top-route-6`` (``top-eco-route-2.rst``): first run stopped on STA-0116, second on ODB-0269 after its detailed route, third stopped in its detailed route to land
      - -89.0 (before the route, estimate)
      - -29,057.8 (estimate)
      - 0.0 at FF (estimate)

@@ -91,7 +91,10 @@ detailed route to the end (24,714 violations after the first pass, then
 
 In a full build the earlier stages make the reports folder; in this
 checkout they were links, and the stage did not make it itself. It does
-now. The third run started at 00:18 on 13 threads.
+now. The third run started at 00:18 on 13 threads and was stopped at
+01:40 in its detailed route's third pass, after the same 24,714 and 4,883
+violations as the second run at the end of the first two, so that the work
+could land within the session; ``top-final-4`` stays the top's latest layout.
 
 Port registers moved on the extraction (tried, not adopted)
 -----------------------------------------------------------

@@ -178,6 +178,12 @@ Open:
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
   counter that only a 16th fetch in flight reaches, and the link that makes a
   fill wait for its way's writeback, which the base issue order never needs.
+  Three of the slice's control mutants survive too and have no better test
+  yet: the pending writes' youngest-entry compare stuck at 0, the verify
+  unit's held-line pick condition stuck at 1 and its skid flag stuck at 0 in
+  `cph_line_ready` (survivors 93, 95 and 98 of `signoff run
+  signoff/mee_slice.toml --only mutants`, 17 of 20 caught against a bar of
+  14, on the bench of 250af3c; `signoff-slice-10` also caught 17 of 20).
   At the top one survives: bit 2 of the tweak multiplier's step counter
   stuck at 0, which no stimulus reaches at a 32-bit digit. The sign-off's
   own equivalence proof of it runs out of time, so the project's proof

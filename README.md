@@ -147,7 +147,7 @@ Open:
   (`runs/top-eco-route-2.rst`) gives the resizer wire estimates for the
   nets it makes (the first left them wireless, so 45 slew pins came back
   after its route); its runs so far stopped on two faults of the stage,
-  both fixed.
+  both fixed, and a third was stopped in its detailed route to land.
   Flat timing on `top-final-4` with `slice-final-6` reads setup -112.4 ps
   at SS over 3,145 endpoints (-87.3 ns; 3,112 of them paths from the top
   into the slices, from the input ports `cph_line_valid`, `rd_valid` and

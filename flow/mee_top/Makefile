@@ -56,10 +56,10 @@ views_INPUTS := $(TOP)/slice_views.tcl $(ROOT)/flow/common/input_slew_limit.tcl 
 views_SETTINGS := SLICE_CLOCK_PIN_CAP
 STAGE_INPUTS := $(TOP)/stage.tcl $(SDCS) $(VIEWS)
 scan_INPUTS := $(TOP)/scan.tcl $(STAGE_INPUTS)
-cts_INPUTS := $(TOP)/cts.tcl $(STAGE_INPUTS)
+cts_INPUTS := $(TOP)/cts.tcl $(TOP)/port_skew.tcl $(STAGE_INPUTS)
 grt_INPUTS := $(TOP)/grt.tcl $(ROOT)/flow/common/vt_swap.tcl $(STAGE_INPUTS)
 route_INPUTS := $(TOP)/route.tcl $(STAGE_INPUTS)
-eco_route_INPUTS := $(TOP)/eco_route.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/eco_edits.tcl $(ROOT)/flow/common/vt_swap.tcl \
+eco_route_INPUTS := $(TOP)/eco_route.tcl $(TOP)/port_skew.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/eco_edits.tcl $(ROOT)/flow/common/vt_swap.tcl \
                     $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
 eco_INPUTS := $(TOP)/eco.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/vt_swap.tcl $(TOP)/mee_top.shift.sdc \
               $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)

@@ -1,6 +1,7 @@
 # Top clock trees and repair after them
 
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/port_skew.tcl
 load_stage 5_scan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -256,52 +257,10 @@ detailed_placement
 # ran 46 to 107 ps after the mean at SS. Each port register 30 ps or more from the mean at either corner moves to the
 # nearest leaf within 40 um whose flops lie within 12 ps of the mean at both corners, six at most to a leaf. Tried on
 # top-cts-4's database, that moved 64 registers and left none over 44.6 ps (worst 29.9 ps), on placement parasitics.
-proc port_registers {} {
-  set controls {clk hclk scan_en test_mode rst_n hresetn}
-  set inputs [lmap port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $controls || [string match scan_in* $name]} continue
-    set port
-  }]
-  set outputs [lmap port [all_outputs] { if {[string match scan_out* [get_full_name $port]]} continue; set port }]
-  set found {}
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] { lappend found [get_full_name [$pin instance]] }
-  foreach pin [get_fanin -to $outputs -startpoints_only -flat] { lappend found [get_full_name [$pin instance]] }
-  return [lsort -unique $found]
-}
-
-# {instance {ss PS ff PS iterm ITERM}}: each clk register's offset from the mean arrival
-proc register_offsets {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set found {}
-  foreach {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} continue
-    dict set found [get_full_name [$pin instance]] [dict create \
-      ss [expr {([dict get $corners ss] - [dict get $means ss]) * 1e12}] \
-      ff [expr {([dict get $corners ff] - [dict get $means ff]) * 1e12}] iterm $iterm]
-  }
-  return $found
-}
-
-proc port_skew_line {registers label} {
-  set offsets [register_offsets]
-  set over 0
-  set worst 0.0
-  foreach register $registers {
-    if {![dict exists $offsets $register]} continue
-    foreach corner {ss ff} {
-      set offset [dict get $offsets $register $corner]
-      if {abs($offset) > abs($worst)} { set worst $offset }
-    }
-    if {abs([dict get $offsets $register ss]) > 44.6 || abs([dict get $offsets $register ff]) > 44.6} { incr over }
-  }
-  return [format "cts: port registers %s: %d over 44.6 ps from the mean, worst %.1f ps" $label $over $worst]
-}
-
+# The port registers and their offsets come from port_skew.tcl.
 estimate_parasitics -placement
 set port_regs [port_registers]
-puts [port_skew_line $port_regs "before the move"]
+puts "cts: [port_skew_line $port_regs {before the move}]"
 set offsets [register_offsets]
 set leaf_offsets [dict create]
 dict for {register offset} $offsets {
@@ -343,7 +302,7 @@ foreach register $port_regs {
 }
 estimate_parasitics -placement
 puts "cts: $moved port registers moved to leaves near the mean"
-puts [port_skew_line $port_regs "after the move"]
+puts "cts: [port_skew_line $port_regs {after the move}]"
 
 # Give the trunk double width and spacing on M4 to M7
 create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *2} -width {M1:M3 *1 M4:M7 *2}

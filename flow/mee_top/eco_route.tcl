@@ -15,6 +15,7 @@
 source [file dirname [info script]]/stage.tcl
 source [file dirname [info script]]/../common/eco_edits.tcl
 source [file dirname [info script]]/../common/vt_swap.tcl
+source [file dirname [info script]]/port_skew.tcl
 load_stage 8_route 1
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -26,11 +27,14 @@ set block [ord::get_db_block]
 # stand for every other net. Without the estimates the new nets had no wire at all (EST-0027: "no estimated
 # parasitics"), so a new BUFx2 drove 38 fF of wire to slice 3's key_valid at 222 ps of slew, and 45 pins were over
 # the limit again after the route (top-eco-route-1).
-estimate_parasitics -placement
-foreach corner {ss ff} { read_spef -corner $corner $out/8_route.spef }
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-free_scan_enable
+proc eco_read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} { read_spef -corner $corner $::env(OUT_DIR)/8_route.spef }
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  free_scan_enable
+}
+eco_read_parasitics
 
 proc eco_route_summary {tag} {
   set lines [report_corners $tag]
@@ -82,11 +86,21 @@ set masters [eco_masters]
 set pins_before [eco_net_pins]
 global_route -start_incremental
 
+# The clock edits first, on the extraction: the port registers' window, then the clock pins over the slew limit
+set port_regs [port_registers]
+lappend before [port_skew_line $port_regs "before the repair"]
+puts [lindex $before end]
+lassign [retap_port_leaves 30.0 38.0] moved delayed removed
+puts "eco_route: $moved clock nets moved up their branch, $delayed delayed, $removed idle clock buffers removed"
+eco_read_parasitics
+puts [port_skew_line $port_regs "after the moves"]
+puts "eco_route: [eco_clock_drivers] clock drivers made stronger"
+
 # Slew and capacitance with test_mode free, so that both modes' loads count; hold with scan_en free, as in the global
-# route stage, so that the chains' SI pins are repaired too
+# route stage, so that the chains' SI pins are repaired too. Setup is left to the swaps of the ECO stage: a setup
+# repair here stopped with GRT-0703 (no segment connects to the pin position) on its first move.
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 10
-puts "eco_route: [eco_clock_drivers] clock drivers made stronger"
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 10
 puts "eco_route: [rebuffer_outputs eco_route] output ports buffered again"
@@ -107,6 +121,8 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 free_scan_enable
 set repaired [eco_route_summary "after the repair"]
+lappend repaired [port_skew_line $port_regs "after the repair"]
+puts [lindex $repaired end]
 if {[info exists ::env(ECO_ROUTE_STOP)] && $::env(ECO_ROUTE_STOP) eq "before_route"} {
   puts "eco_route: stopped before the detailed route (ECO_ROUTE_STOP)"
   exit 0

@@ -96,6 +96,9 @@ eco_read_parasitics
 puts [port_skew_line $port_regs "after the moves"]
 puts "eco_route: [eco_clock_drivers] clock drivers made stronger"
 
+# Read the parasitics again, since the resizer stops with EST-0104 (inconsistent parasitics state) after replace_cell
+eco_read_parasitics
+
 # Slew and capacitance with test_mode free, so that both modes' loads count; hold with scan_en free, as in the global
 # route stage, so that the chains' SI pins are repaired too. Setup is left to the swaps of the ECO stage: a setup
 # repair here stopped with GRT-0703 (no segment connects to the pin position) on its first move.

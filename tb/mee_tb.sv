@@ -1924,6 +1924,68 @@ module mee_tb;
     wait_idle(6000);
   endtask
 
+  // Present one write whose MAC waits for release_hold_of, and return its id
+  task automatic present_held_write(int s, bit [7:0] keyid, bit [30:0] addr, output int id);
+    push_request(s, 1'b1, keyid, addr, 0, -1, 1'b1);
+    while (dir_queue.size() != 0) @(negedge clk);
+    id = dir_last_id;
+  endtask
+
+  function automatic void release_hold_of(int s, int id);
+    rq_hold[s][id] = 0;
+  endfunction
+
+  // The table is filled and its first eight writes merge, so that eight more
+  // writes to the other slots take the freed places below the earlier writes
+  // of their slots. A read of each slot must wait for the later write.
+  task automatic pending_writes_reordered(int s);
+    bit [30:0] addr [16];
+    int first [16];
+    int second [8];
+    int read;
+    longint start;
+    note($sformatf("slice %0d: later writes to a slot placed below the earlier ones", s));
+    for (int k = 0; k < 16; k++)
+      addr[k] = make_addr(54, SET_FILL + k / 8, k % 8);
+    wait_idle(6000);
+    clk_cycles(60);
+
+    // Fill the table with held MACs
+    for (int k = 0; k < 16; k++)
+      present_held_write(s, KID_A, addr[k], first[k]);
+    clk_cycles(200);
+
+    // Merge the first eight
+    for (int k = 0; k < 8; k++)
+      release_hold_of(s, first[k]);
+    start = cyc;
+    for (int k = 0; k < 8; k++)
+      while (rq_busy[s][first[k]] && cyc - start <= 2000)
+        @(negedge clk);
+    clk_cycles(60);
+
+    // Write the other eight slots again
+    for (int k = 0; k < 8; k++)
+      present_held_write(s, KID_B, addr[8 + k], second[k]);
+    clk_cycles(100);
+
+    // Read each slot, then merge its earlier write and after a pause its later one
+    for (int k = 0; k < 8; k++) begin
+      present_read(s, KID_B, addr[8 + k], -1, read);
+      clk_cycles(40);
+      release_hold_of(s, first[8 + k]);
+      clk_cycles(60);
+      if (!rq_busy[s][read])
+        fail($sformatf("slice %0d returned read %0d of address %h before the later write to its slot merged",
+                       s, read, addr[8 + k]));
+      release_hold_of(s, second[k]);
+      start = cyc;
+      while (rq_busy[s][read] && cyc - start <= 2000)
+        @(negedge clk);
+    end
+    wait_idle(6000);
+  endtask
+
   // Misses to distinct sets with the memory side holding every return
   task automatic fetch_burst(int s);
     bit [30:0] addr;
@@ -2141,6 +2203,7 @@ module mee_tb;
       victim_sequence(s, SET_VICTIM + s);
       miss_past_writeback(s, SET_VICTIM + 4 + s);
       fill_pending_writes(s);
+      pending_writes_reordered(s);
     end
     for (int s = 0; s < 4; s++)
       fetch_burst(s);

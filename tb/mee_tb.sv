@@ -3023,6 +3023,107 @@ module mee_tb;
       note($sformatf("slice %0d returned lines%s, held line %0d last", s, order, held_late));
   endtask
 
+  // A held line waits behind a stalled port with three direct lines ahead of
+  // it. Then fab_ready rises for one cycle, which frees one place for the
+  // slice, while two more direct lines arrive back to back. Both must come
+  // out at every offset between the freed place and their arrival.
+  task automatic direct_at_freed_place(int s, int offset);
+    int p;
+    int other;
+    int held_first;
+    int held_late;
+    int sibling [2];
+    int filler [3];
+    int pair [2];
+    bit [30:0] addr;
+    longint start;
+    p = s / 2;
+    other = s ^ 1;
+    note($sformatf("slice %0d: two direct lines around one freed place, offset %0d", s, offset));
+    knobs_fast(8);
+
+    // Warm one tag line
+    addr = make_addr(76, 78, 0);
+    push_request(s, 1'b0, good_keyid(s, addr), addr);
+    wait_idle(4000);
+
+    // End any direct run with a held line
+    mem_hold[s] = 1;
+    addr = make_addr(80 + offset, 80, 1);
+    present_read(s, good_keyid(s, addr), addr, 2, held_first);
+    wait_line_in(s, held_first, "first held line");
+    clk_cycles(20);
+    mem_hold[s] = 0;
+    wait_idle(4000);
+
+    // Hold a second line for its tag
+    mem_hold[s] = 1;
+    addr = make_addr(80 + offset, 81, 2);
+    present_read(s, good_keyid(s, addr), addr, 2, held_late);
+    wait_line_in(s, held_late, "second held line");
+    clk_cycles(20);
+
+    // Fill the port's output queue with two lines of the sibling slice
+    fab_hold[p] = 1;
+    for (int k = 0; k < 2; k++)
+      present_read(other, KID_PLAIN, make_addr(76, 78, 5 + k), 2, sibling[k]);
+    for (int k = 0; k < 2; k++)
+      wait_line_in(other, sibling[k], "sibling line");
+    clk_cycles(20);
+
+    // Fill the landing queue and the slice's output register
+    for (int k = 0; k < 3; k++)
+      present_read(s, KID_PLAIN, make_addr(76, 78, 1 + k), 2, filler[k]);
+    for (int k = 0; k < 3; k++)
+      wait_line_in(s, filler[k], "direct line ahead");
+
+    // Deliver the held line's tag while the port is stalled
+    mem_hold[s] = 0;
+    start = cyc;
+    while (fetches_out(s) != 0 && cyc - start <= 2000)
+      @(negedge clk);
+    clk_cycles(40);
+
+    // Queue two direct lines behind their hold
+    for (int k = 0; k < 2; k++) begin
+      addr = make_addr(76, 78, 3 + k);
+      push_request(s, 1'b0, good_keyid(s, addr), addr, 0, 2, 1'b1);
+      while (dir_queue.size() != 0) @(negedge clk);
+      pair[k] = dir_last_id;
+    end
+    start = cyc;
+    while (!(rq_mask_done[s][pair[0]] && rq_mask_done[s][pair[1]]) && cyc - start <= 2000)
+      @(negedge clk);
+    clk_cycles(20);
+
+    // Release the pair and pulse fab_ready at the chosen offset
+    for (int step = -4; step <= 4; step++) begin
+      if (step == 0) begin
+        release_hold_of(s, pair[0]);
+        release_hold_of(s, pair[1]);
+      end
+      fab_hold[p] = step != offset;
+      @(negedge clk);
+    end
+    clk_cycles(20);
+    fab_hold[p] = 0;
+
+    // Expect every line out
+    start = cyc;
+    while ((rq_busy[s][pair[0]] || rq_busy[s][pair[1]]) && cyc - start <= 1000)
+      @(negedge clk);
+    for (int k = 0; k < 2; k++)
+      if (rq_busy[s][pair[k]]) begin
+        fail($sformatf("slice %0d lost direct line %0d, released with fab_ready high for one cycle at offset %0d",
+                       s, pair[k], offset));
+        // Forget the lost line so that the run goes on
+        rq_busy[s][pair[k]] = 0;
+        rq_accepted[s][pair[k]] = 0;
+        busy_count--;
+      end
+    wait_idle(4000);
+  endtask
+
   task automatic test_hold();
     bit [31:0] data;
     bit [30:0] addr;
@@ -3057,6 +3158,11 @@ module mee_tb;
     for (int s = 0; s < 4; s++)
       for (int phase = 0; phase < 2; phase++)
         direct_before_held(s, phase);
+
+    // A single freed place as two direct lines arrive, with a held line waiting
+    for (int s = 0; s < 4; s++)
+      for (int offset = -3; offset <= 2; offset++)
+        direct_at_freed_place(s, offset);
 
     // Held line while its port is saturated by direct lines
     note("held line under a saturated port");

@@ -16,6 +16,7 @@ units:
 # Formal proofs
 formal:
 	bash tests/formal/run_multiplier_steps.sh
+	bash tests/formal/run_expected_tag_spacing.sh
 
 # Testbench through sign-off, both levels
 bench:

@@ -47,6 +47,7 @@ for script in tests/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
 step multiplier_steps bash tests/formal/run_multiplier_steps.sh
+step expected_tag_spacing bash tests/formal/run_expected_tag_spacing.sh
 
 # Run the flow beside the functional checks; both pin their thread counts
 flow_steps > build/ci/flow_steps.out 2>&1 &

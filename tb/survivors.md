@@ -54,3 +54,89 @@ The `DIGIT` = 32 proof closes by k-induction at depth 4. The `DIGIT` = 16 run fi
 ## What was run
 
 The following were run on this branch: `tb/run.sh` with `JOBS=3` (11 of 11 runs pass), the sign-off groups `lock`, `design`, `bench` and `mutants` before and after the change, `lock`, `design` and `bench` alone after it, and the proof script. Coverage, gate-level simulation, the unit tests under `tests/unit` and the slice-level bench were not run again. The new step changes the stimulus of the hold run, so the coverage and gate-level figures of earlier runs no longer describe it exactly.
+
+# Surviving mutants of the slice
+
+The slice's own mutants check, `signoff run signoff/mee_slice.toml --only lock,design,bench,mutants`, runs the same bench with the mutants drawn in `mee_slice` and placed in all four slices. With the bench of 88fce4f (unchanged since 250af3c) it caught 17 of 20 control mutants and left these:
+
+```
+note: survivor 93 (control): rtl/mee_pending_writes.sv:161: 'search_index == 4'(entry)' stuck at 0, in the logic of u_tag_engine.u_pending_writes.entry_youngest
+note: survivor 95 (control): rtl/mee_verify.sv:163: '!(line_valid_q & line_first_q & direct_capable & !held_turn)' stuck at 1, in the logic of u_verify.held_pick
+note: survivor 98 (control): rtl/mee_verify.sv:285: u_verify.skid_next stuck at 0 in '!skid_next', in the logic of u_verify.cph_line_ready
+```
+
+Survivors 2 and 19 of the other draw were not looked at again.
+
+## Survivor 93, the youngest write of a slot
+
+The pending-write table gives each write the lowest free place. A write's entry records the youngest earlier entry of the same slot, and that earlier entry then stops being the youngest. The mutant drops this step for place 9 alone (the generated netlist compares `search_index` with 9), so a write in place 9 stays the youngest after a later write to its slot. A request that searches the slot then finds two entries and takes the higher place. When the later write sits below place 9, a read waits for the earlier write only and reads the slot before the later write has merged.
+
+In every earlier test the table fills from empty in request order, so a later write to a slot always had the higher place and the search still found it. The interface (section Ordering on one slot) requires that a checked read see every checked write to its slot accepted before it, whatever the order of the write MACs.
+
+The directed test now has a step in each slice:
+
+1. Sixteen writes to the sixteen slots of two tag lines fill the table in request order, with their MACs held back.
+2. The MACs of the first eight are released, so places 0 to 7 are freed.
+3. Eight more writes to the slots of the second tag line, with a new KeyID and held MACs, take places 0 to 7, each below the earlier write to its slot.
+4. For each of these slots in turn, a read with the new KeyID is accepted, the earlier write's MAC is released, and 60 cycles later the later write's.
+
+The read must not leave before the later write's MAC has been released, and it must pass its check. On the mutant, slot 1 of the second line fails in every slice:
+
+```
+BENCH FAIL 5220.9 ns: fab_ line 0.36 poison 1, expected 0 (mode 0, slot 5a0186f27786eba0, KeyID 5a, MAC 0186f27786eba0, address 5000d889)
+BENCH FAIL 5261.9 ns: slice 0 returned read 36 of address 5000d889 before the later write to its slot merged
+```
+
+The step adds about 1,400 cycles in each slice, and the directed run now takes 0.9 s instead of 0.8 s.
+
+## Survivor 95, the held pick
+
+In the first cycle of a direct line that is committed to the `ret_` register (`commit_now`), the verify unit raises `cph_line_ready` a cycle early and keeps any held line out of the register, because the committed line is loaded in the next cycle. The mutant removes the second part. A held line whose tag is on hand is then loaded in the same cycle as the direct line is committed. When the landing queue's ready falls in the next cycle, the direct line cannot be loaded, but `cph_line_ready` is already high, so the next line takes its place in the input register and the direct line is lost. With the port's ready steady, the held line only leaves a cycle ahead of the direct line.
+
+This needs the `ret_` register to become free in the direct line's first cycle and to be full again in the next, with a held line waiting and fewer than four direct lines since the last held line. The earlier steps release a stalled port for good, which keeps the landing queue's ready high.
+
+The hold test now has a step for each slice at six offsets, -3 to 2:
+
+1. A held line ends any direct run, and a second read is held for its tag.
+2. `fab_ready` of the port is held low, and two unchecked lines of the sibling slice fill the port's output queue.
+3. Three unchecked lines of the slice fill its landing queue and its `ret_` register.
+4. The held read's tag line is returned, so the held line waits with its tag.
+5. Two checked reads of a warm tag line are queued with their lines held back. Their lines are released together, and `fab_ready` is high for one cycle at the chosen offset from the release.
+6. Both lines must come out, with data and poison checked as always.
+
+The interface requires one `fab_` line for each read, with `fab_ready` free to stay low for any number of cycles. On the mutant, offset -1 fails in every slice:
+
+```
+BENCH FAIL 4997.9 ns: slice 0 lost direct line 15, released with fab_ready high for one cycle at offset -1
+```
+
+The step adds about 7,000 cycles, and the hold run now takes 0.45 s instead of 0.3 s.
+
+## Survivor 98, the late-tag queue in cph_line_ready
+
+A late tag of a held line waits in the one-entry queue (`skid_`) while a new line reads the expected-tag register file. `cph_line_ready` falls for a cycle whenever the queue will hold a tag in the next cycle, so that no new line can read the port while the queue is full. The mutant removes that condition. Its only effect at the ports is that `cph_line_ready` is high one cycle earlier after some late tags, and the line taken then is handled like any other.
+
+The queue loses a tag only when, in one cycle c, a late tag arrives, the queue is full and a new line reads the port. A line that reads the port in cycle c was taken in cycle c-1, so none was taken in c-2 and none read the port in c-1. The queue can then be full in c only if a late tag arrived in c-1 while it was already full. Two tags on `et_` in consecutive cycles are needed. The tag engine issues at most one lookup in each two-cycle frame, so `et_valid` is never high in two cycles in a row, and the condition has nothing to prevent in this slice. The interface leaves the cycles in which `cph_line_ready` is high open, so no check taken from the documents can tell the mutant from the design. The mutant is left as a survivor. Note that the verify unit needs the condition once `et_` carries a tag in each cycle, as the internal interface allows.
+
+`tests/formal/run_expected_tag_spacing.sh` (also in `make formal`) proves the tag engine's part with SymbiYosys and ABC's PDR, with reset low in the first cycle, every other input free and the memories' outputs free. It checks that `et_valid` is never high two cycles after it was high (gap 1, which must pass) and two cycles later (gap 2, which must fail):
+
+```
+GAP=1: PASS in 20 s (PASS required)
+GAP=2: FAIL in 90 s (FAIL required)
+expected-tag spacing proof: PASS
+```
+
+With the lookup issue no longer held to the even cycle, gap 1 fails as well. A separate PDR run on the verify unit alone, with the mutation applied by hand, found a lost tag within nine cycles when `et_` was free and none when `et_` was held to one tag every other cycle. The real verify unit passed both.
+
+## Figures
+
+| Run | all | control | Survivors |
+|---|---|---|---|
+| Before (88fce4f) | 28 of 30, 93.333% | 17 of 20, 85% | 2, 19, 93, 95, 98 |
+| After (4c66ab1) | 28 of 30, 93.333% | 19 of 20, 95% | 2, 19, 98 |
+
+Mutant 93 is now caught by `test=directed` and mutant 95 by `test=hold`. The draw is the same in both runs. Many other mutants are now first caught by `test=fabric_reset` instead of `test=hold`, which has become longer. Mutants 7 and 106 now hang in that run and mutant 4 fails instead of hanging, which counts the same.
+
+## What was run for the slice
+
+The following were run on this branch: the sign-off groups `lock`, `design`, `bench` and `mutants` of the slice before and after the change (bench 14 of 14 items in both), `tb/run.sh` with `JOBS=4` (11 of 11 runs pass) and the new proof script. Mutants 93 and 95 were also applied by hand to a copy of the RTL outside the repository, and each new step was seen to fail on it. The top's mutants check, coverage, gate-level simulation and the unit tests were not run again. The new steps change the stimulus of the directed and hold runs, so the coverage and gate-level figures of earlier runs no longer describe them exactly.

@@ -63,7 +63,7 @@ estimates.
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
 | Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 17 of 20; top 29 of 30 and 20 of 20 with the hold test's stalled-port step (29 and 19 before it), the survivor proved equivalent by the multiplier step proof (`tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 250af3c |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 with two new bench steps (17 of 20 in `signoff-slice-10`), the survivor harmless at the ports (`tb/survivors.md`); top 29 of 30 and 20 of 20 with the hold test's stalled-port step (29 and 19 before it), the survivor proved equivalent by the multiplier step proof (`tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 250af3c (top) and 4c66ab1 (slice) |
 | Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), and 4.19% and 5.92% again on `top-final-3` (`signoff-top-5`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.419% VDD and 0.347% VSS on `top-final-4` with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-5`, `top_ir` on `top-final-4` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
@@ -178,12 +178,14 @@ Open:
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
   counter that only a 16th fetch in flight reaches, and the link that makes a
   fill wait for its way's writeback, which the base issue order never needs.
-  Three of the slice's control mutants survive too and have no better test
-  yet: the pending writes' youngest-entry compare stuck at 0, the verify
-  unit's held-line pick condition stuck at 1 and its skid flag stuck at 0 in
-  `cph_line_ready` (survivors 93, 95 and 98 of `signoff run
-  signoff/mee_slice.toml --only mutants`, 17 of 20 caught against a bar of
-  14, on the bench of 250af3c; `signoff-slice-10` also caught 17 of 20).
+  One control mutant survives too, the verify unit's skid flag stuck at 0
+  in `cph_line_ready` (survivor 98 of `signoff run signoff/mee_slice.toml
+  --only mutants`, 19 of 20 caught against a bar of 14 on the bench of
+  4c66ab1). It changes only the cycle in which a line is taken, because the
+  flag guards against expected tags in two cycles in a row, and a second
+  proof shows that the tag engine never sends them. Survivors 93 and 95 of the same draw, the pending writes'
+  youngest-entry compare and the verify unit's held-line pick, are now
+  caught by steps of the directed and hold tests (`tb/survivors.md`).
   At the top one survives: bit 2 of the tweak multiplier's step counter
   stuck at 0, which no stimulus reaches at a 32-bit digit. The sign-off's
   own equivalence proof of it runs out of time, so the project's proof
@@ -201,7 +203,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the locked-limits comparison, the model self-tests, the unit tests,
-the multiplier step proof (`make formal`),
+the two proofs of `make formal`,
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 slice flow through legal placement with its checks (utilization is judged on
 the legal placement) and `signoff run --early` at both levels.
@@ -209,7 +211,7 @@ the legal placement) and `signoff run --early` at both levels.
 | Target | What it does |
 |---|---|
 | `make units` | own unit tests of the tweak unit, tag engine, verify unit, slice and top |
-| `make formal` | the proof that the tweak multiplier's step counter never sets bit 2 at a 32-bit digit, and its failing run at a 16-bit digit |
+| `make formal` | the proof that the tweak multiplier's step counter never sets bit 2 at a 32-bit digit, and its failing run at a 16-bit digit; the proof that the tag engine never sends expected tags in two cycles in a row, and its failing run at two cycles apart |
 | `make bench` | the top-level testbench at both levels through `signoff run --only lock,design,bench` |
 | `make model` | the Murphi models of the tag protocol (Debian package `rumur`), outside CI |
 | `make slice-place` | the slice from synthesis to placement, one database per stage under `build/mee_slice` |

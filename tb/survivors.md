@@ -139,4 +139,4 @@ Mutant 93 is now caught by `test=directed` and mutant 95 by `test=hold`. The dra
 
 ## What was run for the slice
 
-The following were run on this branch: the sign-off groups `lock`, `design`, `bench` and `mutants` of the slice before and after the change (bench 14 of 14 items in both), `tb/run.sh` with `JOBS=4` (11 of 11 runs pass) and the new proof script. Mutants 93 and 95 were also applied by hand to a copy of the RTL outside the repository, and each new step was seen to fail on it. The top's mutants check, coverage, gate-level simulation and the unit tests were not run again. The new steps change the stimulus of the directed and hold runs, so the coverage and gate-level figures of earlier runs no longer describe them exactly.
+The following were run on this branch: the sign-off groups `lock`, `design`, `bench` and `mutants` of the slice before and after the change (bench 14 of 14 items in both), `lock`, `design` and `bench` of both levels on the final bench (14 of 14 and 15 of 15 items), `tb/run.sh` with `JOBS=4` (11 of 11 runs pass) and the new proof script. Mutants 93 and 95 were also applied by hand to a copy of the RTL outside the repository, and each new step was seen to fail on it. The top's mutants check, coverage, gate-level simulation and the unit tests were not run again. The new steps change the stimulus of the directed and hold runs, so the coverage and gate-level figures of earlier runs no longer describe them exactly.

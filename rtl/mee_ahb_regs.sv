@@ -3,6 +3,7 @@
 module mee_ahb_regs (
   input  logic         hclk,
   input  logic         reset_n,
+  input  logic         bus_reset_n,
 
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
@@ -118,8 +119,11 @@ module mee_ahb_regs (
                          || !address_mapped;
 
   // Register the address phase
+  // The bus reset pin, released on an hclk edge, clears it, so that an address
+  // phase on the first edge after release is taken while the registers still
+  // pass their synchronizer.
   always_ff @(posedge hclk) begin
-    if (!reset_n) begin
+    if (!bus_reset_n) begin
       data_valid <= 1'b0;
     end else if (ahb_hready) begin
       data_valid  <= access;
@@ -136,10 +140,9 @@ module mee_ahb_regs (
   always_comb begin
     ahb_hreadyout = 1'b1;
     ahb_hresp     = 1'b0;
-    // Hold the bus while the registers are in reset, so that an access that
-    // starts in the two cycles after the pin is released waits instead of
-    // ending OKAY without effect
-    if (!reset_n) begin
+    // Hold an access taken while the registers are in reset with wait states
+    // until they are out of it
+    if (data_valid && !reset_n) begin
       ahb_hreadyout = 1'b0;
     end else if (data_valid) begin
       case (phase)

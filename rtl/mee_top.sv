@@ -124,6 +124,7 @@ module mee_top (
   mee_ahb_regs u_ahb_regs (
     .hclk              (hclk),
     .reset_n           (hclk_reset_n),
+    .bus_reset_n       (hresetn),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

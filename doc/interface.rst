@@ -52,6 +52,11 @@ Clocks and resets
      - Scan chain outputs, in the same order. Chains 0 to 15 read 0 while
        ``test_mode`` is 0
 
+Function does not depend on the ratio of ``clk`` to ``hclk``, and ``hclk`` may
+stop while ``clk`` runs. Events that happen meanwhile show in ``STATUS`` once
+``hclk`` runs again. The cycle counts given for the AHB data phase,
+``CORE_READY`` and ``STATUS`` hold at the nominal frequencies.
+
 Each reset pin enters a synchronizer in its own clock domain, so the clock must
 run while the reset is asserted. ``rst_n`` must be held low for at least 16
 ``clk`` cycles and ``hresetn`` for at least 8 ``hclk`` cycles. These lengths
@@ -70,11 +75,12 @@ Core reset alone
    ``fab_valid`` are low. The slices' ready outputs may rise once the slices
    are out of reset, but no request is taken until the walk has ended, so no
    ``tag_``, ``cph_mask_`` or ``fab_`` transfer happens before then.
-   ``req_ready`` rises once the walk has ended, 257 cycles after the reset is
-   released at the top. Keys are not cleared. The unit number
-   and tag base return to their reset values. An AHB command that needs the
-   core side and is in progress ends with an ERROR response, and it may or may
-   not have taken effect.
+   ``req_ready`` rises once the walk has ended, after the 260th rising edge of
+   ``clk`` that follows the release of ``rst_n``, so the first request can be
+   taken on the 261st. Keys are not cleared. The unit number and tag base
+   return to their reset values. A core command in progress when ``rst_n`` is
+   asserted ends OKAY if the core side had carried it out, and otherwise with
+   ERROR, in which case it may or may not have taken effect.
 
 Fabric reset alone
    The AHB-Lite registers on ``hclk`` return to their reset values, the sticky
@@ -252,8 +258,9 @@ The memory side must:
 A slice never has a fetch and a writeback of the same tag line outstanding in
 its own tracker, and it never has two commands with the same tag id in flight
 (a fetch's tag id is free again once its ``rd_`` transfer is accepted, a
-writeback's once it is accepted on ``tag_``). The order in which a slice issues
-fetches and writebacks of different lines is not specified.
+writeback's once it is accepted on ``tag_``). In this revision a slice issues
+a waiting writeback before a waiting fetch. The order of its fetches and
+writebacks of different lines is otherwise not specified.
 
 Cipher partition ports
 ----------------------
@@ -345,7 +352,9 @@ Port p carries the lines of slices 2p and 2p+1. A read is poisoned when it was
 refused, when its check fails, or when its expected tag comes from a tag line
 that the memory side returned with ``rd_uerr`` set. Such a tag line stays
 marked in the cache until it is evicted, so every checked read of its eight
-lines is poisoned while it is resident.
+lines is poisoned while it is resident. A checked read takes the mark that its
+lookup finds, which is that of the last fill of its tag line before the read
+was accepted or of a later fill.
 
 A line whose expected tag is on hand when it arrives (a direct line) is
 returned ahead of lines that waited in the hold buffer for their tag (held
@@ -354,11 +363,12 @@ of a port take turns. So that a held line cannot wait forever behind a steady
 stream of direct lines, a held line that is waiting gets the next turn after
 four direct lines in a row. A direct line leaves on ``fab_`` at most six
 ``clk`` cycles after its ``cph_line_`` transfer, counted to the cycle in which
-``fab_valid`` rises, while ``fab_ready`` is high and each slice receives at
-most one line every two cycles. It takes four cycles when no other line
+``fab_valid`` rises, while ``fab_ready`` has stayed high since the port's
+``fab_valid`` was last low and each slice receives at most one line every two
+cycles. It takes four cycles when no other line
 competes. A direct line that follows a held line's turn in its own slice can
-take seven, which is an open fault of this revision. A held line has no fixed bound, but it is not
-starved.
+take seven, which is an open fault of this revision. A held line has no fixed
+bound, but it is not starved.
 
 Lines of different ids can leave in any order. The data returned is the
 ``cph_line_data`` of the read, unchanged.
@@ -407,23 +417,25 @@ The policy table holds one 32-bit word per KeyID.
      -
      - Reserved, stored and read back as written
 
-After ``rst_n`` the table is cleared (every KeyID invalid). Each request reads
-its KeyID's word once, when it leaves the request port. A policy write takes
-one table cycle from the request stream. Requests that read the table before a
-policy write's AHB response use the old word or the new one, in an order that
-is not specified. Requests that reach ``req_`` after the response use the new
-word.
+After ``rst_n`` the table is cleared (every KeyID invalid). A policy write
+takes one table cycle from the request stream. Requests accepted on ``req_``
+before a policy write's AHB response use the old word or the new one, and once
+one of them uses the new word, every request accepted after it does too.
+Requests accepted after the response use the new word.
 
 Keys are written by ``KEY_LOAD`` into all four slices, whose key memories are
-not reset. A request that is already queued in a slice when the key of its
-KeyID is written can use the old key or the new one. To change a key safely,
+not reset. Requests accepted on ``req_`` after ``KEY_LOAD``'s response use the
+new key. At a slice, requests transferred on ``sreq_`` after the key's ``key_``
+transfer use it. A request that is already queued in a slice when the key of
+its KeyID is written can use the old key or the new one. To change a key safely,
 clear the KeyID's ``VALID`` bit, wait until its requests are done, load the
 key and set ``VALID`` again.
 
 Flush
 -----
 
-A write of 1 to ``FLUSH`` starts a flush. The core side stops taking requests
+A write of 1 to ``FLUSH`` starts a flush. A write to ``FLUSH`` during a flush
+ends OKAY and has no effect. The core side stops taking requests
 (``req_ready`` is low), lets the requests already queued at the top reach
 their slices, waits until every accepted write has merged its MAC and
 every outstanding fetch has filled, then writes back every dirty tag line of
@@ -477,9 +489,9 @@ high on a rising edge of ``hclk``. A size other than word, an address with
 bits 1:0 not zero, or an address that no register decodes ends with the
 two-cycle ERROR response and has no effect. Accesses to hclk registers end
 without wait states. Accesses to core registers hold ``ahb_hreadyout`` low
-while the command crosses to ``clk`` and back, which takes 6 or 7 ``hclk``
-cycles in the data phase. A core access while ``STATUS.CORE_READY`` is 0 ends with ERROR and has
-no effect. Writes to read-only registers and fields are ignored, and reads of
+while the command crosses to ``clk`` and back, which takes 6 to 8 ``hclk``
+cycles in the data phase (5 to 7 wait states) at the nominal clocks. A core
+access while ``STATUS.CORE_READY`` is 0 ends with ERROR and has no effect. Writes to read-only registers and fields are ignored, and reads of
 write-only registers return 0.
 
 .. list-table::
@@ -552,6 +564,9 @@ write-only registers return 0.
      -
      - Policy word of KeyID ``POLICY_INDEX``
 
+Change ``UNIT`` and ``TAG_BASE`` only when every id is free and a flush has
+completed since the last request was accepted.
+
 ``STATUS`` fields:
 
 .. list-table::
@@ -591,8 +606,8 @@ write-only registers return 0.
      - Reserved, read 0
 
 ``STATUS``, ``HOLD`` and the sticky bits are updated from the core side about
-every 25 ``clk`` cycles, so an event is seen in ``STATUS`` a few hundred
-nanoseconds after it happens. ``CORE_READY`` falls within four ``hclk``
+every 25 ``clk`` cycles, so an event is seen in ``STATUS``, and a change in
+``HOLD``, within 100 ns at the nominal clocks. ``CORE_READY`` falls within four ``hclk``
 cycles of ``rst_n`` being asserted.
 
 Hardened slice
@@ -620,10 +635,13 @@ are joined to them by wire. Its other ports face the top.
      - Slice number, tied at the top
    * - ``cfg_unit[2:0]``, ``cfg_tag_base[2:0]``
      - in
-     - ``UNIT`` and ``TAG_BASE``, static while requests are in flight
+     - ``UNIT`` and ``TAG_BASE``. Change them only when every id is free and a
+       flush has completed since the last request was accepted
    * - ``cfg_flush``
      - in
-     - One-cycle pulse that starts a flush
+     - One-cycle pulse that starts a flush. ``sreq_ready`` is low from the
+       second ``clk`` edge after ``cfg_flush`` and rises with
+       ``sts_flush_done``
    * - ``sreq_valid``, ``sreq_ready``
      - in, out
      - Request from the top's steering

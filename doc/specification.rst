@@ -226,10 +226,12 @@ number of lines in the hold buffer.
 A direct line reaches ``fab_valid`` four cycles after its ``cph_line_``
 transfer when nothing competes: two cycles in the slice, one in the spine's
 landing queue and one in its output queue. A sibling's direct line adds a
-cycle, and the bench's worst figure is five. The bound is six. A rarer case
-can take seven: a direct line that waits in its slice behind a held line's
-turn, and then in its landing queue behind that held line, the sibling's
-direct line and a held turn. That case is open.
+cycle. The bound is six, and it is missed in ordinary traffic. A held line
+that leaves while both slices of its port receive lines at full rate makes the
+next direct line of its slice take seven cycles, because that line waits in its
+slice behind the held line's turn, and then in its landing queue behind that
+held line, the sibling's direct line and a held turn. That fault is open. The
+bench's worst figure is five.
 
 Top
 ---

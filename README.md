@@ -52,7 +52,7 @@ estimates.
 | Core clock at the top | 892 ps | `top-final-4`: setup -58.6 ps at SS (27 endpoints, TNS -0.77 ns, the input port `fab_ready[0]` into the spine), met at TT and FF; hold met at SS, TT and FF (+3.9 ps at FF); flat timing with `slice-final-6` reads -112.4 ps setup at SS (3,145 endpoints) and -15.7 ps hold at FF (1,858, input ports into slices 0 and 1). `top-final-3`: -117.0 ps at SS, hold -46.5 ps at FF; flat -271.9 ps and -46.5 ps | `signoff-top-6`, `signoff-top-5`, flat timing on `top-final-4` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
-| Return latency, tag on hand | at most 6 cycles | 5 (4 in every other run) | bench, all runs |
+| Return latency, tag on hand | at most 6 cycles | missed, 7 in the worst case (the next direct line of a slice after a held line leaves while both slices of its port receive lines at full rate); bench runs measure 5 at worst (4 in every other run) | bench, all runs; interface, Fabric return |
 | Slice utilization and aspect | 48%, 3:2 | 48.77% routed (47.34% placed) in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-6`, `slice-place-6` |
 | SLVT share | at most 25% of cells | slice 3.07% of 90,701 cells, top 9.81% of 61,619 | own check on `slice-final-6`, `top-final-4` |
 | Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.04%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-6`, `top-final-4` |
@@ -172,9 +172,11 @@ Open:
   earlier pair (`top-final-1` with `slice-final-2`) read setup -583.2 ps at
   SS. The scan shift through the top's 19 chains (278 to 3,720 flops)
   and the top's other own checks pass on `top-final-4`.
-- The return latency bound of six cycles holds in every bench run (worst 5),
-  but reasoning finds a rarer case that needs seven. It is listed in
-  `signoff/pending`.
+- The return latency bound of six cycles is missed. A held line that leaves
+  while both slices of its port receive lines at full rate makes the next
+  direct line of its slice take seven cycles, an open fault of this revision
+  (interface, Fabric return). The bench runs measure five at worst. The miss
+  is listed in `signoff/pending`.
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
   counter that only a 16th fetch in flight reaches, and the link that makes a
   fill wait for its way's writeback, which the base issue order never needs.

@@ -19,15 +19,8 @@ cp "$project/build/mee_slice/stages/gplace.odb" "$project/build/mee_slice/ci/pla
 echo "Running the placement checks"
 make -C "$here/mee_slice" THREADS="$threads" ci-checks || status=1
 
-echo "Scanning the logs for constraints that match nothing"
-if grep -E '\[WARNING STA-[0-9]+\].* not found' "$logs"/{floorplan,gplace,ci_checks}.log; then
-  echo "FAIL: an SDC constraint matches nothing"
-  status=1
-fi
-if grep -E 'unconstrained endpoints' "$logs/ci_checks.log"; then
-  echo "FAIL: unconstrained endpoints"
-  status=1
-fi
+echo "Scanning the logs for constraints that match nothing and unconstrained endpoints"
+bash "$project/scripts/check_sta_log.sh" "$logs"/{floorplan,gplace,ci_checks}.log || status=1
 
 # Utilization counts the port buffers, SRAM output buffers and repair that
 # legal placement adds, about a point above global placement

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures 0
 
 # Constraints: both modes read cleanly, and every endpoint is constrained.
-# ci_place.sh fails on any "not found" or unconstrained-endpoint warning in this log.
+# ci_place.sh fails on any "not found" or unconstrained-endpoint warning in this log, one endpoint or many.
 puts "Checking the func constraints"
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 puts "Checking the shift constraints"

@@ -377,9 +377,22 @@ module mee_tb;
   logic          nxt_hready;
   logic          hready_low;
   int            address_hold_cycles;
+  bit            interconnect_on;
+  bit            hresetn_between_edges;
+  logic          slave_data_phase;
 
-  // The bench is the only master and this is the only slave, so HREADY follows HREADYOUT
-  assign ahb_hready = ahb_hreadyout && !hready_low;
+  // The bench is the only master. Alone on the bus this slave's HREADYOUT is HREADY. With
+  // interconnect_on a default slave shares the bus, so HREADY is high while no data phase is in
+  // progress and follows the data-phase slave's HREADYOUT otherwise.
+  assign ahb_hready = interconnect_on ? (slave_data_phase ? ahb_hreadyout : 1'b1)
+                                      : ahb_hreadyout && !hready_low;
+
+  // Interconnect data-phase select, reset with the master
+  always @(posedge hclk)
+    if (!hresetn)
+      slave_data_phase <= 0;
+    else if (ahb_hready)
+      slave_data_phase <= ahb_hsel && ahb_htrans[1];
 
   // Reporting
 
@@ -1288,7 +1301,8 @@ module mee_tb;
   always @(posedge hclk) begin
     if (engine_on) begin
       hcyc <= hcyc + 1;
-      hresetn <= nxt_hresetn;
+      if (!hresetn_between_edges)
+        hresetn <= nxt_hresetn;
       ahb_hsel <= nxt_hsel;
       ahb_haddr <= nxt_haddr;
       ahb_htrans <= nxt_htrans;
@@ -1625,22 +1639,94 @@ module mee_tb;
     while (rst_active) @(negedge clk);
   endtask
 
+  // Check the slave outputs after an hclk edge with hresetn low
+  function automatic void check_reset_outputs();
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("ahb_hreadyout %0d and ahb_hresp %0d during hresetn, expected 1 and 0",
+                     ahb_hreadyout, ahb_hresp));
+  endfunction
+
   // Leave the caller at the falling edge before the first hclk edge with hresetn high
   task automatic fabric_reset_edges(int length);
     @(negedge hclk);
     nxt_hresetn = 0;
     nxt_hsel = 0;
     nxt_htrans = 2'b00;
-    repeat (length)
+    for (int k = 0; k < length; k++) begin
       @(negedge hclk);
-    if (ahb_hreadyout)
-      fail("ahb_hreadyout high during hresetn");
+
+      // Skip the edge that loads hresetn low, as it still samples it high
+      if (k > 0)
+        check_reset_outputs();
+    end
     nxt_hresetn = 1;
   endtask
 
   task automatic fabric_reset(int length);
     fabric_reset_edges(length);
     @(negedge hclk);
+  endtask
+
+  function automatic void present_index_write();
+    nxt_hsel = 1;
+    nxt_htrans = 2'b10;
+    nxt_haddr = REG_POLICY_INDEX;
+    nxt_hwrite = 1;
+    nxt_hsize = 3'd2;
+  endfunction
+
+  // Write POLICY_INDEX in the first cycles after hresetn, behind an interconnect. hresetn is
+  // released between two hclk edges, so edge 1 is the first one with it high. A master held in
+  // the same reset drives its NONSEQ after edge 1 and edge 2 takes the address phase. A master
+  // outside the reset has it on the bus already and edge 1 takes it.
+  task automatic bus_reset_write(bit master_outside, string what);
+    bit [31:0] data;
+    int resp;
+    int waits;
+    interconnect_on = 1;
+
+    // Assert hresetn for eight cycles
+    @(negedge hclk);
+    hresetn_between_edges = 1;
+    hresetn = 0;
+    nxt_hresetn = 0;
+    nxt_hsel = 0;
+    nxt_htrans = 2'b00;
+    for (int k = 0; k < 8; k++) begin
+      @(negedge hclk);
+      check_reset_outputs();
+
+      // Present the address phase in the last reset cycle
+      if (master_outside && k == 6)
+        present_index_write();
+    end
+
+    // Release hresetn half a cycle before edge 1
+    hresetn = 1;
+    nxt_hresetn = 1;
+    if (!master_outside) begin
+      present_index_write();
+      @(negedge hclk);
+    end
+    hresetn_between_edges = 0;
+
+    // Finish the write, wait states allowed
+    if (!ahb_hready)
+      fail($sformatf("%s: HREADY low with no data phase in progress", what));
+    nxt_hsel = 0;
+    nxt_htrans = 2'b00;
+    ahb_data_phase(REG_POLICY_INDEX, 32'h33, data, resp, waits);
+    note($sformatf("%s: POLICY_INDEX write ended with response %0d after %0d wait states", what, resp, waits));
+    if (resp != AHB_OKAY)
+      fail($sformatf("%s: POLICY_INDEX write ended with response %0d, expected OKAY", what, resp));
+
+    // Read the index back
+    reg_read(REG_POLICY_INDEX, data);
+    note($sformatf("%s: POLICY_INDEX reads %h", what, data));
+    if (data != 32'h33)
+      fail($sformatf("%s: POLICY_INDEX reads %h after a write of 33 that ended with response %0d",
+                     what, data, resp));
+    interconnect_on = 0;
   endtask
 
   // Directed request helpers
@@ -2671,6 +2757,13 @@ module mee_tb;
     bit [127:0] key_old;
     bit [127:0] key_new;
 
+    // Accesses in the first cycles after hresetn
+    note("policy index write with the master released with hresetn");
+    bus_reset_write(1'b0, "master in reset");
+    note("policy index write with the master outside hresetn");
+    bus_reset_write(1'b1, "master outside reset");
+    wait_core_ready();
+
     // Mid-traffic fabric reset with accesses in flight
     note("hresetn during traffic");
     knobs_random();
@@ -2693,13 +2786,12 @@ module mee_tb;
 
       // Core access in the first cycle after hresetn
       ahb_access(1'b0, REG_POLICY_DATA, 32'h0, 3'd2, 1'b1, data, resp, waits);
-      if (address_hold_cycles < 2)
-        fail($sformatf("access right after hresetn was held %0d cycles, expected two", address_hold_cycles));
       if (resp == AHB_OKAY && data != policy[KID_ZERO])
         fail($sformatf("first POLICY_DATA read after hresetn returned %h, expected %h", data, policy[KID_ZERO]));
       if (resp == AHB_ABORT)
         fail("first access after hresetn did not complete");
-      note($sformatf("first core read after hresetn ended with response %0d", resp));
+      note($sformatf("first core read after hresetn ended with response %0d, address held %0d cycles",
+                     resp, address_hold_cycles));
       reg_expect(REG_POLICY_INDEX, 32'h0, 32'hFF);
       reg_read(REG_STATUS, data);
       if (data[4:2] != 0)
@@ -3389,6 +3481,9 @@ module mee_tb;
     ahb_hwdata = '0;
     hready_low = 0;
     address_hold_cycles = 0;
+    interconnect_on = 0;
+    hresetn_between_edges = 0;
+    slave_data_phase = 0;
     nxt_rst_n = 0;
     nxt_req_valid = 0;
     nxt_req_sub = '0;

@@ -29,7 +29,8 @@ Findings on the plan
      - high
      - Expected-tag read and compare in one stage, arbiter in front of the top
        output register, sibling direct lines take turns, direct lines before
-       held ones. Worst case five cycles.
+       held ones. Five cycles for direct lines alone, seven for a direct
+       line behind a held one (S11).
      - ``test=workload`` (both slices of each pair in phase at full rate, a
        tag miss during the stream); ``return_latency_cycles`` at most 6 in
        every run
@@ -245,5 +246,7 @@ Findings on the specification
        behind that held line, the sibling's direct line and a held turn, and
        reaches ``fab_valid`` seven cycles after its transfer.
      - medium
-     - None yet. The case is listed as open. The bench's worst figure is five.
-     - Reasoning only; no bench run reaches it
+     - None yet. Ordinary traffic reaches it when a held line leaves while
+       both slices of its port receive lines at full rate. The case is listed
+       as open, and the bench's worst figure is five.
+     - No bench run measures it

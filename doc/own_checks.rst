@@ -105,9 +105,9 @@ Checks
      - static drop at most 1% of 0.7 V on VDD and VSS (the top's share)
 
 The limits are the specification's targets. The six-cycle bound is checked
-here on the figures that the bench measures. The case that reasoning finds
-above it stays listed in ``signoff/pending`` under its own row,
-``return_latency_worst_case``.
+here on the figures that the bench measures. The seven-cycle case that
+ordinary traffic reaches, and the bench does not measure, stays listed in
+``signoff/pending`` under its own row, ``return_latency_worst_case``.
 
 Scan shift
 ~~~~~~~~~~

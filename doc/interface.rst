@@ -35,7 +35,9 @@ Clocks and resets
      - Fabric clock for the AHB-Lite slave, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - Fabric reset, active low, asynchronous at the pin
+     - Fabric reset, active low. It can be asserted at any time and must be
+       released on a rising edge of ``hclk``, within the AHB-Lite inputs'
+       budget, as AHB-Lite's ``HRESETn``
    * - ``scan_en``
      - in
      - Scan shift enable, 0 in functional mode
@@ -83,14 +85,16 @@ Core reset alone
    ERROR, in which case it may or may not have taken effect.
 
 Fabric reset alone
-   The AHB-Lite registers on ``hclk`` return to their reset values, the sticky
-   status bits are cleared. ``ahb_hreadyout`` is low while the reset is
-   asserted and for two ``hclk`` cycles after its release, while it passes the
-   synchronizer, so no access starts until the registers are out of reset.
-   Note that AHB-Lite asks a slave to drive ``HREADYOUT`` high during reset. A
-   master held in the same reset is idle then, so only an access in the two
-   cycles after release is delayed. A core command that
-   was in progress is carried out at most once and is not acknowledged.
+   Count the edges of ``hclk`` from the first rising edge with ``hresetn``
+   low. From that edge on, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low and
+   no address phase is sampled. The AHB-Lite registers return to their reset
+   values on the third edge, once the reset has passed the synchronizer, and
+   the sticky status bits are cleared. After the release, counted from the
+   first rising edge with ``hresetn`` high, an address phase is sampled from
+   that edge on. The registers leave reset after the second edge, so an
+   access sampled on the first edge takes one wait state and one sampled on
+   the second takes none, and both are carried out. A core command that was
+   in progress is carried out at most once and is not acknowledged.
    ``STATUS.CORE_READY`` is not reset by ``hresetn`` and shows the core side's
    real state. The core side keeps running and loses no request. A status
    snapshot in flight is discarded, so sticky events that it carried are lost.

@@ -358,7 +358,11 @@ the same names by wire, without a buffer, so each slice budget is the top's
 budget plus 20 ps (5 ps of wire and 15 ps between the two levels' mean clock
 arrivals). The north ports face top registers, and each side gets half the
 cycle. The slice's reset comes from the top's last reset stage by its north
-edge, which leaves the slice about 600 ps for its own reset fanout.
+edge, which leaves the slice about 600 ps for its own reset fanout. In
+``shift`` the top takes ``scan_en`` 1,000 ps after its clock and must bring it
+to every slice's pin by 2,000 ps, the slice's budget, which leaves 1,000 ps
+for the top's own scan-enable tree. ``hresetn`` is released on an ``hclk``
+edge and has the AHB-Lite inputs' budget of 1,250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +383,7 @@ edge, which leaves the slice about 600 ps for its own reset fanout.
      - 
      - 250
    * - ``scan_en`` in ``shift``
-     - 
+     - 1,000
      - 2,000
 
 Sign-off holds the SRAMs' typical-only views to a 10% derate against the

@@ -31,6 +31,8 @@ flow_steps() {
   step slice_early signoff run signoff/mee_slice.toml -j 4 --early build/mee_slice/stages/gplace.odb --out build/ci/slice_early
   step slice_views make -C flow/mee_slice THREADS=4 ci-views
   step top_synth make -f flow/mee_top/Makefile THREADS=4 synth
+  step top_port_timing bash scripts/check_port_timing.sh
+  step top_port_timing_bad bash tests/cases/port_timing/expect_failure.sh
   step top_early signoff run signoff/mee_top.toml -j 4 --early build/mee_top/results/asap7/mee_top/base/1_2_yosys.v --out build/ci/top_early
 }
 

@@ -59,12 +59,16 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "rst_n"
 driver = "BUFx2_ASAP7_75t_R"
 
+# Fabric reset, released on an hclk edge with the AHB-Lite inputs' budget
 [[timing.port]]
 name = "hresetn"
+input_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Scan enable, 1 ns of the outside, so that the slices' scan_en pins see it by 2 ns
 [[timing.port]]
 name = "scan_en"
+input_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -139,12 +143,13 @@ scheme = "qualified"
 from = ["u_status_link.snapshot_*"]
 reason = "the status snapshot is held from its request until the acknowledge returns, and hclk loads it only on the synchronized request"
 
-# Reset pins
+# Core reset pin
+# hresetn is released on an hclk edge and timed with an input delay, so it is no crossing.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset pin is asynchronous and enters a two-flop reset synchronizer in its own clock domain"
+reason = "the core reset pin is asynchronous and enters a two-flop reset synchronizer on clk"
 
 # Return spine held-turn counter
 [[coverage.exclude]]

@@ -47,7 +47,9 @@ set_output_delay {*}$clk_edge -max 490 [get_ports {fab_valid* fab_id* fab_poison
 set_output_delay {*}$clk_edge -min 0 [get_ports {fab_valid* fab_id* fab_poison* fab_data*}]
 
 # AHB-Lite slave, 1.25 ns
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+# hresetn is released on an hclk edge, as AHB-Lite's HRESETn, and the address-phase register takes it directly, so it
+# has the bus inputs' budget.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay {*}$hclk_edge -max 1250 $ahb_inputs
 set_input_delay {*}$hclk_edge -min 0 $ahb_inputs
@@ -75,13 +77,17 @@ set_input_delay {*}$hclk_edge -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$hclk_edge -max $hclk_half [get_ports {scan_out[18]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[18]}]
 
-# Reset pins
-# rst_n and hresetn are asynchronous and enter a two-flop synchronizer in their own domain. Each is bounded to half a
-# period of that domain, and hold does not apply to an asynchronous edge.
+# Scan enable, 1 ns
+# The slices take scan_en 2 ns after their clock in shift, which leaves the top's own tree to them the second
+# nanosecond. The delay stands in func as well, so that a stage that frees the pin times it the same way.
+set_input_delay {*}$clk_edge -max 1000 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
+
+# Core reset pin
+# rst_n is asynchronous and enters a two-flop synchronizer on clk. It is bounded to half a period, and hold does not
+# apply to an asynchronous edge.
 set_max_delay -ignore_clock_latency 446 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
 
 # Command link, hclk to clk
 # The request flag enters a two-flop synchronizer on clk. The held command, its data and the key registers stay stable

@@ -60,7 +60,8 @@ proc load_stage {name {tree_built 0}} {
 
 # Free the scan enable
 # Shift paths are then timed at the functional period, so hold repair covers the chains too. Their setup is far
-# from binding.
+# from binding. The pin keeps the input delay that the constraints give it in both modes, so its own tree is timed
+# and repaired as sign-off times it in shift.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }

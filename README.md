@@ -30,7 +30,10 @@ without the LEFs that it was handed, and drew only the die frame).
 The slice is signed off: `signoff-slice-10` reads SIGNOFF PASS on
 `slice-final-6` (`runs/signoff-slice-10.rst`), the routed slice after a
 buffering stage for its last slew misses, a full detailed route and
-threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not. Its
+threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not. Every
+top layout figure below is of the top before the AHB-Lite slave's `hresetn`
+mend (commit cfce606) and the top's `scan_en` and `hresetn` budgets (commit
+f96f6d5): the top has not been routed or signed off with them. Its
 last full sign-off, `signoff-top-7` on `top-final-4`
 (`runs/signoff-top-7.rst`), reads SIGNOFF OPEN: 25 groups pass (DRC, LVS,
 routing, gatesim, crossings and levels among them) and every miss is listed
@@ -64,6 +67,7 @@ estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
 | Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
 | Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 with two new bench steps (17 of 20 in `signoff-slice-10`), the survivor harmless at the ports (`tb/survivors.md`); top 29 of 30 and 20 of 20 with the hold test's stalled-port step (29 and 19 before it), the survivor proved equivalent by the multiplier step proof (`tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 250af3c (top) and 4c66ab1 (slice) |
+| Metal-only respin | signed off, equivalent to the patched RTL, XOR-clean below V1, both GDS, ECO scripts, spares used and left per slice | not delivered: no RTL patch, ECO script, sign-off configuration or GDS; the base's spares are placed and routed (row Spares), one `STATUS` bit is reserved for it, and `scripts/check_eco_nets.tcl` checks that the nets the two changes would reuse exist in the routed databases | `signoff/pending` |
 | Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), and 4.19% and 5.92% again on `top-final-3` (`signoff-top-5`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.419% VDD and 0.347% VSS on `top-final-4` with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-5`, `top_ir` on `top-final-4` |
 
 The figures come from the RTL of commit 2aea0e3 (frozen; the later change to
@@ -79,10 +83,16 @@ The runs are recorded in `runs/`.
 
 The RTL is frozen at commit 2aea0e3. After it, an RTL change needs a reason
 from a report, a review finding or a failing test, named in its commit. Since
-then one change: the tag engine's invariant checks arm only after a reset has
-acted (commits 37860fe and 0da1348, from the top's gatesim in
-`signoff-top-2` and the lint of the slice smoke test); it touches no logic
-that synthesis keeps. The
+then two changes. The tag engine's invariant checks arm only after a reset
+has acted (commits 37860fe and 0da1348, from the top's gatesim in
+`signoff-top-2` and the lint of the slice smoke test), which touches no logic
+that synthesis keeps. The AHB-Lite slave's address-phase register is cleared
+by the `hresetn` pin rather than the synchronized reset, so that an access
+sampled on the first two `hclk` edges after the release is held with wait
+states and carried out instead of ending OKAY without effect, and
+`ahb_hreadyout` is high during the reset (commit cfce606, from the failing
+first step of `test=fabric_reset`, which puts the slave behind an
+interconnect). It changes only the top's netlist. The
 first routed slice (`slice-route-1`) took 22,978 um2 of cells and macros
 (10,730 um2 of them macros), 50.04% of its 262.44 by 174.96 um core. The
 outline is now 265.68 by 177.12 um (3:2, the nearest one whose north edge
@@ -196,6 +206,17 @@ Open:
   survivor of earlier runs, the verify unit's result flag inverted, is now
   caught by a step of the hold test that stalls the fabric port
   (`tb/survivors.md`).
+- The metal-only respin is not delivered. Neither of its two changes (tag-line
+  fetches ahead of queued writebacks while fewer than 8 hold-buffer lines are
+  free, and a sticky write-one-to-clear `STATUS` bit for a tag line returned
+  flagged uncorrectable) has an RTL patch, an ECO script on the routed base,
+  a sign-off configuration or a GDS, and no count of the spares it would use
+  exists. What exists is the base's spares (3.14% of the slice's cell area in
+  232 groups, 3.04% of the top's in 144), the reserved `STATUS` bit and
+  `scripts/check_eco_nets.tcl`, which checks that the nets that the two
+  changes would reuse exist in the routed databases. Whether the spares can
+  carry the two changes has not been shown. The row `respin` of
+  `signoff/pending` says the same.
 - The slice is 2.3 times its planned size (specification, Size).
 
 ## Using the repository

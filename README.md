@@ -229,7 +229,12 @@ It runs the locked-limits comparison, the model self-tests, the unit tests,
 the two proofs of `make formal`,
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 slice flow through legal placement with its checks (utilization is judged on
-the legal placement) and `signoff run --early` at both levels.
+the legal placement, and the timer's logs fail on a constraint that matches
+nothing or on any unconstrained endpoint, one or many), `signoff run --early`
+at both levels, and the top's input timing check (`scripts/check_port_timing.sh`:
+every input but the clocks and `test_mode` timed in some mode, `scan_en` with
+an arrival once a repair stage frees it, and the slices' `scan_en` pins timed
+in shift), which must also fail on `tests/cases/port_timing`.
 
 | Target | What it does |
 |---|---|

@@ -876,3 +876,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 1 (last iteration, not saved)
      - 
+   * - ``top-eco-route-3``
+     - top
+     - port registers' clock nets moved up their own branch, then slew and hold repair on the extracted ``top-route-6`` (``top-eco-route-3.rst``): stopped in its detailed route when the session ended, databases lost
+     - -89.0 (before the route, estimate)
+     - -27,660 (estimate)
+     - +4.3 at FF (estimate)
+     - 
+     - 25,044 after the 0th iteration
+     - 

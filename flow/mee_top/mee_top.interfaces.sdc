@@ -83,6 +83,16 @@ set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[18]}]
 set_input_delay {*}$clk_edge -max 1000 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 
+# Slice scan enables, 2 ns
+# The slices' views carry no arc on scan_en, so its budget at their pins is held from this side. The input delay counts
+# from the register nearest the mean clock arrival, so the bound adds that arrival, the latest of the flow's two
+# corners where both are loaded. In func the pin is held at 0 and the bound matters only where a repair stage frees it.
+if {[catch {mean_clock_arrival clk} scan_enable_reference]} {
+  set scan_enable_reference [expr {max([mean_clock_arrival clk ss], [mean_clock_arrival clk ff])}]
+}
+set_max_delay -ignore_clock_latency [expr {2000 + $scan_enable_reference}] -from [get_ports scan_en] \
+  -to [get_pins {u_slice*/scan_en}]
+
 # Core reset pin
 # rst_n is asynchronous and enters a two-flop synchronizer on clk. It is bounded to half a period, and hold does not
 # apply to an asynchronous edge.

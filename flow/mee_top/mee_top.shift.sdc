@@ -20,7 +20,3 @@ set_case_analysis 1 [get_ports test_mode]
 # Ports, derates and crossings
 set scan_share 0.5
 source flow/mee_top/mee_top.interfaces.sdc
-
-# Slice scan enables, 2 ns
-# The slices' views carry no arc on scan_en, so its budget at their pins is held from this side.
-set_max_delay 2000 -from [get_ports scan_en] -to [get_pins {u_slice*/scan_en}]

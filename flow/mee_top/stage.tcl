@@ -60,10 +60,19 @@ proc load_stage {name {tree_built 0}} {
 
 # Free the scan enable
 # Shift paths are then timed at the functional period, so hold repair covers the chains too. Their setup is far
-# from binding. The pin keeps the input delay that the constraints give it in both modes, so its own tree is timed
-# and repaired as sign-off times it in shift.
+# from binding. The pin keeps the input delay that the constraints give it in both modes, so its hold is repaired
+# as sign-off times it in shift.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+
+  # Leave the scan flops' enable setup to shift
+  # The 1 ns budget is shift's, where sign-off times the SE pins at 10 ns. At the functional period the pin is held at
+  # 0, and its budget with the enable tree is over a cycle, so setup repair would chase paths that never switch. Hold
+  # keeps its check, and the slices' scan_en pins keep their 2 ns bound.
+  set enables [get_pins -quiet -hierarchical */SE]
+  if {[llength $enables]} {
+    set_false_path -setup -from [get_ports scan_en] -to $enables
+  }
 }
 
 # Worst slack and total negative slack at each corner

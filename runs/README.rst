@@ -885,3 +885,66 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 25,044 after the 0th iteration
      - 
+   * - ``slice-route-6``
+     - slice
+     - the slice rebuilt from synthesis to detailed route from the committed files, 8 threads (``slice-final-7.rst``)
+     - +123.3 (the route stage's own summary)
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - ``slice-eco-7``
+     - slice
+     - buffering stage with a full detailed route, then 529 threshold-voltage swaps (``slice-final-7.rst``)
+     - +5.7
+     - 0
+     - +4.5
+     - 
+     - 0
+     - 
+   * - ``slice-final-7``
+     - slice
+     - fill, final database, extraction, GDS and views of ``slice-eco-7`` (``slice-final-7.rst``)
+     - +5.7
+     - 0
+     - +4.5
+     - 
+     - 
+     - 
+   * - ``top-place-14``
+     - top
+     - placement and scan on the RTL of cfce606 and ``slice-final-7``'s clock tree views (``top-grt-7.rst``)
+     - -41.0
+     - -8,142.6
+     - 0.0 at FF
+     - 
+     - 
+     - 7,653.7 (standard cells, global placement)
+   * - ``top-cts-7``
+     - top
+     - clock tree and repair, with the scan enable's 1 ns budget (``top-grt-7.rst``); a first run read -1,959.0 ps with the enable's setup repaired at the functional period
+     - -113.5
+     - -1,525.4
+     - met at FF
+     - 
+     - 
+     - 
+   * - ``top-grt-7``
+     - top
+     - global route, clock balance, slew and hold repair and swaps on the routes (``top-grt-7.rst``)
+     - -101.7 (estimate)
+     - -1,474.0 (estimate)
+     - -29.8 at FF (estimate)
+     - 0 on every layer
+     - 
+     - 
+   * - ``signoff-slice-11``
+     - slice
+     - full sign-off of ``slice-final-7`` (``slice-final-7.rst``): SIGNOFF FAIL, 27 groups pass, routing and drc fail on one M4 spacing to VDD
+     - +5.7
+     - 0
+     - +4.5
+     - 
+     - 1 marker (M4.S.1)
+     - 48.74%

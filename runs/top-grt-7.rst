@@ -1,0 +1,120 @@
+top-place-14, top-cts-7 and top-grt-7: the top with the hresetn mend and the scan enable's budget
+==================================================================================================
+
+The top from synthesis to global routing on the RTL of commit cfce606 (the
+AHB-Lite slave takes an address phase from the first ``hclk`` edge after
+``hresetn`` is released) and the constraints of commits f96f6d5 and 177e10b
+(``scan_en`` timed with a 1 ns budget, the slices' ``scan_en`` pins bounded
+at 2 ns from the mean clock arrival, ``hresetn`` timed as a bus input). The
+slice views are those of the slice's clock tree stage (``early-views``) of
+``slice-final-7``'s build, the same netlist as ``slice-final-6``.
+
+.. code-block:: sh
+
+   make -C flow/mee_slice THREADS=8 cts early-views
+   make -f flow/mee_top/Makefile THREADS=4 cts
+   make -f flow/mee_top/Makefile THREADS=5 -o <synthesis to 5_scan.odb> grt    # after the fix below
+   make -f flow/mee_top/Makefile THREADS=5 -o <synthesis to 6_cts.odb> grt     # after the second fix
+
+The stages before the tree were not run again after the two fixes, since
+neither changes what they do: placement and scan stitching hold ``scan_en``
+at 0 for setup repair and free it for slew repair alone.
+
+First tree stage: the enable's setup at the functional period
+-------------------------------------------------------------
+
+With ``scan_en`` freed at 892 ps in the repair stages and its new 1 ns
+input delay, every SE path failed setup, and setup repair chased them:
+
+.. code-block:: text
+
+   after the tree ss: setup WNS -3427.8 ps, TNS -12924845.6 ps, hold WNS -64.8 ps
+   after repair ss: setup WNS -1959.0 ps, TNS -8121870.5 ps, hold WNS -75.4 ps
+
+   1000.00 ... input external delay, then 40 buffers of the enable tree
+   3288.6   data arrival time at g_spine[1]...entry_data[0][379]$_DFFE_PP_/SE
+   -1850.4  slack (VIOLATED)
+
+``free_scan_enable`` now sets a setup false path from ``scan_en`` to the
+SE pins in the repair sessions. Sign-off holds the pin at 0 in ``func``
+and times those paths in ``shift`` at 10 ns, so hold repair keeps the same
+input delay and setup is left to shift. The stage was then run again.
+
+Second tree stage: the slices' bound
+------------------------------------
+
+The tree stage read -113.5 ps on the slices' ``scan_en`` pins:
+
+.. code-block:: text
+
+   709.4  709.4   clock network delay (propagated)
+   1000.0 1709.4 v input external delay
+          2113.5   data arrival time at u_slice3/scan_en
+   2000.0 2000.0   max_delay
+          -113.5   slack (VIOLATED)
+
+The input delay counts from the register nearest the mean clock arrival,
+whose 709 ps are part of the arrival, and the bare 2 ns bound left the
+top's enable tree about 1.3 ns instead of 1 ns. The bound now adds the
+mean arrival when the constraints are read (``mean_clock_arrival``, the
+later of the two corners in the flow's sessions) and moves to the
+interfaces constraints, so that the repair stages see it. OpenSTA warns
+that the slice pins are no valid endpoints (STA-1551) each time the
+constraints are read, yet times the bound, as the reports below show.
+Global routing ran on the second tree stage's database.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - setup WNS / TNS at SS
+     - hold WNS at FF
+     - time
+   * - ``top-place-14`` (scan stitched)
+     - -41.0 ps / -8.14 ns
+     - 0.0 ps
+     - 6 min, 1 min
+   * - ``top-cts-7`` after the repair
+     - -113.5 ps / -1.53 ns (the slices' scan enables, bound of the first form)
+     - met
+     - 15 min
+   * - ``top-grt-7`` after the swaps
+     - -101.7 ps / -1.47 ns (``cph_line_valid[1]`` into slice 1)
+     - -29.8 ps (slice 0 into the spine's landing)
+     - 30 min
+
+Global routing left no overflow on any layer (16.34% of the resources,
+941,476 um of wire). The stage found 198 slew violations, added 1,337 hold
+buffers and 452 leaf delay buffers, and made 3,638 threshold-voltage swaps,
+which took FF hold from -9.9 to -29.8 ps. ``top-grt-6`` read -173.2 ps and
+-7.4 ps.
+
+The scan enable in ``shift``, read on the global routes of ``7_grt.odb``
+(``load_stage`` with ``mee_top.shift.sdc`` and the estimates of the global
+routes; the run-time slice views were already the final ones of
+``slice-final-7``):
+
+.. code-block:: text
+
+   slice pins ss      u_slice3/scan_en   required 2499.40  arrival 2302.56  slack 196.84 (MET)
+                      u_slice0/scan_en   required 2499.40  arrival 2283.37  slack 216.02 (MET)
+   SE setup ss        spare_96_10_flop_clk/SE             slack 5233.58 (MET)
+   SE hold ss         u_command_link.acknowledge.../SE    slack   67.65 (MET)
+   SE hold ff         u_command_link.core_wdata[19].../SE slack    6.96 (MET)
+
+The enable reaches its farthest SE pins about 3.6 ns after the port at SS,
+through a chain of repair buffers, which shift's 10 ns holds easily.
+
+Not done
+--------
+
+The top was not routed, repaired, extracted or signed off in this run;
+its detailed route (``top-route-7``) started on the final slice views and
+is recorded in the run table. No sign-off figure exists yet for the scan
+enable's paths, and the hold miss at FF is left to the repair stage on
+the extracted routes.
+
+.. image:: images/top-grt-7.png

@@ -66,7 +66,7 @@ estimates.
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-10`, `signoff-top-3` |
 | Power | | slice 81.01 mW at TT in the workload; top 358.1 mW with each slice at 80.99 mW | `signoff-slice-10`, `signoff-top-3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 with two new bench steps (17 of 20 in `signoff-slice-10`), the survivor harmless at the ports (`tb/survivors.md`); top 29 of 30 and 20 of 20 with the hold test's stalled-port step (29 and 19 before it), the survivor proved equivalent by the multiplier step proof (`tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 250af3c (top) and 4c66ab1 (slice) |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20 with two new bench steps (17 of 20 in `signoff-slice-10`), the survivor harmless at the ports (`tb/survivors.md`); top 30 of 30 and 20 of 20 in the draw on the RTL of cfce606 (29 of 30 and 20 of 20 in the draw before it, its survivor proved unreachable by the multiplier step proof, `tb/survivors.md`) | `signoff-slice-10`, `signoff run --only mutants` on the bench of 4c66ab1 (slice), CI's `top_function` on 2302f15 (top) |
 | Metal-only respin | signed off, equivalent to the patched RTL, XOR-clean below V1, both GDS, ECO scripts, spares used and left per slice | not delivered: no RTL patch, ECO script, sign-off configuration or GDS; the base's spares are placed and routed (row Spares), one `STATUS` bit is reserved for it, and `scripts/check_eco_nets.tcl` checks that the nets the two changes would reuse exist in the routed databases | `signoff/pending` |
 | Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS (`signoff-slice-10`); top read by sign-off as 7.32% VDD and 11.83% VSS on `top-final-1` and 4.19% and 5.92% on `top-final-2` (`signoff run --only ir` and `signoff-top-3`), and 4.19% and 5.92% again on `top-final-3` (`signoff-top-5`), with each slice loaded at one point per supply stripe (a tool limitation); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.419% VDD and 0.347% VSS on `top-final-4` with the M7 straps at 4.32 um (1.358% and 1.082% on `top-final-1` at 8.64 um) | `signoff-slice-6`, `signoff-top-5`, `top_ir` on `top-final-4` |
 
@@ -198,7 +198,8 @@ Open:
   proof shows that the tag engine never sends them. Survivors 93 and 95 of the same draw, the pending writes'
   youngest-entry compare and the verify unit's held-line pick, are now
   caught by steps of the directed and hold tests (`tb/survivors.md`).
-  At the top one survives: bit 2 of the tweak multiplier's step counter
+  At the top the draw on the RTL of cfce606 leaves no survivor (30 of 30,
+  20 of 20). The draw before it left one: bit 2 of the tweak multiplier's step counter
   stuck at 0, which no stimulus reaches at a 32-bit digit. The sign-off's
   own equivalence proof of it runs out of time, so the project's proof
   (`make formal`, `tests/formal/`) stands in: it proves the bit stays 0 at

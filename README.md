@@ -30,10 +30,15 @@ without the LEFs that it was handed, and drew only the die frame).
 The slice is signed off: `signoff-slice-10` reads SIGNOFF PASS on
 `slice-final-6` (`runs/signoff-slice-10.rst`), the routed slice after a
 buffering stage for its last slew misses, a full detailed route and
-threshold-voltage swaps (`runs/slice-eco-6.rst`). The top is not. Every
-top layout figure below is of the top before the AHB-Lite slave's `hresetn`
-mend (commit cfce606) and the top's `scan_en` and `hresetn` budgets (commit
-f96f6d5): the top has not been routed or signed off with them. Its
+threshold-voltage swaps (`runs/slice-eco-6.rst`). The same netlist built
+again whole from the committed files (`slice-final-7`, `runs/slice-final-7.rst`)
+passes 27 groups of `signoff-slice-11` but fails routing and DRC on one M4
+spacing short to VDD, listed in `signoff/pending`. The top is not signed off.
+Every top layout figure below, unless it names `top-grt-7`, is of the top
+before the AHB-Lite slave's `hresetn` mend (commit cfce606) and the top's
+`scan_en` and `hresetn` budgets (commits f96f6d5 and 177e10b). With them the
+top has been built to global routing (`top-grt-7`, `runs/top-grt-7.rst`),
+not yet routed in detail, repaired or signed off. Its
 last full sign-off, `signoff-top-7` on `top-final-4`
 (`runs/signoff-top-7.rst`), reads SIGNOFF OPEN: 25 groups pass (DRC, LVS,
 routing, gatesim, crossings and levels among them) and every miss is listed
@@ -76,7 +81,7 @@ the commits named in each record (the routed slice `slice-final-6`: global
 routing ab5ae72, buffering, swap and final stages 7e58a4c, sign-off
 `signoff-slice-10` run at 7e58a4c; the routed top `top-final-2`: 3a48ecc, on
 `slice-final-4`'s views, sign-off `signoff-top-3` run at 1a10bf0; the
-rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` at that commit, `signoff-top-5` at a579b12; the repaired top `top-final-4`: its repair stage 854bf07, its views c093517, sign-off `signoff-top-6`, flat timing and the own checks on it at c093517 with `top_ir` reading SLVT from the commit after it, the full sign-off `signoff-top-7` at 627b685; the top's mutants figure with the hold test's new step on the bench of 250af3c).
+rebuilt top `top-final-3`: 510d5f2 and d820c81 (ECO stage), placement to global routing on `slice-final-5`'s views, the later stages on `slice-final-6`'s; `signoff-top-4` at that commit, `signoff-top-5` at a579b12; the repaired top `top-final-4`: its repair stage 854bf07, its views c093517, sign-off `signoff-top-6`, flat timing and the own checks on it at c093517 with `top_ir` reading SLVT from the commit after it, the full sign-off `signoff-top-7` at 627b685; the rebuilt slice `slice-final-7` from the files of 335dc41, which its flow shares with 177e10b, and `signoff-slice-11` at 177e10b; `top-grt-7` on the RTL of cfce606, its placement with the constraints of f96f6d5, its tree and global routing with those of 177e10b; the top's mutants figure from CI's function run at 2302f15).
 The runs are recorded in `runs/`.
 
 ## RTL freeze
@@ -120,20 +125,31 @@ Open:
 
 - The top is not signed off, and `make signoff` has not yet run end to end
   from a clean checkout. Its critical path, from the measured stages, is
-  about twelve hours: the slice from synthesis to its views about 3 h 50 min of
-  stage time (6 threads to the tree, 12 for global and detailed routing,
-  `slice-route-3.rst` and `slice-route-4.rst`, then the buffering stage's
-  second full detailed route, 73 min on 11 threads, and 5 minutes of swaps,
-  `slice-eco-6.rst`), the top from its floorplan to GDS on those views about
-  3 hours (`top-route-5.rst`, `top-route-6.rst`: tree 32 min and global
-  route 66 min on 4 threads, detailed route 1 h 33 min on 14), now with a
-  repair stage that routes the top again whole (2 h 48 min on 7 threads
-  beside a sign-off run, `top-eco-route-1.rst`), and the top's sign-off
-  3 h 46 min on 8 cores (`signoff-top-2`; 4 h 11 min for `signoff-top-5`
-  on a loaded machine); the slice's
-  sign-off (64 min on 6 cores, `signoff-slice-10`) runs beside the top. That
+  about ten hours: the slice from synthesis to its views about 2 h 45 min on
+  8 threads (`slice-final-7.rst`, two full detailed routes of about 50 min
+  each), the top from synthesis to global routing about 55 min on 4 and 5
+  threads (`top-grt-7.rst`), its detailed route (1 h 33 min on 14 threads,
+  `top-route-6.rst`), a repair stage that routes the top again whole (2 h 48
+  min on 7 threads beside a sign-off run, `top-eco-route-1.rst`), and the
+  top's sign-off, 3 h 46 min on 8 cores (`signoff-top-2`); the slice's
+  sign-off (38 min on 6 cores, `signoff-slice-11`) runs beside the top. That
   is more than a working session, so it has to become shorter (the top's
   sign-off DRC and the routes are most of it) before it can run whole.
+- The top with the AHB-Lite slave's `hresetn` mend and the `scan_en` and
+  `hresetn` budgets has reached global routing (`top-grt-7`): setup
+  -101.7 ps at SS (`cph_line_valid[1]` into slice 1) and hold -29.8 ps at
+  FF (slice 0 into the spine) on the routes' estimates, no overflow. In
+  shift the slices' `scan_en` pins meet their 2 ns bound by 196.8 ps at SS
+  and the scan flops' enable hold is +7.0 ps at FF there, on estimates. No
+  sign-off figure of these paths exists yet, and the fabric-reset mend has
+  no gate-level or layout sign-off at the top. Its earlier stages ran on the
+  slice's clock-tree views.
+- The rebuilt slice `slice-final-7` fails sign-off's routing and DRC checks
+  on one M4 wire of `u_tag_engine/net10224` 24 nm or less from a VDD shape
+  (`signoff-slice-11`), which the router's own check passed. Every other
+  group passes with `signoff-slice-10`'s figures. A stage that reroutes
+  the nets that sign-off marks is not written; an incremental reroute of a
+  few nets failed twice on this slice before (`slice-eco-5.rst`).
 - Slice (`signoff-slice-10`, `runs/signoff-slice-10.rst`, on
   `slice-final-6`): signed off. The margins are thin: setup +5.7 ps at SS,
   hold +5.0 ps at FF (flat timing on the earlier pair read hold inside a

@@ -93,8 +93,11 @@ Fabric reset alone
    first rising edge with ``hresetn`` high, an address phase is sampled from
    that edge on. The registers leave reset after the second edge, so an
    access sampled on the first edge takes one wait state and one sampled on
-   the second takes none, and both are carried out. A core command that was
-   in progress is carried out at most once and is not acknowledged.
+   the second takes none, and both are carried out. The address-phase
+   register takes the pin directly, so an assertion that is not aligned to
+   an ``hclk`` edge can leave the access then in progress taken or not. A
+   core command that was in progress is carried out at most once and is not
+   acknowledged.
    ``STATUS.CORE_READY`` is not reset by ``hresetn`` and shows the core side's
    real state. The core side keeps running and loses no request. A status
    snapshot in flight is discarded, so sticky events that it carried are lost.

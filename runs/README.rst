@@ -948,3 +948,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 1 marker (M4.S.1)
      - 48.74%
+   * - ``top-route-7``
+     - top
+     - detailed route of ``top-grt-7`` on ``slice-final-7``'s views, 4,344 s on 8 threads (``top-grt-7.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 

@@ -1,4 +1,4 @@
-top-place-14, top-cts-7 and top-grt-7: the top with the hresetn mend and the scan enable's budget
+top-place-14 to top-route-7: the top with the hresetn mend and the scan enable's budget
 ==================================================================================================
 
 The top from synthesis to global routing on the RTL of commit cfce606 (the
@@ -108,13 +108,29 @@ routes; the run-time slice views were already the final ones of
 The enable reaches its farthest SE pins about 3.6 ns after the port at SS,
 through a chain of repair buffers, which shift's 10 ns holds easily.
 
+.. image:: images/top-grt-7.png
+
+top-route-7: detailed route
+---------------------------
+
+``make -f flow/mee_top/Makefile THREADS=8 -o <synthesis to 7_grt.odb> route``
+on the final slice views of ``slice-final-7`` (copied to the run-time views
+before the stage), 4,344 s on 8 threads, peak 16.2 GB:
+
+.. code-block:: text
+
+   violations after each iteration: 22679 4211 2945 167 7 1 1 0
+   route: 0 violations left
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 837042 um.
+
 Not done
 --------
 
-The top was not routed, repaired, extracted or signed off in this run;
-its detailed route (``top-route-7``) started on the final slice views and
-is recorded in the run table. No sign-off figure exists yet for the scan
-enable's paths, and the hold miss at FF is left to the repair stage on
-the extracted routes.
+The routed top was not extracted, repaired, swapped or signed off in this
+run, so no sign-off figure exists yet for the scan enable's paths, and the
+hold miss at FF of the global routes is left to the repair stage on the
+extracted routes. The picture below is of the routed database's cells
+(``placement_image.py`` on its DEF), not of its wires.
 
-.. image:: images/top-grt-7.png
+.. image:: images/top-route-7.png

@@ -37,8 +37,8 @@ spacing short to VDD, listed in `signoff/pending`. The top is not signed off.
 Every top layout figure below, unless it names `top-grt-7`, is of the top
 before the AHB-Lite slave's `hresetn` mend (commit cfce606) and the top's
 `scan_en` and `hresetn` budgets (commits f96f6d5 and 177e10b). With them the
-top has been built to global routing (`top-grt-7`, `runs/top-grt-7.rst`),
-not yet routed in detail, repaired or signed off. Its
+top has been built to its detailed route (`top-route-7`, 0 markers,
+`runs/top-grt-7.rst`), not yet repaired on its extraction or signed off. Its
 last full sign-off, `signoff-top-7` on `top-final-4`
 (`runs/signoff-top-7.rst`), reads SIGNOFF OPEN: 25 groups pass (DRC, LVS,
 routing, gatesim, crossings and levels among them) and every miss is listed
@@ -128,15 +128,16 @@ Open:
   about ten hours: the slice from synthesis to its views about 2 h 45 min on
   8 threads (`slice-final-7.rst`, two full detailed routes of about 50 min
   each), the top from synthesis to global routing about 55 min on 4 and 5
-  threads (`top-grt-7.rst`), its detailed route (1 h 33 min on 14 threads,
-  `top-route-6.rst`), a repair stage that routes the top again whole (2 h 48
+  threads and its detailed route 72 min on 8 (`top-grt-7.rst`), a repair stage that routes the top again whole (2 h 48
   min on 7 threads beside a sign-off run, `top-eco-route-1.rst`), and the
   top's sign-off, 3 h 46 min on 8 cores (`signoff-top-2`); the slice's
   sign-off (38 min on 6 cores, `signoff-slice-11`) runs beside the top. That
   is more than a working session, so it has to become shorter (the top's
   sign-off DRC and the routes are most of it) before it can run whole.
 - The top with the AHB-Lite slave's `hresetn` mend and the `scan_en` and
-  `hresetn` budgets has reached global routing (`top-grt-7`): setup
+  `hresetn` budgets is routed in detail with 0 markers (`top-route-7`, 72
+  min on 8 threads) but not yet extracted, repaired or signed off. At global
+  routing (`top-grt-7`) it read setup
   -101.7 ps at SS (`cph_line_valid[1]` into slice 1) and hold -29.8 ps at
   FF (slice 0 into the spine) on the routes' estimates, no overflow. In
   shift the slices' `scan_en` pins meet their 2 ns bound by 196.8 ps at SS

@@ -957,3 +957,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 
+   * - ``top-eco-route-4``
+     - top
+     - repair stage on the extracted ``top-route-7`` up to its detailed route, which was not run (``top-grt-7.rst``): port registers within 30.5 ps, 0 slew pins
+     - -70.1 (estimate)
+     - -6,647.9 (estimate)
+     - +10.0 at FF (estimate)
+     - 
+     - 
+     - 

@@ -124,13 +124,46 @@ before the stage), 4,344 s on 8 threads, peak 16.2 GB:
    [INFO ANT-0002] Found 0 net violations.
    Total wire length = 837042 um.
 
+.. image:: images/top-route-7.png
+
+top-eco-route-4: the repair stage up to its route
+-------------------------------------------------
+
+``ECO_ROUTE_STOP=before_route make -f flow/mee_top/Makefile THREADS=12 -o
+<synthesis to 8_route.odb> eco-route`` extracted ``top-route-7`` (64 s) and
+ran the repair stage up to its detailed route (380 s), which was not run:
+
+.. list-table:: On the extraction of ``top-route-7`` and the repair's estimates
+   :header-rows: 1
+
+   * - 
+     - before the repair
+     - after the repair, before the route
+   * - setup WNS / TNS at SS
+     - -70.1 ps / -7.70 ns
+     - -70.1 ps / -6.65 ns
+   * - hold WNS at FF
+     - -34.2 ps
+     - +10.0 ps
+   * - pins over the slew limit
+     - 57
+     - 0
+   * - port registers over 44.6 ps
+     - 0 (worst 43.1 ps)
+     - 0 (worst 30.5 ps)
+
+The port registers' clock nets took 4 moves up their branch and 1 delay,
+and 19 idle clock buffers were removed. The repair added buffers for 130
+slew violations and 447 hold buffers, and changed 1,180 nets. On the same
+extraction, in ``shift``, the slices' ``scan_en`` pins meet their bound by
+231.6 ps at SS and the scan flops' enable hold is +2.8 ps at FF before
+the repair (the repair's hold step sees those paths, since it frees the
+pin).
+
 Not done
 --------
 
-The routed top was not extracted, repaired, swapped or signed off in this
-run, so no sign-off figure exists yet for the scan enable's paths, and the
-hold miss at FF of the global routes is left to the repair stage on the
-extracted routes. The picture below is of the routed database's cells
+The repair stage's detailed route, the swaps, the final database and the
+sign-off were not run, so no sign-off figure exists yet for the top or for
+the scan enable's paths. The picture of ``top-route-7`` above is of the routed database's cells
 (``placement_image.py`` on its DEF), not of its wires.
-
-.. image:: images/top-route-7.png

@@ -136,8 +136,11 @@ Open:
   sign-off DRC and the routes are most of it) before it can run whole.
 - The top with the AHB-Lite slave's `hresetn` mend and the `scan_en` and
   `hresetn` budgets is routed in detail with 0 markers (`top-route-7`, 72
-  min on 8 threads) but not yet extracted, repaired or signed off. At global
-  routing (`top-grt-7`) it read setup
+  min on 8 threads). On its extraction the repair stage, run up to its
+  route (`top-eco-route-4`), left setup -70.1 ps at SS, hold +10.0 ps at FF,
+  no slew pin and the port registers within 30.5 ps of the mean (44.6 ps
+  allowed), all on estimates; its route, the swaps and the sign-off were not
+  run. At global routing (`top-grt-7`) it read setup
   -101.7 ps at SS (`cph_line_valid[1]` into slice 1) and hold -29.8 ps at
   FF (slice 0 into the spine) on the routes' estimates, no overflow. In
   shift the slices' `scan_en` pins meet their 2 ns bound by 196.8 ps at SS

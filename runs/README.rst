@@ -966,3 +966,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 
      - 
+   * - ``slice-final-8``
+     - slice
+     - ``slice-final-7``'s final stage again with the VDD via stack beside ``u_tag_engine/net10224`` dropped; views byte-identical (``slice-final-8.rst``)
+     - +5.7
+     - 0
+     - +4.5
+     - 
+     - 
+     - 12,065.2
+   * - ``signoff-slice-12``
+     - slice
+     - full sign-off of ``slice-final-8`` (``slice-final-8.rst``): SIGNOFF PASS, 28 groups
+     - +5.7
+     - 0
+     - +4.5
+     - 
+     - 0
+     - 48.74%

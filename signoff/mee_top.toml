@@ -151,6 +151,15 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and enters a two-flop reset synchronizer on clk"
 
+# In shift mode scan_en is free, and on a capture cycle (scan_en low) the synchronizer's first stage takes the pin as in
+# the functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["shift"]
+reason = "with scan_en low, the core reset pin enters the same two-flop reset synchronizer on clk as in the functional mode"
+
 # Return spine held-turn counter
 [[coverage.exclude]]
 module = "mee_return_spine"

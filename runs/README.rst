@@ -984,3 +984,39 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 48.74%
+   * - ``top-eco-route-5``
+     - top
+     - repair stage on the extracted ``top-route-7``, then the top routed again whole, 4,491 s on 8 threads (``top-final-5.rst``)
+     - -70.1 (estimate)
+     - -6,647.9 (estimate)
+     - +10.0 at FF (estimate)
+     - 
+     - 0 markers
+     - 7,561.5
+   * - ``top-eco-5``
+     - top
+     - 1,539 threshold-voltage swaps on the extracted ``top-eco-route-5``, 313 s (``top-final-5.rst``)
+     - -66.0
+     - -865.3
+     - +5.3 at FF, +4.9 at SS
+     - 
+     - 
+     - 7,561.5
+   * - ``top-final-5``
+     - top
+     - final stage and GDS of ``top-eco-5`` (``top-final-5.rst``); flat timing with ``slice-final-8``: -55.7 ps setup at SS, -19.7 ps hold at FF
+     - -66.0
+     - -865.3
+     - +5.3 at FF
+     - 
+     - 
+     - 7,561.5
+   * - ``signoff-top-8``
+     - top
+     - full sign-off of ``top-final-5`` (``top-final-5.rst``): SIGNOFF FAIL, 24 groups pass, crossings fails (``rst_n`` in shift, listed since), slack, electrical, clocks and IR drop open
+     - -66.1
+     - -866.5
+     - +4.1 at TT
+     - 
+     - drc passes
+     - 7,568.4 (sign-off's)

@@ -63,6 +63,7 @@ eco_route_INPUTS := $(TOP)/eco_route.tcl $(TOP)/port_skew.tcl $(TOP)/eco_extract
                     $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
 eco_INPUTS := $(TOP)/eco.tcl $(TOP)/eco_extract.tcl $(ROOT)/flow/common/vt_swap.tcl $(TOP)/mee_top.shift.sdc \
               $(PLATFORM_DIR)/rcx_patterns.rules $(STAGE_INPUTS)
+eco_fix_INPUTS := $(TOP)/eco_fix.tcl $(TOP)/port_skew.tcl $(ROOT)/flow/common/eco_edits.tcl $(STAGE_INPUTS)
 final_INPUTS := $(TOP)/final.tcl $(STAGE_INPUTS) $(PLATFORM_DIR)/rcx_patterns.rules
 gds_INPUTS := $(FLOW_HOME)/util/def2stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(wildcard $(call in_root,$(SLICE_GDS)))
 gds_SETTINGS := SLICE_GDS ALLOW_MISSING_SLICE_GDS
@@ -83,7 +84,7 @@ define stage
 endef
 
 .PHONY: all synth floorplan pdn spares place check check-case views scan cts grt route eco final gds image place-image \
-        timing eco-route
+        timing eco-route eco-fix
 all: gds
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -97,6 +98,7 @@ grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/8_route.odb
 eco-route: $(BUILD)/8_eco_route.odb
 eco: $(BUILD)/8_eco.odb
+eco-fix: $(BUILD)/8_eco_fix.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 image: $(BUILD)/mee_top_routed.png
@@ -174,8 +176,13 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco_route.odb $(VIEWS) $(call stamp,eco)
 	$(call stage,8_eco_extract,flow/mee_top/eco_extract.tcl)
 	$(call stage,8_eco,flow/mee_top/eco.tcl)
 
+# A port buffer for scan_en and faster clock buffers on the swapped top, with only the buffer's nets routed again
+$(BUILD)/8_eco_fix.odb: $(BUILD)/8_eco.odb $(VIEWS) $(call stamp,eco_fix)
+	$(call stage,8_eco_fix,flow/mee_top/eco_fix.tcl)
+	test -f $@
+
 # Final database, netlist, DEF and parasitics
-$(BUILD)/final.odb: $(BUILD)/8_eco.odb $(VIEWS) $(call stamp,final)
+$(BUILD)/final.odb: $(BUILD)/8_eco_fix.odb $(VIEWS) $(call stamp,final)
 	$(call stage,9_final,flow/mee_top/final.tcl)
 
 $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final_SS.spef $(BUILD)/final_FF.spef: $(BUILD)/final.odb

@@ -1,7 +1,7 @@
 # Top final database, netlist and parasitics
 
 source [file dirname [info script]]/stage.tcl
-load_stage 8_eco 1
+load_stage 8_eco_fix 1
 set out $::env(OUT_DIR)
 
 # Fill the rows

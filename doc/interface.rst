@@ -365,27 +365,27 @@ was accepted or of a later fill.
 
 A line whose expected tag is on hand when it arrives (a direct line) is
 returned ahead of lines that waited in the hold buffer for their tag (held
-lines), in the slice and in the port's arbiter. In the arbiter a direct line
-also passes a held line of its own slice that arrived there before it. Of two
-waiting direct lines, the one that has lost more cycles since its transfer
-leaves first, and the two slices take turns when they have lost the same. A
-held line leaves in a cycle in which no direct line of its port waits. It
-leaves earlier, when every waiting direct line can still leave in time, once
-it fills its slice's two-entry landing queue or has waited three cycles there.
-In the slice, a held line that is waiting gets the next turn after four direct
-lines in a row.
+lines), in the slice and in the port's arbiter. Each slice's lines land in
+the top in a landing queue of two entries for direct lines and one for a
+held line. A slice puts a held line on ``ret_`` only with a credit from the
+top, which it gives one at a time, while the held entry is empty; a slice
+leaves reset holding one credit. In the arbiter, of two waiting direct
+lines, the one that has lost more cycles since its transfer leaves first,
+and the two slices take turns when they have lost the same. A held line
+leaves only in a cycle in which no direct line of its port waits in the
+landing queues, and the two slices' held lines take turns. In the slice, a
+held line that is waiting, with a credit, gets the next turn after four
+direct lines in a row.
 
 A direct line leaves on ``fab_`` at most six ``clk`` cycles after its
 ``cph_line_`` transfer, counted to the cycle in which ``fab_valid`` rises,
 while ``fab_ready`` has stayed high since the port's ``fab_valid`` was last
 low and each slice receives at most one line every two cycles. It takes four
-cycles when no other line competes. When held lines of both slices of a port
-are released while both slices receive lines at full rate, the port is asked
-for more than one line a cycle, and a direct line can take more than six
-cycles (up to nine in the return path stress test). That is an open fault of
-this revision. A held line has no fixed bound. It can wait for as long as
-both slices of its port keep their direct lines late by receiving lines at
-full rate.
+cycles when no other line competes. A held line never takes a cycle that a
+direct line needs, so this holds while held lines of both slices of a port
+are released. A held line has no fixed bound: it waits for as long as both
+slices of its port keep a direct line in the port's landing queues in every
+cycle, as they do when both receive lines at full rate.
 
 Lines of different ids can leave in any order. The data returned is the
 ``cph_line_data`` of the read, unchanged.
@@ -683,6 +683,11 @@ are joined to them by wire. Its other ports face the top.
    * - ``ret_held``
      - out
      - The line waited in the hold buffer
+   * - ``ret_held_credit``
+     - in
+     - One-cycle pulse from the return spine: leave to put one more held line
+       on ``ret_``. The slice leaves reset holding one credit and keeps at
+       most one
    * - ``sts_flush_done``
      - out
      - One-cycle pulse when a flush has completed

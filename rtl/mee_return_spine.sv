@@ -12,6 +12,7 @@ module mee_return_spine #(
   input  logic [1:0]    ret_poison,
   input  logic [1:0]    ret_held,
   input  logic [1023:0] ret_data,
+  output logic [1:0]    ret_held_credit,
 
   output logic          fab_valid,
   input  logic          fab_ready,
@@ -22,25 +23,22 @@ module mee_return_spine #(
 
   // Landing queue entries
   logic [1:0]   entry_valid_s [2];
-  logic [1:0]   entry_held_s [2];
   logic [1:0][1:0] entry_urgency_s [2];
   logic         entry_older_s [2];
   logic [1:0][5:0] entry_id_s [2];
   logic [1:0]   entry_poison_s [2];
   logic [1:0][511:0] entry_data_s [2];
   logic [1:0]   entry_pop_s [2];
+  logic [1:0]   held_valid_s;
+  logic [5:0]   held_id_s [2];
+  logic [1:0]   held_poison_s;
+  logic [511:0] held_data_s [2];
+  logic [1:0]   held_pop_s;
 
   // Arbitration
   logic [1:0]   has_direct;
-  logic [1:0]   has_held;
-  logic [1:0]   full;
   logic         direct_entry [2];
   logic [1:0]   direct_urgency [2];
-  logic         held_entry [2];
-  logic         urgent;
-  logic [2:0]   direct_count;
-  logic [2:0]   late_count;
-  logic         held_safe;
   logic         direct_slice;
   logic         held_slice;
   logic         pick_held;
@@ -66,45 +64,43 @@ module mee_return_spine #(
   // the top's own registers
   for (genvar slice = 0; slice < 2; slice++) begin : g_landing
     mee_return_landing u_landing (
-      .clk           (clk),
-      .reset_n       (reset_n),
-      .ret_valid     (ret_valid[slice]),
-      .ret_ready     (ret_ready[slice]),
-      .ret_id        (ret_id[6*slice +: 6]),
-      .ret_poison    (ret_poison[slice]),
-      .ret_held      (ret_held[slice]),
-      .ret_data      (ret_data[512*slice +: 512]),
-      .entry_valid   (entry_valid_s[slice]),
-      .entry_held    (entry_held_s[slice]),
-      .entry_urgency (entry_urgency_s[slice]),
-      .entry_older   (entry_older_s[slice]),
-      .entry_id      (entry_id_s[slice]),
-      .entry_poison  (entry_poison_s[slice]),
-      .entry_data    (entry_data_s[slice]),
-      .entry_pop     (entry_pop_s[slice])
+      .clk             (clk),
+      .reset_n         (reset_n),
+      .ret_valid       (ret_valid[slice]),
+      .ret_ready       (ret_ready[slice]),
+      .ret_id          (ret_id[6*slice +: 6]),
+      .ret_poison      (ret_poison[slice]),
+      .ret_held        (ret_held[slice]),
+      .ret_data        (ret_data[512*slice +: 512]),
+      .ret_held_credit (ret_held_credit[slice]),
+      .entry_valid     (entry_valid_s[slice]),
+      .entry_urgency   (entry_urgency_s[slice]),
+      .entry_older     (entry_older_s[slice]),
+      .entry_id        (entry_id_s[slice]),
+      .entry_poison    (entry_poison_s[slice]),
+      .entry_data      (entry_data_s[slice]),
+      .entry_pop       (entry_pop_s[slice]),
+      .held_valid      (held_valid_s[slice]),
+      .held_id         (held_id_s[slice]),
+      .held_poison     (held_poison_s[slice]),
+      .held_data       (held_data_s[slice]),
+      .held_pop        (held_pop_s[slice])
     );
   end
 
-  // Pick each slice's most urgent direct line and its oldest held line
+  // Pick each slice's most urgent direct line
   always_comb begin
     for (int slice = 0; slice < 2; slice++) begin
-      logic [1:0] direct;
-      logic [1:0] held;
-      direct = entry_valid_s[slice] & ~entry_held_s[slice];
-      held = entry_valid_s[slice] & entry_held_s[slice];
-      has_direct[slice] = direct != 2'b00;
-      has_held[slice] = held != 2'b00;
-      full[slice] = entry_valid_s[slice] == 2'b11;
-      if (direct == 2'b11) begin
+      has_direct[slice] = entry_valid_s[slice] != 2'b00;
+      if (entry_valid_s[slice] == 2'b11) begin
         if (entry_urgency_s[slice][0] != entry_urgency_s[slice][1])
           direct_entry[slice] = entry_urgency_s[slice][1] > entry_urgency_s[slice][0];
         else
           direct_entry[slice] = entry_older_s[slice];
       end else begin
-        direct_entry[slice] = direct[1];
+        direct_entry[slice] = entry_valid_s[slice][1];
       end
       direct_urgency[slice] = entry_urgency_s[slice][direct_entry[slice]];
-      held_entry[slice] = held == 2'b11 ? entry_older_s[slice] : held[1];
     end
   end
 
@@ -118,54 +114,29 @@ module mee_return_spine #(
     end else begin
       direct_slice = has_direct[1];
     end
-    urgent = has_direct != 2'b00 && direct_urgency[direct_slice] >= 2'd2;
   end
 
-  // Count the direct lines by urgency
+  // A held line takes the port only in a cycle in which no direct line has
+  // landed. A direct line still on ret_ lands at the next edge and takes the
+  // next cycle, as it would have without the held line, so no direct line
+  // waits for a held one.
   always_comb begin
-    direct_count = '0;
-    late_count = '0;
-    for (int slice = 0; slice < 2; slice++) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (entry_valid_s[slice][entry] && !entry_held_s[slice][entry]) begin
-          direct_count = direct_count + 3'd1;
-          if (entry_urgency_s[slice][entry] != 2'd0)
-            late_count = late_count + 3'd1;
-        end
-      end
-    end
-    held_safe = !urgent && late_count <= 3'd1 && direct_count <= 3'd2;
-  end
-
-  // Give a held line the turn when no direct line waits, or when it fills its
-  // landing queue or has waited three cycles and every direct line can still
-  // leave in time
-  always_comb begin
-    logic [1:0] blocking;
-    for (int slice = 0; slice < 2; slice++) begin
-      blocking[slice] = has_held[slice]
-                      && (full[slice] || entry_urgency_s[slice][held_entry[slice]] == 2'd3);
-    end
-    if (blocking != 2'b00 && held_safe) begin
-      pick_held = 1'b1;
-      held_slice = blocking == 2'b11 ? held_turn : blocking[1];
-    end else begin
-      pick_held = has_direct == 2'b00 && has_held != 2'b00;
-      held_slice = has_held == 2'b11 ? held_turn : has_held[1];
-    end
+    pick_held = has_direct == 2'b00 && held_valid_s != 2'b00;
+    held_slice = held_valid_s == 2'b11 ? held_turn : held_valid_s[1];
     pick_slice = pick_held ? held_slice : direct_slice;
-    pick_entry = pick_held ? held_entry[pick_slice] : direct_entry[pick_slice];
+    pick_entry = direct_entry[pick_slice];
   end
 
   // Grant from the output queue's own state
   assign space = !entry_valid[write_pointer];
-  assign any_grant = space && (has_direct != 2'b00 || has_held != 2'b00);
+  assign any_grant = space && (has_direct != 2'b00 || held_valid_s != 2'b00);
 
   always_comb begin
     for (int slice = 0; slice < 2; slice++) begin
       entry_pop_s[slice] = '0;
-      if (any_grant && pick_slice == 1'(slice))
+      if (any_grant && !pick_held && pick_slice == 1'(slice))
         entry_pop_s[slice][pick_entry] = 1'b1;
+      held_pop_s[slice] = any_grant && pick_held && pick_slice == 1'(slice);
     end
   end
 
@@ -183,8 +154,10 @@ module mee_return_spine #(
   end
 
   // Select the granted line
-  assign grant_tag  = {1'(PORT), pick_slice, entry_id_s[pick_slice][pick_entry], entry_poison_s[pick_slice][pick_entry]};
-  assign grant_data = entry_data_s[pick_slice][pick_entry];
+  assign grant_tag  = pick_held
+                    ? {1'(PORT), pick_slice, held_id_s[pick_slice], held_poison_s[pick_slice]}
+                    : {1'(PORT), pick_slice, entry_id_s[pick_slice][pick_entry], entry_poison_s[pick_slice][pick_entry]};
+  assign grant_data = pick_held ? held_data_s[pick_slice] : entry_data_s[pick_slice][pick_entry];
 
   // Move the queue pointers
   assign pop = fab_valid && fab_ready;

@@ -36,6 +36,7 @@ module mee_slice #(
   output logic         ret_poison,
   output logic         ret_held,
   output logic [511:0] ret_data,
+  input  logic         ret_held_credit,
 
   output logic         tag_valid,
   input  logic         tag_ready,
@@ -293,6 +294,7 @@ module mee_slice #(
     .ret_poison     (ret_poison),
     .ret_held       (ret_held),
     .ret_data       (ret_data),
+    .ret_held_credit (ret_held_credit),
     .check_fail     (check_fail),
     .hold_count     (hold_count)
   );

@@ -304,6 +304,7 @@ module mee_top (
   logic [3:0]    ret_poison;
   logic [3:0]    ret_held;
   logic [2047:0] ret_data;
+  logic [3:0]    ret_held_credit;
   logic [15:0]   slice_scan_out;
 
   for (genvar p = 0; p < 2; p++) begin : g_spine
@@ -318,6 +319,7 @@ module mee_top (
       .ret_poison (ret_poison[2*p +: 2]),
       .ret_held   (ret_held[2*p +: 2]),
       .ret_data   (ret_data[1024*p +: 1024]),
+      .ret_held_credit (ret_held_credit[2*p +: 2]),
       .fab_valid  (fab_valid[p]),
       .fab_ready  (fab_ready[p]),
       .fab_id     (fab_id[8*p +: 8]),
@@ -363,6 +365,7 @@ module mee_top (
     .ret_poison     (ret_poison[0]),
     .ret_held       (ret_held[0]),
     .ret_data       (ret_data[511:0]),
+    .ret_held_credit (ret_held_credit[0]),
     .tag_valid      (tag_valid[0]),
     .tag_ready      (tag_ready[0]),
     .tag_write      (tag_write[0]),
@@ -425,6 +428,7 @@ module mee_top (
     .ret_poison     (ret_poison[1]),
     .ret_held       (ret_held[1]),
     .ret_data       (ret_data[1023:512]),
+    .ret_held_credit (ret_held_credit[1]),
     .tag_valid      (tag_valid[1]),
     .tag_ready      (tag_ready[1]),
     .tag_write      (tag_write[1]),
@@ -487,6 +491,7 @@ module mee_top (
     .ret_poison     (ret_poison[2]),
     .ret_held       (ret_held[2]),
     .ret_data       (ret_data[1535:1024]),
+    .ret_held_credit (ret_held_credit[2]),
     .tag_valid      (tag_valid[2]),
     .tag_ready      (tag_ready[2]),
     .tag_write      (tag_write[2]),
@@ -549,6 +554,7 @@ module mee_top (
     .ret_poison     (ret_poison[3]),
     .ret_held       (ret_held[3]),
     .ret_data       (ret_data[2047:1536]),
+    .ret_held_credit (ret_held_credit[3]),
     .tag_valid      (tag_valid[3]),
     .tag_ready      (tag_ready[3]),
     .tag_write      (tag_write[3]),

@@ -25,6 +25,7 @@ module mee_verify (
   output logic         ret_poison,
   output logic         ret_held,
   output logic [511:0] ret_data,
+  input  logic         ret_held_credit,
 
   output logic         check_fail,
   output logic [6:0]   hold_count
@@ -116,6 +117,8 @@ module mee_verify (
   logic         held_waiting;
   logic         held_turn;
   logic [2:0]   direct_streak_q;
+  logic         held_credit_q;
+  logic         held_sendable;
 
   // Output register control
   logic         ret_free;
@@ -156,11 +159,16 @@ module mee_verify (
   // Arbitrate the output register. The pick is made from registered state
   // alone, and ret_ready only gates the load at the end, because it arrives
   // late from the top and the load enable fans out to every data bit.
+  // A held line goes on ret_ only with a credit from the return spine, which
+  // gives one only when it has room to keep the line off the port until a
+  // cycle that no direct line needs. The slice leaves reset with one credit.
   assign ret_free = !ret_valid | ret_ready;
   assign held_waiting = |release_candidates;
-  assign held_turn = held_waiting & (direct_streak_q == 3'd4);
+  assign held_sendable = held_waiting & held_credit_q;
+  assign held_turn = held_sendable & (direct_streak_q == 3'd4);
   assign direct_pick = direct_ready & (commit_q | !held_turn);
-  assign held_pick = release_valid_q & !commit_q & !(line_valid_q & line_first_q & direct_capable & !held_turn)
+  assign held_pick = held_credit_q & release_valid_q & !commit_q
+                   & !(line_valid_q & line_first_q & direct_capable & !held_turn)
                    & (held_turn | !direct_ready);
   assign direct_load = ret_free & direct_pick;
   assign held_load = ret_free & held_pick;
@@ -345,13 +353,15 @@ module mee_verify (
     end
   end
 
-  // Track the release read and the direct streak
+  // Track the release read, the direct streak and the held-line credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid_q <= 1'b0;
       release_last_q <= 6'd63;
       direct_streak_q <= 3'd0;
+      held_credit_q <= 1'b1;
     end else begin
+      held_credit_q <= ret_held_credit | (held_credit_q & !held_load);
       release_valid_q <= release_read & !(held_load & (release_pick == release_id_q));
       if (held_load)
         release_last_q <= release_id_q;

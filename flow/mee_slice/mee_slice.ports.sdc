@@ -29,7 +29,7 @@ set_output_delay {*}$outside -max 420 $cipher_outputs
 set_output_delay {*}$outside -min 0   $cipher_outputs
 
 # North edge: top registers
-set north_inputs  [get_ports {cfg_* sreq_valid sreq_id[*] sreq_write sreq_keyid[*] sreq_addr[*] sreq_key_valid sreq_integrity key_valid key_keyid[*] key_data[*] ret_ready}]
+set north_inputs  [get_ports {cfg_* sreq_valid sreq_id[*] sreq_write sreq_keyid[*] sreq_addr[*] sreq_key_valid sreq_integrity key_valid key_keyid[*] key_data[*] ret_ready ret_held_credit}]
 set north_outputs [get_ports {sreq_ready key_ready ret_valid ret_id[*] ret_poison ret_held ret_data[*] sts_* spare_out[*]}]
 set_input_delay  {*}$outside -max 446 $north_inputs
 set_input_delay  {*}$outside -min 0   $north_inputs

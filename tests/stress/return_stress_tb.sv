@@ -27,6 +27,7 @@ module return_stress_tb;
   logic [1:0]    ret_poison;
   logic [1:0]    ret_held;
   logic [1023:0] ret_data;
+  logic [1:0]    ret_held_credit;
   logic [1:0]    check_fail;
   logic [6:0]    hold_count [2];
 
@@ -58,6 +59,7 @@ module return_stress_tb;
       .ret_poison     (ret_poison[s]),
       .ret_held       (ret_held[s]),
       .ret_data       (ret_data[512*s +: 512]),
+      .ret_held_credit (ret_held_credit[s]),
       .check_fail     (check_fail[s]),
       .hold_count     (hold_count[s])
     );
@@ -74,6 +76,7 @@ module return_stress_tb;
     .ret_poison (ret_poison),
     .ret_held   (ret_held),
     .ret_data   (ret_data),
+    .ret_held_credit (ret_held_credit),
     .fab_valid  (fab_valid),
     .fab_ready  (1'b1),
     .fab_id     (fab_id),

@@ -68,7 +68,8 @@
       "+test=flush",
       "+test=hold",
       "+test=workload",
-      "+test=held_pair"
+      "+test=held_pair",
+      "+test=held_burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,8 +29,8 @@ Findings on the plan
      - high
      - Expected-tag read and compare in one stage, arbiter in front of the top
        output register, sibling direct lines take turns, direct lines before
-       held ones. Five cycles for direct lines alone, more where held lines
-       of both slices meet full-rate traffic (S11).
+       held ones. Five cycles for direct lines alone, six with a held line's
+       turn in the slice (S11).
      - ``test=workload`` (both slices of each pair in phase at full rate, a
        tag miss during the stream); ``return_latency_cycles`` at most 6 in
        every run
@@ -188,10 +188,12 @@ Findings on the specification
      - Two subchannels keep their ``fab_`` port saturated with direct lines. A
        held line never gets a turn, and its requester hangs.
      - high
-     - After four direct lines in a row a waiting held line gets the next turn
-       in the slice. In the spine a held line goes ahead of direct lines once
-       it fills its landing queue or has waited three cycles, whenever every
-       waiting direct line can still leave in time.
+     - After four direct lines in a row a waiting held line with a credit
+       gets the next turn in the slice. In the spine a held line leaves in
+       the first cycle in which no direct line of its port has landed, and
+       the two slices' held lines take turns. A requester still waits for as
+       long as both slices of its port keep a direct line landed in every
+       cycle, which the interface states as having no fixed bound.
      - ``test=hold``; the top unit test (a held line behind a stream of
        direct lines)
    * - S5
@@ -247,15 +249,20 @@ Findings on the specification
        both slices receive lines at full rate. Each landing queue offered only
        its head, so a direct line behind its slice's held line waited with
        that line's priority and then behind the sibling's held line, and
-       reached ``fab_valid`` eight cycles after its transfer.
+       reached ``fab_valid`` eight cycles after its transfer. With an arbiter
+       over both entries that let a held line through when the waiting
+       direct lines looked early enough, the port was still asked for more
+       than one line a cycle, and two held lines could fill a landing queue
+       ahead of a direct line (seven cycles in the bench, nine in the stress
+       test).
      - medium
-     - The arbiter sees every landing entry, so a direct line passes a held
-       line of its slice. It grants direct lines by the cycles they have lost
-       and gives a held line only a cycle that leaves every waiting direct
-       line in time. Where held lines of both slices meet full-rate traffic,
-       the port is still asked for more than one line a cycle, and a direct
-       line can take up to nine cycles. That remainder is open.
-     - ``test=held_pair`` (held lines of both slices of a port released
-       together while both slices take direct lines, on each port, with
-       either slice's line late and the slices in phase or a cycle apart);
-       ``make stress``, which fails above six cycles
+     - A slice puts a held line on ``ret_`` only with a credit from the
+       spine, which gives one only while the slice's own held landing entry
+       is empty. The spine grants a held line only in a cycle in which no
+       direct line of the port has landed, so a held line never takes a
+       cycle that a direct line needs and never blocks a direct line's
+       landing.
+     - ``test=held_pair`` and ``test=held_burst`` (held lines of both slices
+       of a port released while both slices take direct lines at full rate,
+       on each port); ``make stress``, which fails above six cycles or when a
+       line is never returned

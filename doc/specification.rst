@@ -218,20 +218,23 @@ bypassed in logic, because the memory model does not define that case.
 line in the input register is certain to reach the ``ret_`` register on time,
 which keeps one line every two cycles without a second input entry.
 
-Direct lines go ahead of held lines. After four direct lines in a row, a
-waiting held line gets the next turn, and the direct line behind it leaves the
-slice three cycles after its transfer instead of two. ``hold_count`` is the
-number of lines in the hold buffer.
+Direct lines go ahead of held lines. A held line goes to the ``ret_``
+register only while the unit holds a credit from the return spine, which
+``ret_held_credit`` gives one at a time. The unit leaves reset holding one.
+After four direct lines in a row, a waiting held line with a credit gets the
+next turn, and the direct line behind it leaves the slice three cycles after
+its transfer instead of two. ``hold_count`` is the number of lines in the
+hold buffer.
 
 A direct line reaches ``fab_valid`` four cycles after its ``cph_line_``
 transfer when nothing competes: two cycles in the slice, one in the spine's
 landing queue and one in its output queue. A sibling's direct line adds a
-cycle, and a held line's turn in the slice another. The bound is six. It is
-missed when held lines of both slices of a port are released while both
-slices receive lines at full rate, because the port is then asked for more
-than one line a cycle. The return path stress test (``make stress``) measures
-up to nine cycles there, and no bound is proven. That fault is open. The
-bench's worst figure is six, in ``test=held_pair``.
+cycle, and a held line's turn in the slice another, which makes six, the
+bound. A held line adds nothing at the port, because it leaves only in a
+cycle that no direct line needs (below). The return path stress test
+(``make stress``) and the bench measure six at worst, including held lines
+of both slices of a port released while both slices receive lines at full
+rate. No bound is proven.
 
 Top
 ---
@@ -252,29 +255,31 @@ read from the table only when its buffer has room. A policy write takes one
 table cycle from the request stream.
 
 The return spine merges slices 2p and 2p+1 into ``fab_`` port p. Each slice's
-lines land in a two-entry queue beside its ``ret_`` pins, whose ready is a
-flip-flop, so that no path runs from a slice's outputs through the arbiter
-back into the slice within a cycle. The arbiter sees both entries of both
-landing queues and writes a two-entry output queue. It grants from that
-queue's own state, so ``fab_ready`` moves only its read pointer. The output
-queue is stored in sixteen lanes of 32 bits, each with its own copy of the
-read pointer, so that ``fab_ready`` drives a few flip-flops and every
+lines land beside its ``ret_`` pins in two entries for direct lines and one
+for a held line. The landing ready is a flip-flop, so that no path runs from
+a slice's outputs through the arbiter back into the slice within a cycle. It
+is low only when both direct entries will be full. A held line always has
+room, because the landing queue gives the slice a credit only while its held
+entry is empty and no credit is out. The arbiter sees every landing entry of
+the port and writes a two-entry output queue. It grants from that queue's
+own state, so ``fab_ready`` moves only its read pointer. The output queue is
+stored in sixteen lanes of 32 bits, each with its own copy of the read
+pointer, so that ``fab_ready`` drives a few flip-flops and every
 ``fab_data`` pin is one select from its flip-flops.
 
-Each landing entry carries an urgency, the cycles that its line has lost
+Each direct entry carries an urgency, the cycles that its line has lost
 against the four-cycle path, up to three. A line lands with the cycles it
 waited on ``ret_`` for ready. A direct line that lands within two cycles of a
 held line of its slice also counts one more cycle and that held line's wait,
 because it may have waited behind the held line's turn in the slice. The
 urgency then rises by one each cycle. The arbiter grants the direct line of
 highest urgency, the older one within a slice and by turns between the
-slices. Of two held lines of one slice the older goes first, so a slice's held
-lines leave in the order the slice sent them. A direct line of urgency two must leave in that cycle. A held line
-goes when no direct line waits. It goes ahead of direct lines only when it
-fills its landing queue or has reached urgency three, and only when no direct
-line is at urgency two, at most one is above zero and at most two wait. The
-first rule keeps the slice's ready up, and the second keeps a held line from
-waiting behind a stream of direct lines.
+slices. A held line is granted only in a cycle in which no direct line is in
+the port's landing queues, and the two slices' held lines take turns. A
+direct line still on ``ret_`` in that cycle lands at the next edge and is
+granted in the next cycle, as it would have been without the held line.
+Held lines therefore never delay a direct line at the port, and a slice can
+never fill its landing queue with held lines.
 
 The core reset enters a two-flop synchronizer and then a three-stage pipeline,
 whose last stage is one flip-flop per slice placed by the slice's north edge.

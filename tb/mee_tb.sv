@@ -143,6 +143,8 @@ module mee_tb;
   localparam int SET_FILL   = 16;
   localparam int SET_PAIR   = 90;
   localparam int SET_PAIR_COLD = 92;
+  localparam int SET_BURST_WARM = 110;
+  localparam int SET_BURST_COLD = 112;
 
   localparam int GAPS [3] = '{2, 10, 40};
   localparam bit [2:0] BAD_SIZES [4] = '{3'd0, 3'd1, 3'd3, 3'd5};
@@ -346,10 +348,20 @@ module mee_tb;
   bit          plan_on;
   longint      plan_zero;
   plan_event_t plan_events [$];
+  plan_event_t plan_streams [4][$];
+  int          stream_last [4];
   longint      plan_fetch_edge [4];
   longint      plan_fill_edge [4];
   int          pair_timed;
   int          pair_worst;
+
+  // Planned rd_ edges of single tag lines, counted from plan_zero
+  int          fill_plan [bit [32:0]];
+  longint      fill_edge [bit [32:0]];
+  int          burst_timed;
+  int          burst_worst;
+  int          burst_lines_waited;
+  int          burst_fills_waited;
 
   // Next values of the clk-domain inputs
   logic          nxt_rst_n;
@@ -1110,6 +1122,13 @@ module mee_tb;
 
   // Next inputs of the links
 
+  // Hold a planned tag line until its edge, so that it transfers then or, with rd_ready low, later
+  function automatic bit fill_due(int s, int t, longint edge_now);
+    bit [32:0] key;
+    key = line_key(s, f_line[s][t]);
+    return !fill_plan.exists(key) || plan_zero + fill_plan[key] <= edge_now + 1;
+  endfunction
+
   function automatic void choose_links(longint edge_now);
     int candidates [$];
     int pick;
@@ -1123,7 +1142,8 @@ module mee_tb;
         nxt_rd_valid[s] = 0;
         candidates.delete();
         for (int t = 0; t < 16; t++)
-          if (f_busy[s][t] && f_due[s][t] <= edge_now && !(rd_valid[s] && rd_tid[4*s +: 4] == 4'(t)))
+          if (f_busy[s][t] && f_due[s][t] <= edge_now && !(rd_valid[s] && rd_tid[4*s +: 4] == 4'(t))
+              && fill_due(s, t, edge_now))
             candidates.push_back(t);
         if (!mem_hold[s] && candidates.size() > 0 && chance(p_rd_valid)) begin
           pick = candidates[urand(0, candidates.size() - 1)];
@@ -1269,6 +1289,8 @@ module mee_tb;
         end
         if (plan_on && plan_fill_edge[s] == 0)
           plan_fill_edge[s] = edge_now;
+        if (fill_plan.exists(line_key(s, f_line[s][int'(rd_tid[4*s +: 4])])))
+          fill_edge[line_key(s, f_line[s][int'(rd_tid[4*s +: 4])])] = edge_now;
         f_busy[s][int'(rd_tid[4*s +: 4])] = 0;
         fetched_edge[line_key(s, f_line[s][int'(rd_tid[4*s +: 4])])] = edge_now;
         tag_block[s] = 0;
@@ -1295,6 +1317,16 @@ module mee_tb;
             mem_hold[plan_events[i].slice] = 0;
           else
             rq_hold[plan_events[i].slice][plan_events[i].id] = 0;
+        end
+
+    // Release each scripted stream in order, a line only once the one before it has transferred
+    if (plan_on && plan_zero != 0)
+      for (int s = 0; s < 4; s++)
+        if (plan_streams[s].size() != 0 && plan_zero + plan_streams[s][0].at <= edge_now + 1
+            && (stream_last[s] < 0 || rq_ret_done[s][stream_last[s]])) begin
+          stream_last[s] = plan_streams[s][0].id;
+          rq_hold[s][stream_last[s]] = 0;
+          void'(plan_streams[s].pop_front());
         end
 
     // Next inputs
@@ -3697,6 +3729,264 @@ module mee_tb;
     note($sformatf("%0d direct lines timed in %0d cases, worst %0d cycles", pair_timed, index, pair_worst));
   endtask
 
+  // Held lines in both slices of a port, released into two streams of direct
+  // lines. Edges count from plan_zero, on which slice 2p takes a direct line.
+  // A line that cph_line_ready holds back moves the rest of its stream.
+  localparam int BURST_FIRST   = -40;
+  localparam int BURST_LAST    = 24;
+  localparam int BURST_LINES   = (BURST_LAST - BURST_FIRST) / 2 + 1;
+  localparam int BURST_FILL    = -33;
+  localparam int BURST_HELD_ID = 48;
+
+  // Tag line returns of the failing trace, slice 2 with six held lines and
+  // slice 3 with four, with slice 3's direct lines one edge after slice 2's
+  localparam int TRACE_FILLS_LOW [6]  = '{-33, -31, -27, -23, -19, -15};
+  localparam int TRACE_FILLS_HIGH [4] = '{-31, -29, -25, -21};
+
+  typedef int burst_fills_t [$];
+
+  task automatic held_burst_case(int p, int offset, int parity, burst_fills_t fills_low, burst_fills_t fills_high,
+                                 int index, string spacing);
+    int slice [2];
+    int count [2];
+    burst_fills_t fills [2];
+    burst_fills_t edges;
+    int planned;
+    int latency;
+    int worst;
+    int worst_slice;
+    int worst_id;
+    int timed;
+    int lines_waited;
+    int fills_waited;
+    int id;
+    bit [30:0] addr;
+    bit [30:0] held_addr [2][6];
+    bit [32:0] key;
+    bit pending;
+    longint start;
+    longint stream_end;
+    longint last_held;
+    string phase;
+    string text;
+    slice[0] = 2 * p;
+    slice[1] = 2 * p + 1;
+    fills[0] = fills_low;
+    fills[1] = fills_high;
+    count[0] = fills_low.size();
+    count[1] = fills_high.size();
+    phase = offset == 0 ? "on the same edge" : "one edge apart";
+    note($sformatf("case %0d: port %0d, %0d held in slice %0d and %0d in slice %0d, tag lines %s, direct lines %s, plan parity %0d",
+                   index, p, count[0], slice[0], count[1], slice[1], spacing, phase, parity));
+    knobs_fast(2);
+    mem_delay_min = 0;
+    mem_delay_max = 0;
+    measure_on = 1;
+
+    // Park the held reads' lines in the hold buffers, every third one with a bad MAC
+    mem_hold[slice[0]] = 1;
+    mem_hold[slice[1]] = 1;
+    for (int k = 0; k < 6; k++)
+      for (int r = 0; r < 2; r++)
+        if (k < count[r]) begin
+          held_addr[r][k] = make_addr(300 + index, SET_BURST_COLD + k, k);
+          push_request(slice[r], 1'b0, good_keyid(slice[r], held_addr[r][k]), held_addr[r][k], 0, 2, 1'b0,
+                       k % 3 == 1, BURST_HELD_ID + k);
+        end
+    while (dir_queue.size() != 0) @(negedge clk);
+    for (int r = 0; r < 2; r++)
+      for (int k = 0; k < count[r]; k++)
+        wait_line_in(slice[r], BURST_HELD_ID + k, $sformatf("case %0d: held read", index));
+
+    // Queue the direct reads behind their holds, unchecked and checked in turn
+    for (int k = 0; k < BURST_LINES; k++)
+      for (int r = 0; r < 2; r++) begin
+        addr = make_addr(0, SET_BURST_WARM, k % 8);
+        if (k % 2 == 0)
+          push_request(slice[r], 1'b0, KID_PLAIN, addr, 0, 2, 1'b1, 1'b0, k);
+        else
+          push_request(slice[r], 1'b0, good_keyid(slice[r], addr), addr, 0, 2, 1'b1, k % 8 == 3, k);
+      end
+    while (dir_queue.size() != 0) @(negedge clk);
+    start = cyc;
+    do begin
+      @(negedge clk);
+      pending = 0;
+      for (int r = 0; r < 2; r++)
+        for (int k = 0; k < BURST_LINES; k++)
+          pending |= !rq_mask_done[slice[r]][k];
+    end while (pending && cyc - start <= 2000);
+    if (pending)
+      fail($sformatf("case %0d: masks of the direct reads not sent after 2000 cycles", index));
+    clk_cycles(20);
+
+    // Script the direct streams and the tag line returns
+    plan_zero = cyc + 4 - BURST_FIRST;
+    if (plan_zero % 2 != parity)
+      plan_zero++;
+    plan_events.delete();
+    fill_plan.delete();
+    fill_edge.delete();
+    for (int r = 0; r < 2; r++) begin
+      plan_streams[slice[r]].delete();
+      stream_last[slice[r]] = -1;
+      for (int k = 0; k < BURST_LINES; k++)
+        plan_streams[slice[r]].push_back('{slice[r], k, BURST_FIRST + 2 * k + (r == 1 ? offset : 0)});
+      for (int k = 0; k < count[r]; k++)
+        fill_plan[line_key(slice[r], tag_line(tag_base_model, held_addr[r][k]))] = fills[r][k];
+    end
+    mem_hold[slice[0]] = 0;
+    mem_hold[slice[1]] = 0;
+    plan_on = 1;
+
+    // Wait for every line of the case
+    start = cyc;
+    do begin
+      @(negedge clk);
+      pending = 0;
+      for (int r = 0; r < 2; r++) begin
+        for (int k = 0; k < BURST_LINES; k++)
+          pending |= rq_busy[slice[r]][k];
+        for (int k = 0; k < count[r]; k++)
+          pending |= rq_busy[slice[r]][BURST_HELD_ID + k];
+      end
+    end while (pending && cyc - start <= 1000);
+    if (pending)
+      fail($sformatf("case %0d: lines still in flight 1000 cycles after the plan started", index));
+    release_holds(slice[0]);
+    release_holds(slice[1]);
+    wait_idle(4000);
+    plan_on = 0;
+    measure_on = 0;
+    fill_plan.delete();
+
+    // Time the direct lines, and count those that cph_line_ready held back
+    worst = 0;
+    worst_slice = slice[0];
+    worst_id = 0;
+    timed = 0;
+    lines_waited = 0;
+    stream_end = 0;
+    for (int r = 0; r < 2; r++)
+      for (int k = 0; k < BURST_LINES; k++) begin
+        planned = BURST_FIRST + 2 * k + (r == 1 ? offset : 0);
+        if (k > 0 && rq_line_edge[slice[r]][k - 1] - plan_zero + 2 > planned)
+          planned = int'(rq_line_edge[slice[r]][k - 1] - plan_zero) + 2;
+        if (rq_line_edge[slice[r]][k] - plan_zero != planned)
+          lines_waited++;
+        if (rq_line_edge[slice[r]][k] > stream_end)
+          stream_end = rq_line_edge[slice[r]][k];
+        latency = int'(rq_offer_edge[slice[r]][k] - rq_line_edge[slice[r]][k]);
+        if (!rq_timed[slice[r]][k]) begin
+          fail($sformatf("case %0d: direct line %0d.%0d was not timed", index, slice[r], k));
+        end else begin
+          timed++;
+          if (latency > worst) begin
+            worst = latency;
+            worst_slice = slice[r];
+            worst_id = k;
+          end
+        end
+      end
+
+    // Expect each held line after its own tag line, and never timed
+    last_held = 0;
+    fills_waited = 0;
+    text = "";
+    for (int r = 0; r < 2; r++) begin
+      edges.delete();
+      for (int k = 0; k < count[r]; k++) begin
+        id = BURST_HELD_ID + k;
+        key = line_key(slice[r], tag_line(tag_base_model, held_addr[r][k]));
+        if (rq_timed[slice[r]][id])
+          fail($sformatf("case %0d: held line %0d.%0d was timed as a direct line", index, slice[r], id));
+        if (!fill_edge.exists(key)) begin
+          fail($sformatf("case %0d: tag line of held read %0d.%0d was not returned", index, slice[r], id));
+          continue;
+        end
+        if (rq_offer_edge[slice[r]][id] <= fill_edge[key])
+          fail($sformatf("case %0d: line %0d.%0d reached fab_ at %s, before its tag line returned at %s",
+                         index, slice[r], id, pair_edge(rq_offer_edge[slice[r]][id] - plan_zero),
+                         pair_edge(fill_edge[key] - plan_zero)));
+        if (rq_offer_edge[slice[r]][id] > last_held)
+          last_held = rq_offer_edge[slice[r]][id];
+        edges.push_back(int'(fill_edge[key] - plan_zero));
+      end
+      edges.sort();
+      if (r == 1)
+        text = {text, ","};
+      text = {text, $sformatf(" slice %0d at", slice[r])};
+      foreach (edges[k]) begin
+        text = {text, $sformatf(" %s", pair_edge(edges[k]))};
+        if (k < fills[r].size() && edges[k] != fills[r][k])
+          fills_waited++;
+      end
+    end
+    if (index < 2 || fills_waited != 0)
+      note($sformatf("tag lines returned in%s", text));
+    burst_lines_waited += lines_waited;
+    burst_fills_waited += fills_waited;
+    burst_timed += timed;
+    if (worst > burst_worst)
+      burst_worst = worst;
+    note($sformatf("case %0d: worst %0d cycles over %0d direct lines (%0d.%0d from %s), %0d moved by cph_line_ready, last direct line in at %s, last held line out at %s",
+                   index, worst, timed, worst_slice, worst_id, pair_edge(rq_line_edge[worst_slice][worst_id] - plan_zero),
+                   lines_waited, pair_edge(stream_end - plan_zero), pair_edge(last_held - plan_zero)));
+  endtask
+
+  task automatic test_held_burst();
+    burst_fills_t low;
+    burst_fills_t high;
+    bit [30:0] addr;
+    int index;
+
+    // Warm the tag line of the checked direct reads
+    note("warm-up");
+    knobs_fast(8);
+    for (int s = 0; s < 4; s++) begin
+      addr = make_addr(0, SET_BURST_WARM, 0);
+      push_request(s, 1'b0, good_keyid(s, addr), addr);
+    end
+    wait_idle(4000);
+    clk_cycles(40);
+
+    // Run the failing trace first, at both parities of the plan
+    index = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      low.delete();
+      high.delete();
+      foreach (TRACE_FILLS_LOW[k])
+        low.push_back(TRACE_FILLS_LOW[k]);
+      foreach (TRACE_FILLS_HIGH[k])
+        high.push_back(TRACE_FILLS_HIGH[k]);
+      held_burst_case(1, 1, parity, low, high, index, "as in the trace");
+      index++;
+    end
+
+    // Sweep the counts, the spacing of the tag lines and the phase of the streams
+    for (int p = 0; p < 2; p++)
+      for (int offset = 0; offset < 2; offset++)
+        for (int spacing = 0; spacing < 3; spacing++)
+          for (int count_low = 1; count_low <= 6; count_low++)
+            for (int count_high = 1; count_high <= 6; count_high++) begin
+              low.delete();
+              high.delete();
+              for (int k = 0; k < count_low; k++)
+                low.push_back(BURST_FILL + k * (2 + spacing));
+              for (int k = 0; k < count_high; k++)
+                high.push_back(BURST_FILL + spacing + k * (2 + spacing));
+              held_burst_case(p, offset, (count_low + count_high + spacing) % 2, low, high, index,
+                              $sformatf("%0d edges apart in a slice and %0d between the slices", 2 + spacing, spacing));
+              index++;
+            end
+
+    note($sformatf("%0d direct lines timed in %0d cases, worst %0d cycles, %0d lines held by cph_line_ready, %0d tag lines off their edge",
+                   burst_timed, index, burst_worst, burst_lines_waited, burst_fills_waited));
+    if (burst_timed == 0)
+      fail("no direct line of the held bursts was timed");
+    $display("FIGURE held_burst_latency_cycles %0d", burst_worst);
+  endtask
+
   // Start-up
 
   initial begin
@@ -3848,6 +4138,12 @@ module mee_tb;
     plan_zero = 0;
     pair_timed = 0;
     pair_worst = 0;
+    burst_timed = 0;
+    burst_worst = 0;
+    burst_lines_waited = 0;
+    burst_fills_waited = 0;
+    for (int s = 0; s < 4; s++)
+      stream_last[s] = -1;
     port_lines[0] = 0;
     port_lines[1] = 0;
     last_dir_edge = 0;
@@ -3921,6 +4217,7 @@ module mee_tb;
       "hold":         test_hold();
       "workload":     test_workload();
       "held_pair":    test_held_pair();
+      "held_burst":   test_held_burst();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     bring_up();

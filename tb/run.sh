@@ -21,6 +21,7 @@ runs=(
   "+test=hold"
   "+test=workload"
   "+test=held_pair"
+  "+test=held_burst"
 )
 
 # Build, unless NO_BUILD asks to reuse the last binary

@@ -211,6 +211,7 @@ module xprop_tb;
   wire           ret_poison;
   wire           ret_held;
   wire  [511:0]  ret_data;
+  logic          ret_held_credit;
   wire           tag_valid;
   wire           tag_write;
   wire  [3:0]    tag_tid;
@@ -260,6 +261,7 @@ module xprop_tb;
     .ret_poison     (ret_poison),
     .ret_held       (ret_held),
     .ret_data       (ret_data),
+    .ret_held_credit (ret_held_credit),
     .tag_valid      (tag_valid),
     .tag_ready      (1'b1),
     .tag_write      (tag_write),
@@ -299,6 +301,15 @@ module xprop_tb;
   wire [SLICES-1:0]   line_taken = line_valid & cph_line_ready;
   wire [SLICES-1:0]   wmac_taken = wmac_valid & cph_wmac_ready;
   wire [0:0]          returned = ret_valid;
+
+  // Give a credit after each held line, as the spine would. The credit follows
+  // ret_held rather than a constant, so an unknown ret_held reaches the
+  // slice's credit as it would in the top.
+  always @(posedge clk)
+    if (!rst_n)
+      ret_held_credit <= 1'b0;
+    else
+      ret_held_credit <= ret_valid & ret_held;
 
   // Control outputs by name, for the report
   localparam int OUTPUTS = 13;

@@ -93,6 +93,8 @@ module return_stress_tb;
   longint id_tag_edge [2][64];
   longint id_line_edge [2][64];
   longint id_ready_edge [2][64];
+  longint id_et_edge [2][64];
+  bit     id_checked [2][64];
   bit     id_held_seen [2][64];
   int     send_queue [2][$];
   longint last_vf_edge [2];
@@ -102,6 +104,7 @@ module return_stress_tb;
   int     held_delay_max;
   int     new_percent;
   int     episode_left;
+  bit     stopped;
 
   // Results
   int     histogram [32];
@@ -111,6 +114,14 @@ module return_stress_tb;
   int     seed;
   int     cycles;
   int     bound;
+  int     drain;
+  int     drained;
+  int     left_behind;
+  int     shown;
+  int     held_timed;
+  int     held_worst;
+  int     late_timed;
+  int     late_worst;
   string  trace [$];
 
   function automatic int pick_free(int s);
@@ -120,6 +131,16 @@ module return_stress_tb;
       if (id_state[s][(start + k) % 64] == 0)
         return (start + k) % 64;
     return -1;
+  endfunction
+
+  function automatic int in_flight();
+    int count;
+    count = 0;
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 64; k++)
+        if (id_state[s][k] != 0)
+          count++;
+    return count;
   endfunction
 
   function automatic string line_text(int s);
@@ -163,7 +184,18 @@ module return_stress_tb;
         s = int'(fab_id[6]);
         id = int'(fab_id[5:0]);
         latency = int'(edge_count - 1 - id_line_edge[s][id]);
-        if (!id_held_seen[s][id]) begin
+        if (id_held_seen[s][id]) begin
+          latency = int'(edge_count - 2 - id_et_edge[s][id]);
+          held_timed++;
+          if (latency > held_worst)
+            held_worst = latency;
+        end else if (id_checked[s][id] && id_et_edge[s][id] + 1 > id_line_edge[s][id]) begin
+          // A line whose tag came after it arrived leaves as a direct line, but
+          // the six-cycle bound is only for lines whose tag was on hand
+          late_timed++;
+          if (latency > late_worst)
+            late_worst = latency;
+        end else begin
           timed++;
           histogram[latency > 31 ? 31 : latency]++;
           if (latency > worst)
@@ -199,7 +231,7 @@ module return_stress_tb;
         et_valid[s] = 1'b0;
 
         // Register a read at most every two cycles
-        if (edge_count >= last_vf_edge[s] + 2 && $urandom_range(1, 100) <= new_percent) begin
+        if (!stopped && edge_count >= last_vf_edge[s] + 2 && $urandom_range(1, 100) <= new_percent) begin
           int id;
           id = pick_free(s);
           if (id >= 0) begin
@@ -208,6 +240,7 @@ module return_stress_tb;
             vf_valid[s] = 1'b1;
             vf_id[s] = 6'(id);
             vf_mode[s] = kind <= 5 ? MODE_REFUSED : kind <= 10 ? MODE_UNCHECKED : MODE_CHECKED;
+            id_checked[s][id] = vf_mode[s] == MODE_CHECKED;
             id_state[s][id] = 1;
             id_direct[s][id] = vf_mode[s] != MODE_CHECKED || $urandom_range(1, 100) > held_percent;
             id_tag_edge[s][id] = vf_mode[s] != MODE_CHECKED ? -1 : id_direct[s][id] ? edge_count + $urandom_range(1, 3) : -1;
@@ -226,6 +259,7 @@ module return_stress_tb;
             et_id[s] = 6'(id);
             et_mac[s] = 56'(id);
             id_tag_edge[s][id] = -2;
+            id_et_edge[s][id] = edge_count;
           end
         end
         for (int k = 0; k < 64; k++)
@@ -257,6 +291,8 @@ module return_stress_tb;
       cycles = 200000;
     if (!$value$plusargs("bound=%d", bound))
       bound = 6;
+    if (!$value$plusargs("drain=%d", drain))
+      drain = 4000;
     void'($urandom(seed));
     vf_valid = '0;
     et_valid = '0;
@@ -269,16 +305,39 @@ module return_stress_tb;
       end
     end
     new_episode();
-    $display("return stress: seed %0d, %0d cycles, bound %0d", seed, cycles, bound);
+    $display("return stress: seed %0d, %0d cycles, bound %0d, drain %0d", seed, cycles, bound, drain);
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     repeat (cycles) @(posedge clk);
+
+    // Stop new reads and let every line leave
+    @(negedge clk);
+    stopped = 1'b1;
+    $display("reads stopped at edge %0d, draining", edge_count);
+    for (int k = 0; k < drain && in_flight() != 0; k++) begin
+      @(posedge clk);
+      drained = k + 1;
+    end
+    left_behind = in_flight();
+
     $display("direct lines timed %0d, worst %0d cycles, %0d over %0d", timed, worst, over, bound);
     for (int k = 0; k < 32; k++)
       if (histogram[k] != 0)
         $display("  %2d cycles: %0d", k, histogram[k]);
-    if (timed == 0 || over != 0)
+    $display("lines whose tag came after them and left as direct lines %0d, worst %0d cycles", late_timed, late_worst);
+    $display("held lines timed %0d, worst wait %0d cycles from the expected tag to fab_valid", held_timed, held_worst);
+    $display("lines in flight %0d after a drain of %0d cycles", left_behind, drained);
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 64; k++)
+        if (id_state[s][k] != 0) begin
+          if (shown < 8 && id_direct[s][k])
+            $display("  direct line %0d.%0d never left, state %0d", s, k, id_state[s][k]);
+          else if (shown < 8)
+            $display("  held line %0d.%0d never left, state %0d, hold count %0d", s, k, id_state[s][k], hold_count[s]);
+          shown++;
+        end
+    if (timed == 0 || over != 0 || held_timed == 0 || left_behind != 0)
       $display("RETURN STRESS FAIL");
     else
       $display("RETURN STRESS PASS");

@@ -7,10 +7,12 @@ build=${BUILD_DIR:-$root/build/return_stress}
 seeds=${SEEDS:-"1 2 3 4 5 6"}
 cycles=${CYCLES:-500000}
 bound=${BOUND:-6}
+drain=${DRAIN:-4000}
+threads=${THREADS:-3}
 mkdir -p "$build"
 
 echo "building in $build"
-verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
   --top-module return_stress_tb -Mdir "$build/obj" \
   "$root/tests/stress/return_stress_tb.sv" \
   "$root/rtl/mee_verify.sv" \
@@ -22,23 +24,32 @@ verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style 
   "$root/sim/macros/fakeregfile_64x64.v" \
   "$root/sim/macros/fakeram7_64x256.v" > "$build/build.log" 2>&1 || { tail -n 30 "$build/build.log"; echo "build failed"; exit 1; }
 
-# Run each seed and keep the worst figure
+# Run each seed and keep the worst figures
 failed=0
 worst=0
+held_worst=0
 for seed in $seeds; do
   log="$build/seed_$seed.log"
-  "$build/obj/Vreturn_stress_tb" "+seed=$seed" "+cycles=$cycles" "+bound=$bound" > "$log" 2>&1
+  echo "seed $seed: running $cycles cycles"
+  "$build/obj/Vreturn_stress_tb" "+seed=$seed" "+cycles=$cycles" "+bound=$bound" "+drain=$drain" > "$log" 2>&1
   summary=$(grep "^direct lines timed" "$log")
-  if [ -z "$summary" ]; then
+  held=$(grep "^held lines timed" "$log")
+  flight=$(grep "^lines in flight" "$log")
+  if [ -z "$summary" ] || [ -z "$held" ] || [ -z "$flight" ]; then
     echo "seed $seed: no summary line"
     failed=$((failed + 1))
     continue
   fi
   echo "seed $seed: $summary"
+  echo "seed $seed: $held"
+  echo "seed $seed: $flight"
   figure=$(echo "$summary" | sed -n 's/.*worst \([0-9]*\) cycles.*/\1/p')
   [ "${figure:-0}" -gt "$worst" ] && worst=$figure
-  grep -q "^RETURN STRESS PASS" "$log" || failed=$((failed + 1))
+  figure=$(echo "$held" | sed -n 's/.*worst wait \([0-9]*\) cycles.*/\1/p')
+  [ "${figure:-0}" -gt "$held_worst" ] && held_worst=$figure
+  grep -q "^RETURN STRESS PASS" "$log" || { grep "never left" "$log"; failed=$((failed + 1)); }
 done
 echo "FIGURE return_stress_worst_cycles $worst"
-echo "$failed of $(echo $seeds | wc -w) seeds over $bound cycles or without a result"
+echo "FIGURE return_stress_held_worst_cycles $held_worst"
+echo "$failed of $(echo $seeds | wc -w) seeds over $bound cycles, with a line left in flight, or without a result"
 [ $failed -eq 0 ]

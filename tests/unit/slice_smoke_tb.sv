@@ -3,6 +3,9 @@
 module slice_smoke_tb;
 
   localparam int TIMEOUT = 6000;
+  // A held line with a credit may wait for four direct lines at one every two cycles
+  localparam int HELD_SEND_LIMIT = 12;
+  localparam int CREDIT_EXTRA_MAX = 8;
   localparam logic [2:0] TAG_BASE = 3'd7;
   localparam logic [2:0] UNIT = 3'd5;
   localparam logic [1:0] SLICE = 2'd2;
@@ -37,6 +40,7 @@ module slice_smoke_tb;
   logic         ret_poison;
   logic         ret_held;
   logic [511:0] ret_data;
+  logic         ret_held_credit = 1'b0;
   logic         tag_valid;
   logic         tag_ready = 1'b1;
   logic         tag_write;
@@ -122,6 +126,17 @@ module slice_smoke_tb;
   bit           wmac_presenting = 1'b0;
   bit           fill_presenting = 1'b0;
   bit           flush_running = 1'b0;
+
+  // Return spine stand-in. credit_from is the first cycle in which a held
+  // line loaded on the slice's present credit can be seen on ret_.
+  int           credit_due = -1;
+  int           credit_from = 0;
+  int           credit_pulses = 0;
+  int           held_lines = 0;
+  int           held_stuck = 0;
+  int           held_stuck_max = 0;
+  int           uncredited_cycles = 0;
+  bit           held_was_waiting = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -269,7 +284,16 @@ module slice_smoke_tb;
     if (fill_presenting && rd_ready)
       fill_presenting = 1'b0;
 
-    // Lines to the return spine
+    // Give the credit of an accepted held line
+    ret_held_credit = 1'b0;
+    if (credit_due >= 0 && credit_due <= cycle) begin
+      ret_held_credit = 1'b1;
+      credit_due = -1;
+      credit_from = cycle + 2;
+      credit_pulses++;
+    end
+
+    // Lines to the return spine, each taken at once
     if (ret_valid && ret_ready) begin
       lines_returned++;
       $display("cycle %0d: line of id %0d returned, poison %0b, held %0b", cycle, ret_id, ret_poison, ret_held);
@@ -277,7 +301,27 @@ module slice_smoke_tb;
         fail($sformatf("data of id %0d differs", ret_id));
       if (ret_poison !== by_id[ret_id].poison)
         fail($sformatf("poison of id %0d is %0b, expected %0b", ret_id, ret_poison, by_id[ret_id].poison));
+      if (ret_held) begin
+        held_lines++;
+        if (credit_from < 0 || cycle < credit_from)
+          fail($sformatf("held line of id %0d on ret_ without a credit", ret_id));
+        credit_from = -1;
+        credit_due = cycle + 1 + $urandom_range(CREDIT_EXTRA_MAX);
+      end
     end
+
+    // Count the cycles a held line waits with a credit
+    if ((ret_valid && ret_held) || !held_was_waiting)
+      held_stuck = 0;
+    else
+      held_stuck++;
+    if (held_stuck > held_stuck_max)
+      held_stuck_max = held_stuck;
+    if (held_stuck == HELD_SEND_LIMIT + 1)
+      fail($sformatf("a held line waited %0d cycles with a credit", held_stuck));
+    held_was_waiting = dut.u_verify.held_waiting && credit_from >= 0 && cycle + 1 >= credit_from;
+    if (dut.u_verify.held_waiting && !held_was_waiting)
+      uncredited_cycles++;
 
     // Status pulses
     refused_pulses += int'(sts_refused);
@@ -390,6 +434,10 @@ module slice_smoke_tb;
       fail("hold buffer not empty");
     $display("masks %0d, lines %0d, writebacks %0d, refused %0d, check fail %0d, flush done %0d",
              masks_seen, lines_returned, writebacks, refused_pulses, fail_pulses, flush_pulses);
+    $display("held lines %0d, credits %0d, %0d cycles with a held line waiting for a credit, at most %0d with one",
+             held_lines, credit_pulses, uncredited_cycles, held_stuck_max);
+    if (held_lines < 2)
+      fail("fewer than two held lines, so none left on a returned credit");
 
     if (errors == 0)
       $display("PASS slice smoke");

@@ -35,6 +35,7 @@ module mee_slice #(
   output logic         ret_poison,
   output logic         ret_held,
   output logic [511:0] ret_data,
+  input  logic         ret_held_credit,
   output logic         tag_valid,
   input  logic         tag_ready,
   output logic         tag_write,
@@ -73,6 +74,8 @@ module mee_slice #(
   logic [47:0]  received [$];
   logic [135:0] keys [$];
   logic [519:0] lines [$];
+  logic [519:0] inputs [$];
+  logic [551:0] arrivals [$];
   int           flush_timer = -1;
   int           resets_seen = 0;
   logic         pulse_check_fail = 1'b0;
@@ -80,6 +83,23 @@ module mee_slice #(
   logic [6:0]   hold_level = 7'd0;
   logic [2:0]   seen_unit;
   logic [2:0]   seen_tag_base;
+
+  // Return model. lines holds lines that may leave now, as {held, poison, id,
+  // data}. inputs holds direct lines still to be taken from the cipher side,
+  // and arrivals those taken, each with the edge from which it may leave.
+  int           edges = 0;
+  int           next_input_edge = 0;
+  int           transfer_edge [64];
+  int           direct_streak = 0;
+  int           held_turns = 0;
+  logic         credit = 1'b1;
+  logic         held_load;
+  logic         offer;
+  logic         direct_due;
+  logic         direct_next;
+  int           direct_index;
+  int           held_index;
+  logic [519:0] line;
 
   assign scan_out       = scan_in ^ {4{scan_en & test_mode}};
   assign tag_valid      = 1'b0;
@@ -100,6 +120,7 @@ module mee_slice #(
   assign key_ready      = rst_n && !stall_keys;
 
   always_ff @(posedge clk) begin
+    edges++;
     seen_unit <= cfg_unit;
     seen_tag_base <= cfg_tag_base;
     if (!rst_n) begin
@@ -110,6 +131,8 @@ module mee_slice #(
       sts_refused    <= 1'b0;
       flush_timer    <= -1;
       resets_seen    <= resets_seen + 1;
+      credit         = 1'b1;
+      direct_streak  = 0;
     end else begin
       // Take a request at most every two cycles
       if (sreq_valid && sreq_ready) begin
@@ -124,15 +147,65 @@ module mee_slice #(
         keys.push_back({key_keyid, key_data});
       end
 
-      // Offer queued lines
-      if (!ret_valid || ret_ready) begin
-        if (lines.size() != 0) begin
-          {ret_held, ret_poison, ret_id, ret_data} <= lines.pop_front()[519:0];
-          ret_valid     <= 1'b1;
-        end else begin
-          ret_valid <= 1'b0;
-        end
+      // Take a line from the cipher side at most every two cycles
+      if (inputs.size() != 0 && edges >= next_input_edge) begin
+        line = inputs.pop_front();
+        transfer_edge[line[517:512]] = edges;
+        arrivals.push_back({32'(edges + 2), line});
+        next_input_edge = edges + 2;
       end
+
+      // Offer a line as the verify unit does. Direct lines go first, and a
+      // held line goes only with a credit, never into the slot of a direct
+      // line due at the next edge. After four direct lines in a row a held
+      // line with a credit takes the next turn, and the direct line behind
+      // it leaves a cycle late.
+      held_load = 1'b0;
+      if (!ret_valid || ret_ready) begin
+        offer = 1'b1;
+        direct_due = arrivals.size() != 0 && int'(arrivals[0][551:520]) <= edges;
+        direct_next = arrivals.size() != 0 && int'(arrivals[0][551:520]) == edges + 1;
+        direct_index = -1;
+        held_index = -1;
+        foreach (lines[k]) begin
+          if (!lines[k][519] && direct_index < 0)
+            direct_index = k;
+          if (lines[k][519] && held_index < 0)
+            held_index = k;
+        end
+        if (held_index >= 0 && credit && direct_streak == 4) begin
+          line = lines[held_index];
+          lines.delete(held_index);
+          held_load = 1'b1;
+          held_turns++;
+          if (arrivals.size() != 0 && int'(arrivals[0][551:520]) <= edges + 1) begin
+            arrivals[0][551:520] = arrivals[0][551:520] + 32'd1;
+            if (next_input_edge < int'(arrivals[0][551:520]))
+              next_input_edge = int'(arrivals[0][551:520]);
+          end
+        end else if (direct_due) begin
+          line = arrivals.pop_front()[519:0];
+        end else if (direct_index >= 0) begin
+          line = lines[direct_index];
+          lines.delete(direct_index);
+        end else if (held_index >= 0 && credit && !direct_next) begin
+          line = lines[held_index];
+          lines.delete(held_index);
+          held_load = 1'b1;
+        end else begin
+          offer = 1'b0;
+        end
+        if (held_load)
+          direct_streak = 0;
+        else if (offer && direct_streak != 4)
+          direct_streak++;
+        ret_valid <= offer;
+        if (offer)
+          {ret_held, ret_poison, ret_id, ret_data} <= line;
+      end
+
+      // Keep at most one credit
+      credit = ret_held_credit || (credit && !held_load);
 
       // Finish a flush after a delay that differs per slice
       sts_flush_done <= flush_timer == 0;
@@ -373,18 +446,283 @@ module top_unit_tb;
     return {id, write, keyid, addr, policy[0], policy[1]};
   endfunction
 
+  // Slice stand-ins by number
+  task automatic push_line(input int slice, input logic [519:0] line);
+    case (slice)
+      0: dut.u_slice0.lines.push_back(line);
+      1: dut.u_slice1.lines.push_back(line);
+      2: dut.u_slice2.lines.push_back(line);
+      default: dut.u_slice3.lines.push_back(line);
+    endcase
+  endtask
+
+  task automatic push_input(input int slice, input logic [519:0] line);
+    case (slice)
+      0: dut.u_slice0.inputs.push_back(line);
+      1: dut.u_slice1.inputs.push_back(line);
+      2: dut.u_slice2.inputs.push_back(line);
+      default: dut.u_slice3.inputs.push_back(line);
+    endcase
+  endtask
+
+  function automatic int input_count(input int slice);
+    case (slice)
+      0: return dut.u_slice0.inputs.size();
+      1: return dut.u_slice1.inputs.size();
+      2: return dut.u_slice2.inputs.size();
+      default: return dut.u_slice3.inputs.size();
+    endcase
+  endfunction
+
+  function automatic int transfer_edge_of(input int slice, input int id);
+    case (slice)
+      0: return dut.u_slice0.transfer_edge[id];
+      1: return dut.u_slice1.transfer_edge[id];
+      2: return dut.u_slice2.transfer_edge[id];
+      default: return dut.u_slice3.transfer_edge[id];
+    endcase
+  endfunction
+
+  function automatic int held_turns_of(input int slice);
+    case (slice)
+      0: return dut.u_slice0.held_turns;
+      1: return dut.u_slice1.held_turns;
+      2: return dut.u_slice2.held_turns;
+      default: return dut.u_slice3.held_turns;
+    endcase
+  endfunction
+
   // Fabric port monitor
   logic [7:0]   fab_seen_id [2][$];
   logic [511:0] fab_seen_data [2][$];
+  int           fab_seen_cycle [2][$];
+
+  task automatic clear_fab_seen();
+    for (int p = 0; p < 2; p++) begin
+      fab_seen_id[p].delete();
+      fab_seen_data[p].delete();
+      fab_seen_cycle[p].delete();
+    end
+  endtask
+
+  // Lines of the bound step by slice and id, and their figures
+  bit           timed_out [4][64];
+  int           release_cycle [4][64];
+  logic [511:0] expect_data [4][64];
+  bit           traffic_running = 1'b0;
+  int           bound_outstanding = 0;
+  int           bound_timed = 0;
+  int           bound_worst = 0;
+  int           bound_best = 1000;
+  int           bound_over = 0;
+  int           bound_histogram [16];
+  int           held_timed = 0;
+  int           held_in_traffic = 0;
+  int           held_worst = 0;
+
+  // Credit state per slice: 0 the slice holds its credit, 1 its held line is
+  // on ret_, 2 the line has landed, 3 it has left on fab_
+  int           held_stage [4];
+  logic [5:0]   held_out_id [4];
+  bit           held_stalled [4];
+  int           credit_pulses [4];
+  int           last_held_slice [2];
+  int           monitor_errors = 0;
+
+  function automatic void monitor_fail(input string message);
+    monitor_errors++;
+    if (monitor_errors <= 10)
+      $display("  FAIL cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  // Account for one line leaving on fab_
+  function automatic void line_left(input int port, input logic [7:0] tag, input logic [511:0] data);
+    int slice = int'(tag[7:6]);
+    int id = int'(tag[5:0]);
+    int latency;
+    if (held_stage[slice] == 2 && id == int'(held_out_id[slice]))
+      held_stage[slice] = 3;
+    if (timed_out[slice][id]) begin
+      latency = core_cycle - transfer_edge_of(slice, id);
+      bound_timed++;
+      bound_histogram[latency > 15 ? 15 : latency]++;
+      if (latency > bound_worst)
+        bound_worst = latency;
+      if (latency < bound_best)
+        bound_best = latency;
+      if (latency > 6) begin
+        bound_over++;
+        monitor_fail($sformatf("direct line %0d.%0d left %0d cycles after its transfer", slice, id, latency));
+      end
+    end else if (release_cycle[slice][id] >= 0) begin
+      latency = core_cycle - release_cycle[slice][id];
+      held_timed++;
+      if (traffic_running)
+        held_in_traffic++;
+      if (latency > held_worst)
+        held_worst = latency;
+    end else begin
+      return;
+    end
+    if (data !== expect_data[slice][id])
+      monitor_fail($sformatf("data of line %0d.%0d differs", slice, id));
+    timed_out[slice][id] = 1'b0;
+    release_cycle[slice][id] = -1;
+    bound_outstanding--;
+  endfunction
+
+  // Held-line grant rule of one port, from the spine's landing queues
+  task automatic check_held_grant(input int port, input logic [1:0] direct0, input logic [1:0] direct1,
+                                  input logic [1:0] held, input logic [1:0] pop, input logic space);
+    bit direct = direct0 != 2'b00 || direct1 != 2'b00;
+    if (pop != 2'b00 && direct)
+      monitor_fail($sformatf("port %0d grants a held line while a direct line is in its landing queues", port));
+    if (held != 2'b00 && !direct && space && pop == 2'b00)
+      monitor_fail($sformatf("port %0d keeps a held line in a cycle free of direct lines", port));
+    if (held == 2'b11 && pop != 2'b00 && int'(pop[1]) == last_held_slice[port])
+      monitor_fail($sformatf("port %0d grants slice %0d's held line twice while both wait", port, 2 * port + int'(pop[1])));
+    if (pop != 2'b00)
+      last_held_slice[port] = int'(pop[1]);
+  endtask
+
+  initial begin
+    for (int slice = 0; slice < 4; slice++) begin
+      held_stage[slice] = 0;
+      credit_pulses[slice] = 0;
+      for (int id = 0; id < 64; id++) begin
+        timed_out[slice][id] = 1'b0;
+        release_cycle[slice][id] = -1;
+      end
+    end
+    last_held_slice = '{-1, -1};
+  end
 
   always @(posedge clk) begin
+    // Lines leaving on fab_
     for (int p = 0; p < 2; p++) begin
       if (fab_valid[p] && fab_ready[p]) begin
         fab_seen_id[p].push_back(fab_id[8*p +: 8]);
         fab_seen_data[p].push_back(fab_data[512*p +: 512]);
+        fab_seen_cycle[p].push_back(core_cycle);
+        line_left(p, fab_id[8*p +: 8], fab_data[512*p +: 512]);
       end
     end
+
+    // Credits: one per slice, and only once its held line has landed and left
+    // the port. Where the port has stalled since the line landed, it may still
+    // be in the output queue when its held entry gives the credit.
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!dut.slice_reset_n[slice]) begin
+        held_stage[slice] = 0;
+        continue;
+      end
+      if (held_stage[slice] == 2 && !fab_ready[slice / 2])
+        held_stalled[slice] = 1'b1;
+      if (dut.ret_held_credit[slice]) begin
+        credit_pulses[slice]++;
+        if (held_stage[slice] == 0)
+          monitor_fail($sformatf("slice %0d gets a second credit", slice));
+        else if (held_stage[slice] == 1 || (held_stage[slice] == 2 && !held_stalled[slice]))
+          monitor_fail($sformatf("slice %0d gets a credit before its held line %0d has left", slice, held_out_id[slice]));
+        held_stage[slice] = 0;
+      end
+      // A held line sent without a credit trips the landing queue's own assertion
+      if (dut.ret_valid[slice] && dut.ret_held[slice] && held_stage[slice] == 0) begin
+        held_stage[slice] = 1;
+        held_out_id[slice] = dut.ret_id[6*slice +: 6];
+      end
+      if (dut.ret_valid[slice] && dut.ret_held[slice] && dut.ret_ready[slice] && held_stage[slice] == 1) begin
+        held_stage[slice] = 2;
+        held_stalled[slice] = 1'b0;
+      end
+    end
+
+    // Held lines take the port only when no direct line has landed
+    if (!dut.core_sync_n) begin
+      last_held_slice = '{-1, -1};
+    end else begin
+      check_held_grant(0, dut.g_spine[0].u_spine.entry_valid_s[0], dut.g_spine[0].u_spine.entry_valid_s[1],
+                       dut.g_spine[0].u_spine.held_valid_s, dut.g_spine[0].u_spine.held_pop_s,
+                       dut.g_spine[0].u_spine.space);
+      check_held_grant(1, dut.g_spine[1].u_spine.entry_valid_s[0], dut.g_spine[1].u_spine.entry_valid_s[1],
+                       dut.g_spine[1].u_spine.held_valid_s, dut.g_spine[1].u_spine.held_pop_s,
+                       dut.g_spine[1].u_spine.space);
+    end
   end
+
+  // Direct lines into every slice, each taken at most every two cycles, with
+  // held lines released among them. input_percent is the chance that a slice
+  // with no line waiting gets one in a cycle, held_per_mille that of a held
+  // line. Every line must leave once the traffic stops.
+  task automatic bound_phase(input string name, input int cycles, input int input_percent, input int held_per_mille);
+    int direct_serial [4];
+    int held_serial [4];
+    int turns_before [4];
+    int released;
+    int drain;
+    int id;
+    logic [511:0] data;
+    bound_timed = 0;
+    bound_worst = 0;
+    bound_best = 1000;
+    bound_over = 0;
+    held_timed = 0;
+    held_in_traffic = 0;
+    held_worst = 0;
+    released = 0;
+    for (int k = 0; k < 16; k++) bound_histogram[k] = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      direct_serial[slice] = 0;
+      held_serial[slice] = 0;
+      turns_before[slice] = held_turns_of(slice);
+    end
+    $display("  %s: %0d cycles, a direct line offered in %0d%% of free cycles, held lines at %0d per 1000 cycles",
+             name, cycles, input_percent, held_per_mille);
+    traffic_running = 1'b1;
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge clk);
+      for (int slice = 0; slice < 4; slice++) begin
+        data = 512'({8'(slice), 32'(core_cycle)});
+        id = direct_serial[slice] % 40;
+        if (input_count(slice) == 0 && $urandom_range(99) < input_percent && !timed_out[slice][id]) begin
+          timed_out[slice][id] = 1'b1;
+          expect_data[slice][id] = data;
+          bound_outstanding++;
+          push_input(slice, {1'b0, 1'b0, 6'(id), data});
+          direct_serial[slice]++;
+        end
+        id = 40 + held_serial[slice] % 24;
+        if ($urandom_range(999) < held_per_mille && release_cycle[slice][id] < 0) begin
+          release_cycle[slice][id] = core_cycle;
+          expect_data[slice][id] = ~data;
+          bound_outstanding++;
+          push_line(slice, {1'b1, 1'(id % 3 == 0), 6'(id), ~data});
+          held_serial[slice]++;
+          released++;
+        end
+      end
+    end
+    traffic_running = 1'b0;
+    drain = 0;
+    while (bound_outstanding != 0 && drain < 500) begin
+      @(posedge clk);
+      drain++;
+    end
+    $display("    direct lines timed %0d, %0d to %0d cycles from transfer to fab_valid, %0d over 6",
+             bound_timed, bound_best, bound_worst, bound_over);
+    for (int k = 0; k < 16; k++) begin
+      if (bound_histogram[k] != 0) $display("      %2d cycles: %0d", k, bound_histogram[k]);
+    end
+    $display("    held lines released %0d, %0d left during the traffic, worst %0d cycles from release to fab_",
+             released, held_in_traffic, held_worst);
+    $display("    held turns in the slices %0d %0d %0d %0d, all lines out %0d cycles after the traffic",
+             held_turns_of(0) - turns_before[0], held_turns_of(1) - turns_before[1],
+             held_turns_of(2) - turns_before[2], held_turns_of(3) - turns_before[3], drain);
+    check(bound_outstanding == 0, $sformatf("%s: every line leaves once the traffic stops (%0d left)", name, bound_outstanding));
+    check(bound_over == 0, $sformatf("%s: every direct line leaves within six cycles of its transfer", name));
+    check(bound_best == 4, $sformatf("%s: an uncontended direct line takes four cycles", name));
+    check(held_timed == released, $sformatf("%s: every held line released leaves", name));
+  endtask
 
   // Reset checks: no transfer accepted while the logic behind it is reset
   always @(negedge clk) begin
@@ -596,10 +934,7 @@ module top_unit_tb;
     check(fab_seen_id[1][0] == {2'd2, 6'd3} && fab_seen_data[1][0] == 512'h1003, "port 1 id and data");
 
     // Held line behind a steady stream of direct lines
-    for (int p = 0; p < 2; p++) begin
-      fab_seen_id[p].delete();
-      fab_seen_data[p].delete();
-    end
+    clear_fab_seen();
     dut.u_slice2.lines.push_back({1'b1, 1'b1, 6'd40, 512'h2040});
     for (int k = 0; k < 12; k++) begin
       dut.u_slice3.lines.push_back({1'b0, 1'b0, 6'(k), 512'(k)});
@@ -615,27 +950,39 @@ module top_unit_tb;
       if (fab_seen_id[1][k] == {2'd2, 6'd40}) count = k;
     end
     $display("  held line leaves after %0d direct lines", count);
-    check(count == 5, "held line leaves inside the stream once it has waited three cycles");
-
-    // Two held lines fill their landing queue
-    for (int p = 0; p < 2; p++) begin
-      fab_seen_id[p].delete();
-      fab_seen_data[p].delete();
+    check(count == 12, "held line waits while a direct line is in the port's landing queues");
+    if (count > 0) begin
+      $display("  cycles from the line ahead of the held line to the held line: %0d",
+               fab_seen_cycle[1][count] - fab_seen_cycle[1][count - 1]);
+      check(fab_seen_cycle[1][count] - fab_seen_cycle[1][count - 1] == 1,
+            "held line leaves in the first cycle without a direct line");
     end
+
+    // Held lines of one slice, a credit each, behind a stream of the other's
+    // direct lines
+    clear_fab_seen();
     for (int k = 0; k < 4; k++) begin
       dut.u_slice2.lines.push_back({1'b1, 1'b0, 6'(41 + k), 512'(k + 'h2041)});
     end
     for (int k = 0; k < 12; k++) begin
       dut.u_slice3.lines.push_back({1'b0, 1'b0, 6'(k + 16), 512'(k + 16)});
     end
-    repeat (24) @(posedge clk);
+    repeat (40) @(posedge clk);
     check(fab_seen_id[1].size() == 16, "the held lines and the direct lines leave");
-    count = -1;
-    foreach (fab_seen_id[1][k]) begin
-      if (fab_seen_id[1][k] == {2'd2, 6'd41}) count = k;
+    begin
+      int first;
+      int last;
+      first = -1;
+      last = -1;
+      foreach (fab_seen_id[1][k]) begin
+        if (fab_seen_id[1][k][7:6] == 2'd3) begin
+          if (first < 0) first = fab_seen_cycle[1][k];
+          last = fab_seen_cycle[1][k];
+        end
+      end
+      $display("  12 direct lines leave over %0d cycles beside 4 held lines", last - first + 1);
+      check(last - first == 11, "held lines take no cycle from the direct lines");
     end
-    $display("  first held line of a full landing queue leaves after %0d direct lines", count);
-    check(count >= 0 && count < 12, "held line that fills its landing queue leaves inside the stream");
 
     // Held lines of one slice leave in the order the slice sent them
     begin
@@ -649,10 +996,7 @@ module top_unit_tb;
     end
 
     // Held lines keep their order while the port stalls between grants
-    for (int p = 0; p < 2; p++) begin
-      fab_seen_id[p].delete();
-      fab_seen_data[p].delete();
-    end
+    clear_fab_seen();
     for (int k = 0; k < 8; k++) begin
       dut.u_slice2.lines.push_back({1'b1, 1'b0, 6'(50 + k), 512'(k + 'h2050)});
     end
@@ -661,7 +1005,7 @@ module top_unit_tb;
       fab_ready[1] = 1'(k % 3 == 0);
     end
     fab_ready[1] = 1'b1;
-    repeat (10) @(posedge clk);
+    for (int k = 0; k < 60 && fab_seen_id[1].size() < 8; k++) @(posedge clk);
     begin
       int order [$];
       bit ascending;
@@ -675,10 +1019,7 @@ module top_unit_tb;
     end
 
     // Random back-pressure keeps every line intact
-    for (int p = 0; p < 2; p++) begin
-      fab_seen_id[p].delete();
-      fab_seen_data[p].delete();
-    end
+    clear_fab_seen();
     for (int k = 0; k < 30; k++) begin
       dut.u_slice0.lines.push_back({1'(k % 5 == 0), 1'(k % 2), 6'(k), 512'(k + 'h300)});
       dut.u_slice1.lines.push_back({1'(k % 7 == 0), 1'(k % 3 == 0), 6'(k), 512'(k + 'h400)});
@@ -697,6 +1038,62 @@ module top_unit_tb;
       check(fab_seen_data[0][k] == 512'(id + (sub == 2'd0 ? 'h300 : 'h400)), "data follows its id");
     end
 
+    // With port 0 stalled, slice 0's held lines fill the output queue and its
+    // held entry, after which the slice gets no further credit
+    step("held-line credits");
+    clear_fab_seen();
+    @(negedge clk);
+    fab_ready[0] = 1'b0;
+    count = credit_pulses[0];
+    for (int k = 0; k < 5; k++) begin
+      dut.u_slice0.lines.push_back({1'b1, 1'b0, 6'(20 + k), 512'(k + 'h520)});
+    end
+    repeat (30) @(posedge clk);
+    $display("  port 0 stalled: slice 0 got %0d credits, %0d held lines wait in the slice",
+             credit_pulses[0] - count, dut.u_slice0.lines.size());
+    check(credit_pulses[0] - count == 2 && dut.u_slice0.lines.size() == 2 && !dut.u_slice0.credit,
+          "a stalled port takes three held lines of a slice and gives no fourth credit");
+    @(negedge clk);
+    fab_ready[0] = 1'b1;
+    repeat (40) @(posedge clk);
+    begin
+      int order [$];
+      foreach (fab_seen_id[0][k]) order.push_back(int'(fab_seen_id[0][k][5:0]));
+      $display("  held lines of slice 0 leave as %p, %0d credits in all", order, credit_pulses[0] - count);
+      check(order.size() == 5 && order[0] == 20 && order[4] == 24, "the waiting held lines leave once the port moves");
+      check(dut.u_slice0.credit, "slice 0 holds a credit once its held lines have left");
+    end
+
+    // Held lines of both slices of port 0 meet at the port, which moves one
+    // line every eight cycles
+    step("held lines of both slices take turns");
+    clear_fab_seen();
+    @(negedge clk);
+    fab_ready[0] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      dut.u_slice0.lines.push_back({1'b1, 1'b0, 6'(30 + k), 512'(k + 'h630)});
+      dut.u_slice1.lines.push_back({1'b1, 1'b0, 6'(30 + k), 512'(k + 'h730)});
+    end
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < 80 && fab_seen_id[0].size() < 8; k++) begin
+      @(negedge clk);
+      fab_ready[0] = 1'(k % 8 == 0);
+    end
+    @(negedge clk);
+    fab_ready[0] = 1'b1;
+    repeat (10) @(posedge clk);
+    begin
+      int order [$];
+      bit alternate;
+      foreach (fab_seen_id[0][k]) order.push_back(int'(fab_seen_id[0][k][7:6]));
+      alternate = order.size() == 8;
+      for (int k = 1; k < order.size(); k++) begin
+        if (order[k] == order[k - 1]) alternate = 0;
+      end
+      $display("  held lines leave port 0 from slices %p", order);
+      check(alternate, "held lines of the two slices take turns");
+    end
+
     // Single direct line latency, offer to fab_valid
     fork
       begin
@@ -709,6 +1106,13 @@ module top_unit_tb;
     join_none
     dut.u_slice1.lines.push_back({1'b0, 1'b0, 6'd9, 512'h9});
     repeat (8) @(posedge clk);
+
+    // Direct lines at one every two cycles into each slice while held lines
+    // of both slices of each port are released
+    step("six-cycle bound with held lines released");
+    fab_ready = 2'b11;
+    bound_phase("every slice at full rate", 800, 100, 30);
+    bound_phase("every slice with gaps", 1500, 40, 30);
 
     // Status snapshot and sticky bits
     step("status");
@@ -949,6 +1353,9 @@ module top_unit_tb;
     check(scan_out[15:0] == 16'hA5A5 && scan_out[18:16] == 3'b000, "slice chains reach scan_out in test mode");
     test_mode = 1'b0;
 
+    $display("credits given to the slices %0d %0d %0d %0d, %0d monitor failures",
+             credit_pulses[0], credit_pulses[1], credit_pulses[2], credit_pulses[3], monitor_errors);
+    errors += monitor_errors;
     if (errors == 0) begin
       $display("TOP UNIT PASS");
     end else begin

@@ -8,6 +8,9 @@ module verify_unit_tb;
 
   localparam int RANDOM_READS = 3000;
   localparam int IDLE_LIMIT = 2000;
+  // Four direct lines at one every two cycles may go first, then the held
+  // line needs its buffer read and its load, with a little room for hold writes
+  localparam int HELD_SEND_LIMIT = 12;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -29,6 +32,7 @@ module verify_unit_tb;
   logic         ret_poison;
   logic         ret_held;
   logic [511:0] ret_data;
+  logic         ret_held_credit = 1'b0;
   logic         check_fail;
   logic [6:0]   hold_count;
 
@@ -91,6 +95,21 @@ module verify_unit_tb;
   bit           held_was_waiting = 1'b0;
   bit           presenting = 1'b0;
   logic [5:0]   free_ids[$];
+
+  // Return spine stand-in. A pulse due in a cycle is held back while the
+  // credits are paused. credit_from is the first cycle in which a held line
+  // loaded on the unit's present credit can be seen on ret_.
+  int           credit_extra_max = 0;
+  bit           credit_paused = 1'b0;
+  int           credit_due = -1;
+  int           credit_from = 0;
+  int           credit_pulses = 0;
+  int           last_credit_cycle = -1;
+  int           last_held_cycle = -1;
+  bit           ret_stalled = 1'b0;
+  int           held_stuck = 0;
+  int           held_stuck_max = 0;
+  int           uncredited_cycles = 0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -197,8 +216,35 @@ module verify_unit_tb;
       presenting = 1'b0;
     end
 
+    // Give the credit of an accepted held line
+    ret_held_credit = 1'b0;
+    if (credit_due >= 0 && credit_due <= cycle && !credit_paused) begin
+      ret_held_credit = 1'b1;
+      credit_due = -1;
+      credit_from = cycle + 2;
+      credit_pulses++;
+      last_credit_cycle = cycle;
+    end
+
     // Watch the output register
     ret_ready = ($urandom_range(99) < ready_percent);
+    if (ret_valid && !ret_stalled && ret_held) begin
+      if (credit_from < 0 || cycle < credit_from)
+        fail($sformatf("held line of id %0d on ret_ without a credit", ret_id));
+      credit_from = -1;
+      last_held_cycle = cycle;
+    end
+
+    // Count the cycles in which a held line could have left on its credit
+    if ((ret_valid && !ret_stalled && ret_held) || !held_was_waiting)
+      held_stuck = 0;
+    else if (!ret_stalled)
+      held_stuck++;
+    if (held_stuck > held_stuck_max)
+      held_stuck_max = held_stuck;
+    if (held_stuck == HELD_SEND_LIMIT + 1)
+      fail($sformatf("a held line waited %0d free cycles with a credit", held_stuck));
+
     if (ret_valid && load_edge[ret_id] < 0) begin
       load_edge[ret_id] = cycle;
       if (ret_held)
@@ -208,11 +254,17 @@ module verify_unit_tb;
       if (direct_run > direct_run_max)
         direct_run_max = direct_run;
       if (direct_run > 4)
-        fail($sformatf("%0d direct lines in a row while a held line waited", direct_run));
+        fail($sformatf("%0d direct lines in a row while a held line waited with a credit", direct_run));
     end
-    held_was_waiting = |(dut.id_held & dut.id_tag_known);
-    if (ret_valid && ret_ready)
+    held_was_waiting = |(dut.id_held & dut.id_tag_known) && credit_from >= 0 && cycle + 1 >= credit_from;
+    if (|(dut.id_held & dut.id_tag_known) && !held_was_waiting)
+      uncredited_cycles++;
+    if (ret_valid && ret_ready) begin
+      if (ret_held)
+        credit_due = cycle + 1 + $urandom_range(credit_extra_max);
       check_return();
+    end
+    ret_stalled = ret_valid && !ret_ready;
     if (check_fail)
       seen_fails++;
     if (hold_count > hold_count_max)
@@ -400,12 +452,67 @@ module verify_unit_tb;
     end
     run_until_idle();
     check_fail_count("starvation");
-    $display("  returned %0d held lines, at most %0d direct lines in a row while one waited",
+    $display("  returned %0d held lines, at most %0d direct lines in a row while one waited with a credit",
              returned_held, direct_run_max);
     $display("  direct latency %0d to %0d cycles, held latency up to %0d cycles",
              latency_min, latency_max, held_latency_max);
     if (returned_held != 12)
       fail("held lines not all returned");
+  endtask
+
+  // Held lines wait for credits, then leave one per credit
+  task automatic test_credit();
+    logic [5:0] id;
+    int pulses;
+    int delay;
+    int delay_min;
+    int delay_max;
+    $display("test credit: 8 held lines released while the credits are withheld");
+    clear_figures();
+    ready_percent = 100;
+    credit_paused = 1'b1;
+    for (int count = 0; count < 8; count++) begin
+      id = take_id();
+      start_read(id, MODE_CHECKED, cycle + 1000, cycle + 1, count % 3 == 1, 0, 1);
+      tick();
+    end
+    repeat (40)
+      tick();
+    foreach (tag_queue[index])
+      tag_queue[index].due = cycle + index;
+    repeat (100)
+      tick();
+    $display("  held lines out on the credit the unit held: %0d, hold count %0d", returned_held, hold_count);
+    if (returned_held != 1 || hold_count != 7)
+      fail("held lines left without credits");
+
+    // Give one credit at a time
+    delay_min = 1000;
+    delay_max = 0;
+    for (int count = 1; count < 8; count++) begin
+      pulses = credit_pulses;
+      credit_paused = 1'b0;
+      for (int limit = 0; limit < 100 && credit_pulses == pulses; limit++)
+        tick();
+      credit_paused = 1'b1;
+      if (credit_pulses == pulses)
+        fail($sformatf("credit %0d: no held line was taken to give it for", count));
+      repeat (30)
+        tick();
+      delay = last_held_cycle - last_credit_cycle;
+      if (delay < delay_min)
+        delay_min = delay;
+      if (delay > delay_max)
+        delay_max = delay;
+      if (returned_held != count + 1 || delay != 2)
+        fail($sformatf("credit %0d: %0d held lines returned, expected %0d, last one %0d cycles after the credit",
+                       count, returned_held, count + 1, delay));
+    end
+    $display("  after 7 credits %0d held lines returned, each %0d to %0d cycles after its credit",
+             returned_held, delay_min, delay_max);
+    credit_paused = 1'b0;
+    run_until_idle();
+    check_fail_count("credit");
   endtask
 
   // Random traffic
@@ -415,7 +522,9 @@ module verify_unit_tb;
     int tag_delay;
     int line_delay;
     logic [1:0] mode;
-    $display("test random: %0d reads, ret_ready high %0d%% of cycles", RANDOM_READS, percent);
+    credit_extra_max = 8;
+    $display("test random: %0d reads, ret_ready high %0d%% of cycles, credits up to %0d cycles late",
+             RANDOM_READS, percent, credit_extra_max);
     clear_figures();
     ready_percent = percent;
     for (int count = 0; count < RANDOM_READS; count++) begin
@@ -436,10 +545,17 @@ module verify_unit_tb;
     check_fail_count("random");
     $display("  returned %0d lines, %0d held, peak hold count %0d, line interval %0d cycles",
              returned, returned_held, hold_count_max, min_interval);
-    $display("  at most %0d direct lines in a row while a held line waited", direct_run_max);
+    $display("  at most %0d direct lines in a row while a held line waited with a credit", direct_run_max);
     if (percent == 100)
       $display("  latency of lines with their tag on hand %0d to %0d cycles", latency_min, latency_max);
   endtask
+
+  // Stop a run that waits for lines that never return
+  initial begin
+    #(400us);
+    $display("FAIL verify unit, no result by cycle %0d, %0d errors", cycle, errors);
+    $finish;
+  end
 
   initial begin
     for (int id = 0; id < 64; id++)
@@ -459,10 +575,13 @@ module verify_unit_tb;
     test_bypass();
     test_held();
     test_starvation();
+    test_credit();
     test_random(100);
     test_random(60);
 
     $display("coverage: %0d cycles with a bypassed tag, %0d with a queued late tag", bypass_cycles, skid_cycles);
+    $display("credits: %0d pulses, %0d cycles with a held line waiting for one, at most %0d free cycles with one",
+             credit_pulses, uncredited_cycles, held_stuck_max);
     if (bypass_cycles == 0 || skid_cycles == 0)
       fail("bypass or late-tag queue never used");
     if (errors == 0)

@@ -68,8 +68,7 @@
       "+test=flush",
       "+test=hold",
       "+test=workload",
-      "+test=held_pair",
-      "+test=held_burst"
+      "+test=held_pair,held_burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4206,20 +4206,33 @@ module mee_tb;
       bring_up();
       clear_sticky();
     end
-    case (test_name)
-      "directed":     test_directed();
-      "random":       test_random();
-      "errors":       test_errors();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "reset_sweep":  test_reset_sweep();
-      "flush":        test_flush();
-      "hold":         test_hold();
-      "workload":     test_workload();
-      "held_pair":    test_held_pair();
-      "held_burst":   test_held_burst();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run each step of a comma-separated list in order
+    begin
+      string step_name;
+      int    start;
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++) begin
+        if (k == test_name.len() || test_name[k] == ",") begin
+          step_name = test_name.substr(start, k - 1);
+          start = k + 1;
+          case (step_name)
+            "directed":     test_directed();
+            "random":       test_random();
+            "errors":       test_errors();
+            "core_reset":   test_core_reset();
+            "fabric_reset": test_fabric_reset();
+            "reset_sweep":  test_reset_sweep();
+            "flush":        test_flush();
+            "hold":         test_hold();
+            "workload":     test_workload();
+            "held_pair":    test_held_pair();
+            "held_burst":   test_held_burst();
+            default:        fail($sformatf("unknown test %s", step_name));
+          endcase
+        end
+      end
+    end
     bring_up();
     latency_probe();
 

@@ -20,8 +20,7 @@ runs=(
   "+test=flush"
   "+test=hold"
   "+test=workload"
-  "+test=held_pair"
-  "+test=held_burst"
+  "+test=held_pair,held_burst"
 )
 
 # Build, unless NO_BUILD asks to reuse the last binary

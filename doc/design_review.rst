@@ -191,11 +191,18 @@ Findings on the specification
      - After four direct lines in a row a waiting held line with a credit
        gets the next turn in the slice. In the spine a held line leaves in
        the first cycle in which no direct line of its port has landed, and
-       the two slices' held lines take turns. A requester still waits for as
-       long as both slices of its port keep a direct line landed in every
-       cycle, which the interface states as having no fixed bound.
-     - ``test=hold``; the top unit test (a held line behind a stream of
-       direct lines)
+       the two slices' held lines take turns. This fixes the case only where
+       the port has a free cycle. While both slices of the port receive
+       lines at full rate, every cycle has a direct line landed, and a held
+       line waits until the traffic leaves a cycle free (in a trial with one
+       held line and both slices at full rate, until the traffic stopped).
+       The six-cycle bound leaves direct lines two cycles of slack at most,
+       and a held line taken from a saturated port delays every later
+       direct line until a free cycle, so the held line's wait is left
+       unbounded (interface, Fabric return). Open.
+     - ``test=hold`` (a held line behind a generated stream that leaves
+       free cycles); the top unit test's full-rate step (held lines leave
+       once the traffic stops)
    * - S5
      - A fetch with tag id 0 is outstanding when ``rst_n`` alone is pulsed.
        After the walk a new fetch uses tag id 0, and the old return is taken as

@@ -222,8 +222,9 @@ Direct lines go ahead of held lines. A held line goes to the ``ret_``
 register only while the unit holds a credit from the return spine, which
 ``ret_held_credit`` gives one at a time. The unit leaves reset holding one.
 After four direct lines in a row, a waiting held line with a credit gets the
-next turn, and the direct line behind it leaves the slice three cycles after
-its transfer instead of two. ``hold_count`` is the number of lines in the
+next turn. The turn costs a cycle either to the direct line behind it, which
+then leaves the slice three cycles after its transfer instead of two, or to
+the input, whose ready then drops for a cycle. ``hold_count`` is the number of lines in the
 hold buffer.
 
 A direct line reaches ``fab_valid`` four cycles after its ``cph_line_``

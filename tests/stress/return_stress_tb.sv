@@ -124,6 +124,15 @@ module return_stress_tb;
   int     late_worst;
   string  trace [$];
 
+  // Line rate in full-rate episodes
+  longint full_edges;
+  longint full_lines [2];
+  int     episode_edges;
+  int     episode_lines [2];
+  int     best_edges [2];
+  int     best_lines [2];
+  bit     rate_reached;
+
   function automatic int pick_free(int s);
     int start;
     start = $urandom_range(0, 63);
@@ -155,6 +164,18 @@ module return_stress_tb;
     return $sformatf("%0d.%0d%s%s", s, ret_id[6*s +: 6], ret_held[s] ? "h" : "d", ret_ready[s] ? "" : "!");
   endfunction
 
+  // Keep each slice's best line rate over full-rate episodes of 100 cycles or more
+  function automatic void close_episode();
+    for (int s = 0; s < 2; s++)
+      if (new_percent == 100 && episode_edges >= 100
+          && (best_edges[s] == 0 || episode_lines[s] * best_edges[s] > best_lines[s] * episode_edges)) begin
+        best_edges[s] = episode_edges;
+        best_lines[s] = episode_lines[s];
+      end
+    episode_edges = 0;
+    episode_lines = '{0, 0};
+  endfunction
+
   function automatic void new_episode();
     int choice;
     choice = $urandom_range(0, 5);
@@ -176,6 +197,17 @@ module return_stress_tb;
         end
         if (ret_valid[s] && ret_ready[s])
           id_held_seen[s][ret_id[6*s +: 6]] = ret_held[s];
+      end
+
+      // Count lines taken at full rate
+      if (!stopped && new_percent == 100) begin
+        full_edges++;
+        episode_edges++;
+        for (int s = 0; s < 2; s++)
+          if (cph_line_valid[s] && cph_line_ready[s]) begin
+            full_lines[s]++;
+            episode_lines[s]++;
+          end
       end
       if (fab_valid) begin
         int s;
@@ -223,15 +255,18 @@ module return_stress_tb;
   // Drive the next cycle
   always @(negedge clk) begin
     if (rst_n) begin
-      if (episode_left == 0)
+      if (episode_left == 0) begin
+        close_episode();
         new_episode();
+      end
       episode_left--;
       for (int s = 0; s < 2; s++) begin
         vf_valid[s] = 1'b0;
         et_valid[s] = 1'b0;
 
-        // Register a read at most every two cycles
-        if (!stopped && edge_count >= last_vf_edge[s] + 2 && $urandom_range(1, 100) <= new_percent) begin
+        // Register a read at most every two cycles. The read is taken at the
+        // next edge, and last_vf_edge holds the edge of the one before.
+        if (!stopped && edge_count + 1 >= last_vf_edge[s] + 2 && $urandom_range(1, 100) <= new_percent) begin
           int id;
           id = pick_free(s);
           if (id >= 0) begin
@@ -297,6 +332,12 @@ module return_stress_tb;
     vf_valid = '0;
     et_valid = '0;
     cph_line_valid = '0;
+    full_edges = 0;
+    full_lines = '{0, 0};
+    episode_edges = 0;
+    episode_lines = '{0, 0};
+    best_edges = '{0, 0};
+    best_lines = '{0, 0};
     for (int s = 0; s < 2; s++) begin
       last_vf_edge[s] = 0;
       for (int k = 0; k < 64; k++) begin
@@ -337,7 +378,17 @@ module return_stress_tb;
             $display("  held line %0d.%0d never left, state %0d, hold count %0d", s, k, id_state[s][k], hold_count[s]);
           shown++;
         end
-    if (timed == 0 || over != 0 || held_timed == 0 || left_behind != 0)
+    $display("full-rate lines per cycle %.3f and %.3f over %0d cycles, best episode %0d of %0d cycles and %0d of %0d cycles",
+             real'(full_lines[0]) / real'(full_edges), real'(full_lines[1]) / real'(full_edges), full_edges,
+             best_lines[0], best_edges[0], best_lines[1], best_edges[1]);
+    // Allow two lines short, for lines in transit at either end of the episode
+    rate_reached = 1'b1;
+    for (int s = 0; s < 2; s++)
+      if (best_edges[s] == 0 || 2 * best_lines[s] < best_edges[s] - 4) begin
+        $display("  slice %0d never took a line every two cycles through a full-rate episode", s);
+        rate_reached = 1'b0;
+      end
+    if (timed == 0 || over != 0 || held_timed == 0 || left_behind != 0 || !rate_reached)
       $display("RETURN STRESS FAIL");
     else
       $display("RETURN STRESS PASS");

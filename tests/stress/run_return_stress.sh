@@ -34,22 +34,26 @@ for seed in $seeds; do
   "$build/obj/Vreturn_stress_tb" "+seed=$seed" "+cycles=$cycles" "+bound=$bound" "+drain=$drain" > "$log" 2>&1
   summary=$(grep "^direct lines timed" "$log")
   held=$(grep "^held lines timed" "$log")
+  late=$(grep "^lines whose tag came after them" "$log")
   flight=$(grep "^lines in flight" "$log")
-  if [ -z "$summary" ] || [ -z "$held" ] || [ -z "$flight" ]; then
+  rate=$(grep "^full-rate lines per cycle" "$log")
+  if [ -z "$summary" ] || [ -z "$late" ] || [ -z "$held" ] || [ -z "$flight" ] || [ -z "$rate" ]; then
     echo "seed $seed: no summary line"
     failed=$((failed + 1))
     continue
   fi
   echo "seed $seed: $summary"
+  echo "seed $seed: $late"
   echo "seed $seed: $held"
   echo "seed $seed: $flight"
+  echo "seed $seed: $rate"
   figure=$(echo "$summary" | sed -n 's/.*worst \([0-9]*\) cycles.*/\1/p')
   [ "${figure:-0}" -gt "$worst" ] && worst=$figure
   figure=$(echo "$held" | sed -n 's/.*worst wait \([0-9]*\) cycles.*/\1/p')
   [ "${figure:-0}" -gt "$held_worst" ] && held_worst=$figure
-  grep -q "^RETURN STRESS PASS" "$log" || { grep "never left" "$log"; failed=$((failed + 1)); }
+  grep -q "^RETURN STRESS PASS" "$log" || { grep "never left\|never took\|cycles after its transfer" "$log"; failed=$((failed + 1)); }
 done
 echo "FIGURE return_stress_worst_cycles $worst"
 echo "FIGURE return_stress_held_worst_cycles $held_worst"
-echo "$failed of $(echo $seeds | wc -w) seeds over $bound cycles, with a line left in flight, or without a result"
+echo "$failed of $(echo $seeds | wc -w) seeds over $bound cycles, with a line left in flight, short of full rate, or without a result"
 [ $failed -eq 0 ]

@@ -492,15 +492,31 @@ module top_unit_tb;
     endcase
   endfunction
 
+  // Direct entries of a slice's landing queue, as {valid, urgency, id}
+  function automatic logic [17:0] landing_of(input int slice);
+    case (slice)
+      0: return {dut.g_spine[0].u_spine.entry_valid_s[0], dut.g_spine[0].u_spine.entry_urgency_s[0],
+                 dut.g_spine[0].u_spine.entry_id_s[0]};
+      1: return {dut.g_spine[0].u_spine.entry_valid_s[1], dut.g_spine[0].u_spine.entry_urgency_s[1],
+                 dut.g_spine[0].u_spine.entry_id_s[1]};
+      2: return {dut.g_spine[1].u_spine.entry_valid_s[0], dut.g_spine[1].u_spine.entry_urgency_s[0],
+                 dut.g_spine[1].u_spine.entry_id_s[0]};
+      default: return {dut.g_spine[1].u_spine.entry_valid_s[1], dut.g_spine[1].u_spine.entry_urgency_s[1],
+                       dut.g_spine[1].u_spine.entry_id_s[1]};
+    endcase
+  endfunction
+
   // Fabric port monitor
   logic [7:0]   fab_seen_id [2][$];
   logic [511:0] fab_seen_data [2][$];
+  logic         fab_seen_poison [2][$];
   int           fab_seen_cycle [2][$];
 
   task automatic clear_fab_seen();
     for (int p = 0; p < 2; p++) begin
       fab_seen_id[p].delete();
       fab_seen_data[p].delete();
+      fab_seen_poison[p].delete();
       fab_seen_cycle[p].delete();
     end
   endtask
@@ -603,6 +619,7 @@ module top_unit_tb;
       if (fab_valid[p] && fab_ready[p]) begin
         fab_seen_id[p].push_back(fab_id[8*p +: 8]);
         fab_seen_data[p].push_back(fab_data[512*p +: 512]);
+        fab_seen_poison[p].push_back(fab_poison[p]);
         fab_seen_cycle[p].push_back(core_cycle);
         line_left(p, fab_id[8*p +: 8], fab_data[512*p +: 512]);
       end
@@ -1092,6 +1109,81 @@ module top_unit_tb;
       end
       $display("  held lines leave port 0 from slices %p", order);
       check(alternate, "held lines of the two slices take turns");
+    end
+
+    // Two direct lines of one slice reach urgency 3 together behind a stalled
+    // port and must leave oldest first. The first two lines fill the output
+    // queue, and the next two land in entries 0 and 1. For the older line in
+    // entry 1, a third lands first and leaves on a one-cycle fab_ready, and
+    // the newest line then lands in entry 0. The lines alternate poison, so a
+    // line in entry 0 must keep its own while a line of the other value lands
+    // in entry 1.
+    step("two direct lines in one landing queue");
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int older_entry = 0; older_entry < 2; older_entry++) begin
+        int port;
+        int count_lines;
+        int older_id;
+        int newer_id;
+        int expected [$];
+        int order [$];
+        bit poisons [$];
+        logic [17:0] landing;
+        port = slice / 2;
+        count_lines = 4 + older_entry;
+        older_id = 20 + count_lines - 2;
+        newer_id = 20 + count_lines - 1;
+        expected.delete();
+        order.delete();
+        poisons.delete();
+        clear_fab_seen();
+
+        // Fill the output queue and both direct entries
+        @(negedge clk);
+        fab_ready[port] = 1'b0;
+        for (int k = 0; k < count_lines; k++) begin
+          push_line(slice, {1'b0, 1'((k + older_entry) % 2), 6'(20 + k), 512'('h800 + 'h40 * slice + k)});
+          expected.push_back(20 + k);
+        end
+        repeat (10) @(posedge clk);
+
+        // Let the line ahead of the older one leave
+        if (older_entry == 1) begin
+          landing = landing_of(slice);
+          check(landing[17:16] == 2'b11 && landing[5:0] == 6'(older_id - 1) && landing[11:6] == 6'(older_id),
+                $sformatf("slice %0d: line %0d in entry 0 and line %0d in entry 1", slice, older_id - 1, older_id));
+          @(negedge clk);
+          fab_ready[port] = 1'b1;
+          @(negedge clk);
+          fab_ready[port] = 1'b0;
+          repeat (10) @(posedge clk);
+        end
+
+        // Both urgencies saturated, older line in the chosen entry
+        landing = landing_of(slice);
+        $display("  slice %0d: entry 0 holds line %0d at urgency %0d, entry 1 line %0d at urgency %0d", slice,
+                 landing[5:0], landing[13:12], landing[11:6], landing[15:14]);
+        check(landing[17:16] == 2'b11 && landing[15:12] == 4'hF,
+              $sformatf("slice %0d: both direct entries full at urgency 3", slice));
+        check(landing[6 * older_entry +: 6] == 6'(older_id) && landing[6 * (1 - older_entry) +: 6] == 6'(newer_id),
+              $sformatf("slice %0d: older line %0d in entry %0d", slice, older_id, older_entry));
+
+        @(negedge clk);
+        fab_ready[port] = 1'b1;
+        repeat (10) @(posedge clk);
+        foreach (fab_seen_id[port][k]) begin
+          int id;
+          id = int'(fab_seen_id[port][k][5:0]);
+          order.push_back(id);
+          poisons.push_back(fab_seen_poison[port][k]);
+          check(fab_seen_id[port][k][7:6] == 2'(slice) && fab_seen_poison[port][k] == 1'((id - 20 + older_entry) % 2)
+                && fab_seen_data[port][k] == 512'('h800 + 'h40 * slice + id - 20),
+                $sformatf("slice %0d: line %0d leaves with its own slice, poison and data", slice, id));
+        end
+        $display("  slice %0d, older line in entry %0d: lines leave as %p with poison %p", slice, older_entry, order, poisons);
+        check(order == expected, $sformatf("slice %0d: line %0d in entry %0d leaves before line %0d of equal urgency",
+                                           slice, older_id, older_entry, newer_id));
+      end
     end
 
     // Single direct line latency, offer to fab_valid

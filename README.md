@@ -64,7 +64,7 @@ rest on the SRAMs' typical-only views, so they are estimates.
 | Core clock at the top | 892 ps | `top-final-6`, before the spine's arbiter: setup -66.1 ps at SS (20 endpoints, TNS -0.87 ns, the input ports `cph_line_valid` and `rd_valid` into the slices' pins); hold met at every corner in both modes, worst +4.0 ps; in shift, the `scan_en` paths are timed and met (`signoff-top-8` on `top-final-5` read +59.1 and +120.8 ps of setup at TT and FF). Flat timing with `slice-final-8` (four slice copies, extracted) reads setup -56.5 ps at SS (2,475 endpoints, nearly all from the top into the slices) and hold -19.6 ps at FF (1,591, input ports into slices 0 and 1) and -22.0 ps at SS (3 paths from `fab_ready[0]`) | `signoff-top-9`, flat timing on `top-final-6` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
-| Return latency, tag on hand | at most 6 cycles | missed: up to 9 cycles when held lines of both slices of a port are released while both slices receive lines at full rate (return path stress test, `make stress`, 6 seeds of 500,000 cycles, 45 to 58 direct lines a seed over 6); the bench runs measure 6 at worst (`test=held_pair`, that case on both ports) and 4 or 5 in the others | `make stress`, bench, all runs |
+| Return latency, tag on hand | at most 6 cycles | 6 cycles at worst, with held lines of both slices of a port released while both slices receive lines at full rate (bench step `held_burst`, 434 cases, and the return path stress test, `make stress`, 6 seeds of 500,000 cycles with about 210,000 direct lines a seed); no bound is proven | bench, `make stress` |
 | Slice utilization and aspect | 48%, 3:2 | 48.74% routed in a 265.68 x 177.12 um core (3:2) | own check `slice_outline` on `slice-final-8`, `signoff-slice-12` |
 | SLVT share | at most 25% of cells | slice 3.04% of 90,531 cells, top 10.13% of 58,734 | own checks on `slice-final-8`, `top-final-6` |
 | Spares | 3% of cell area, spread evenly | slice 3.14%, 232 groups; top 3.11%, 144 groups, `hclk` spares by the `hclk` flops; both routed | own checks on `slice-final-8`, `top-final-6` |
@@ -73,9 +73,9 @@ rest on the SRAMs' typical-only views, so they are estimates.
 | Slice size | 25,000 cells planned, corrected to 77,000 (specification, Sizes) | 75,836 cells synthesized, 90,531 placed | `signoff-slice-12` |
 | Top size, own logic | 12,000 cells planned, corrected to 36,000 | 37,447 cells synthesized, before the spine's arbiter | `signoff-top-9` |
 | `TWEAK_DIGIT` | 32 (24 to 64 accepted) | 32 | |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff-slice-12`, `signoff-top-10` |
+| Coverage | 90% of lines and branches | slice 100% and 100%; top 100% of lines and 99.82% of branches (the landing queue's urgency ceiling is never reached in the bench) | `signoff-slice-12` for the slice's layout; function groups of both levels on the RTL of this commit (`runs/return-credit.rst`) |
 | Power | | slice 81.00 mW at TT in the workload; top 359.5 mW, before the spine's arbiter | `signoff-slice-12`, `signoff-top-9` |
-| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, the survivors described under Status (`tb/survivors.md`); top 29 of 30 and 19 of 20 with the spine's arbiter, the survivors described under Status | `signoff-slice-12`, `signoff-top-10` |
+| Mutants caught | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20; top 30 of 30 (3 more proved equivalent) and 18 of 20; the survivors are described under Status (`tb/survivors.md`) | function groups of both levels on the RTL of this commit (`runs/return-credit.rst`) |
 | Metal-only respin | signed off, equivalent to the patched RTL, XOR-clean below V1, both GDS, ECO scripts, spares used and left per slice | not delivered: no RTL patch, ECO script, sign-off configuration or GDS; the base's spares are placed and routed (row Spares), one `STATUS` bit is reserved for it, and `scripts/check_eco_nets.tcl` checks that the nets the two changes would reuse exist in the routed databases | `signoff/pending` |
 | Static IR drop | 2% slice, 1% top | slice 1.357% VDD and 1.122% VSS; top read by sign-off as 4.19% VDD and 5.92% VSS, with each slice loaded at one point per supply stripe (a tool limitation, the same figure on every top layout from `top-final-2` to `top-final-5`; not read in `signoff-top-9`); the own stand-in check `top_ir`, with each slice loaded along its stripes, reads 0.418% VDD and 0.357% VSS on `top-final-6` | `signoff-slice-12`, `signoff-top-8`, `top_ir` on `top-final-6` |
 
@@ -193,16 +193,14 @@ Open:
   `flat_timing` in `signoff/pending`.
 - The slice's margins are thin: setup +5.7 ps at SS and hold +4.5 ps at FF
   (`signoff-slice-12`).
-- The return latency bound of six cycles is missed. When held lines of
-  both slices of a port are released while both slices receive lines at
-  full rate, the port is asked for more than one line a cycle, and a direct
-  line can take up to nine cycles in the return path stress test
-  (`make stress`, outside CI, which fails on it). No bound is proven. The
-  spine's arbiter took the stress test's worst from 10 cycles to 9 and its
-  direct lines over six from about 650 to about 50 in 500,000 cycles, and
-  the failing case of two held lines in `test=held_pair` from 8 cycles to
-  6 (interface, Fabric return). Listed as `return_latency_worst_case` in
-  `signoff/pending`.
+- Held lines have no bound. A held line leaves the port only in a cycle
+  in which no direct line of its port has landed, so it waits for as long
+  as both slices of its port receive lines at full rate: in the top unit
+  test's full-rate step, and in a trial with one held line under two
+  full-rate streams, it left only when the traffic stopped. The interface
+  states this, and the design review lists it as open (S4). The six-cycle
+  bound of direct lines rests on the tests named in row "Return latency",
+  not on a proof.
 - Two drawn mutants survive at the slice level: a bit of the fetch-order
   counter that only a 16th fetch in flight reaches, and the link that makes a
   fill wait for its way's writeback, which the base issue order never needs.
@@ -210,15 +208,14 @@ Open:
   in `cph_line_ready`. It changes only the cycle in which a line is taken,
   because the flag guards against expected tags in two cycles in a row, and
   the project's proof (`make formal`) shows that the tag engine never sends
-  them (`tb/survivors.md`). At the top two survive. One is the landing
-  queue's age flag loaded in every cycle, which changes only the order of two
-  lines of one slice, an order that the interface leaves free, so the bench
-  cannot see it; the top unit test catches it. The other is bit 2 of the
-  tweak multiplier's step counter stuck at 0, an earlier draw's survivor
-  too, which is unreachable at a 32-bit digit. The sign-off's own
-  equivalence proof of it runs out of time, so the project's proof stands
-  in: it proves the bit stays 0 at a 32-bit digit and fails, as it must, at
-  a 16-bit digit.
+  them (`tb/survivors.md`). At the top two control mutants survive, both
+  in the landing queue's direct entries: the age flag never loaded, so two
+  direct lines of one slice of equal urgency can leave newest first, an
+  order that the interface leaves free, and a stuck write enable that gives
+  a waiting line the poison of a newer line of its slice, a pairing that
+  the bench's runs never produce. The top unit test catches both. The
+  tweak multiplier's step counter, an earlier survivor, is now proved
+  equivalent by the sign-off itself.
 - The metal-only respin is not delivered. Neither of its two changes (tag-line
   fetches ahead of queued writebacks while fewer than 8 hold-buffer lines are
   free, and a sticky write-one-to-clear `STATUS` bit for a tag line returned
@@ -255,7 +252,7 @@ in shift), which must also fail on `tests/cases/port_timing`.
 | `make units` | own unit tests of the tweak unit, tag engine, verify unit, slice and top |
 | `make formal` | the proof that the tweak multiplier's step counter never sets bit 2 at a 32-bit digit, and its failing run at a 16-bit digit; the proof that the tag engine never sends expected tags in two cycles in a row, and its failing run at two cycles apart |
 | `make bench` | the top-level testbench at both levels through `signoff run --only lock,design,bench` |
-| `make stress` | the return path stress test, two verify units and a spine at full rate with held lines in both slices, outside CI; it fails above six cycles, and does today (row `return_latency_worst_case` of `signoff/pending`) |
+| `make stress` | the return path stress test, two verify units and a spine at full rate with held lines in both slices, outside CI; it fails when a direct line takes more than six cycles or a line is never returned |
 | `make model` | the Murphi models of the tag protocol (Debian package `rumur`), outside CI |
 | `make slice-place` | the slice from synthesis to placement, one database per stage under `build/mee_slice` |
 | `make slice` | the slice to GDS, with its LEF and Liberty views for the top |

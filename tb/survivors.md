@@ -55,24 +55,43 @@ The `DIGIT` = 32 proof closes by k-induction at depth 4. The `DIGIT` = 16 run fi
 
 The following were run on this branch: `tb/run.sh` with `JOBS=3` (11 of 11 runs pass), the sign-off groups `lock`, `design`, `bench` and `mutants` before and after the change, `lock`, `design` and `bench` alone after it, and the proof script. Coverage, gate-level simulation, the unit tests under `tests/unit` and the slice-level bench were not run again. The new step changes the stimulus of the hold run, so the coverage and gate-level figures of earlier runs no longer describe it exactly.
 
-## Survivor 90, the landing queue's age flag
+## Survivors 90 and 96, the landing queue's direct entries
 
-With the return spine's urgency arbiter the top's draw changed. On the RTL of that change the check caught 29 of 30 (96.667%) and 19 of 20 in control (95%), and left the multiplier's step counter (survivor 12 of this draw, the one above) and this one:
-
-```
-note: survivor 90 (control): rtl/mee_return_landing.sv:77: g_spine[0].u_spine.g_landing[1].u_landing.push stuck at 0 as the condition of 'entry_older <= !push_entry;', in the logic of g_spine[0].u_spine.g_landing[1].u_landing.entry_older
-```
-
-`entry_older` names the older of a landing queue's two entries, and the arbiter reads it only when both entries hold lines of equal standing: two held lines, or two direct lines of equal urgency. The mutant loads the flag in every cycle, so while both entries are full it names entry 0 even when entry 1 landed first. A held line in entry 1 can then wait while newer held lines of its slice pass it through entry 0, and two direct lines of one deadline leave in the other order. Data, poison and every direct line's cycles stay the same, and the interface (section Fabric return) leaves the order of lines free, so the bench has nothing to compare: it sees neither the order in which a slice releases its held lines (its round-robin over the ready ids) nor the landing queues.
-
-The top unit test (`tests/unit/run_top_unit.sh`) has a step that catches it: slice 2's stand-in offers eight held lines while `fab_ready[1]` is high one cycle in three, and the lines must leave in the order offered. With the mutant applied to a copy of the RTL the step fails:
+Since the held-line credit, each landing queue keeps direct lines in two entries and a held line in an entry of its own. On the RTL of commit 76e1167 (unchanged since), the top's check caught 30 of 30 in the whole draw, with 3 more proved equivalent (among them the multiplier's step counter, mutant 12 of this draw), and 18 of 20 in control (90%). Both survivors are in the landing queue:
 
 ```
-  held lines under back-pressure leave as '{'h32, 'h33, 'h34, 'h36, 'h37, 'h38, 'h39, 'h35}
-  FAIL held lines of one slice keep their order under back-pressure
+note: survivor 90 (control): rtl/mee_return_landing.sv:108: g_spine[0].u_spine.g_landing[1].u_landing.push_direct stuck at 0 as the condition of 'entry_older <= !push_entry;', in the logic of g_spine[0].u_spine.g_landing[1].u_landing.entry_older
+note: survivor 96 (control): rtl/mee_return_landing.sv:115: bit 0 of 'entry_poison[push_entry] <= ret_poison' stuck at 1 as the condition of 'entry_poison[push_entry] <= ret_poison', in the logic of g_spine[1].u_spine.g_landing[1].u_landing.entry_poison (Yosys's $bwmux, pin S, bit 0 of 2)
 ```
 
-The sign-off's mutants check runs the bench alone, so the mutant stays a survivor there.
+The survivor 90 of the earlier draw loaded the age flag in every cycle, and the step that caught it (held lines of slice 2 under back-pressure) relied on two held lines sharing the landing queue, which no longer happens. The top unit test of commit 412845b passes on both present mutants.
+
+`entry_older` names the entry whose direct line landed first. The arbiter reads it only when both entries hold lines of equal urgency, as when both have reached the ceiling of 3 behind a stalled port. Mutant 90 never loads the flag, so a tie always goes to the same entry and the newer line can leave first. Data, poison and ids stay intact, and the interface (section Fabric return) lets lines of different ids leave in any order, so the bench has nothing to compare. The specification (return spine) asks for the older line.
+
+Read from the source line, mutant 96 looks harmless, since bit 0 would only be written while entry 0 is empty. Yosys elaborates the indexed write as a `$bwmux` inside the `push_direct` condition, with its select decoded from `push_entry`. With select bit 0 stuck at 1, every direct line that lands also writes its poison into entry 0. When entry 0 holds a line and the new one lands in entry 1, the older line takes the new line's poison, so a line that failed its check can leave with `fab_poison` low, and a good line can leave poisoned. The mutant is not equivalent. The bench checks poison per id, so in its runs no direct line of slice 3 landed in entry 1 while entry 0 held one of the other poison. The top unit test did not look at `fab_poison` at all.
+
+The top unit test (`tests/unit/run_top_unit.sh`) now records `fab_poison` and has a step that runs twice in each slice:
+
+1. `fab_ready` of the port is held low, and the slice offers direct lines 20 to 23 (to 24 in the second run). Lines 20 and 21 fill the output queue, line 22 lands in entry 0 and line 23 in entry 1.
+2. In the second run, `fab_ready` is high for one cycle. Line 22 leaves entry 0, and line 24 lands there, newer than line 23 in entry 1.
+3. The test reads the landing queue and requires both entries full at urgency 3, with the older line in entry 0 in the first run and in entry 1 in the second.
+4. `fab_ready` rises, and the lines must leave in the order offered, each with its own data and poison. Poison alternates from line to line, starting at 0 in the first run and at 1 in the second, so line 22 in entry 0 sees a line of the other poison land in entry 1 in both directions.
+
+Each mutant was applied by hand to a copy of the repository at HEAD with the new test: `if (push_direct)` above `entry_older <= !push_entry;` became `if (1'b0)`, and `entry_poison[0] <= ret_poison;` was added after the indexed write, which gives bit 0 the mutant's next value. A hand edit acts in all four landing queues, and every slice fails, among them slice 1 on mutant 90 and slice 3 on mutant 96:
+
+```
+  slice 1, older line in entry 1: lines leave as '{'h14, 'h15, 'h16, 'h18, 'h17} with poison '{'h1, 'h0, 'h1, 'h1, 'h0}
+  FAIL slice 1: line 23 in entry 1 leaves before line 24 of equal urgency
+```
+
+```
+  FAIL slice 3: line 22 leaves with its own slice, poison and data
+  slice 3, older line in entry 0: lines leave as '{'h14, 'h15, 'h16, 'h17} with poison '{'h0, 'h1, 'h1, 'h1}
+```
+
+On mutant 90 the first run passes, because the flag keeps Verilator's start value of 0 and entry 0 holds the older line. That run catches a flag stuck at 1 instead: a copy that loads 1 on every push fails both runs in every slice. The copy without a mutant passes. The step adds about 200 cycles. The sign-off's mutants check runs the bench alone, so both mutants stay survivors there.
+
+Only the top unit test was run for this change, on the copies described. The sign-off groups, `tb/run.sh` and the other unit tests were not run again.
 
 # Surviving mutants of the slice
 

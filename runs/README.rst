@@ -1065,3 +1065,30 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0
      - 
      - 7,855.9
+   * - ``signoff-top-11``
+     - top
+     - ``--only lock,design,bench,mutants,coverage`` on the RTL of 6c468db (the held-line credit, ``return-credit.rst``): bench 16 of 16, mutants 30 of 30 and 18 of 20, coverage 100% of lines and 99.82% of branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``signoff-slice-13``
+     - slice
+     - ``--only lock,design,bench,mutants,coverage`` on the RTL of 6c468db (``return-credit.rst``): bench 15 of 15, mutants 28 of 30 and 19 of 20, coverage 100% and 100%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``top-grt-9``
+     - top
+     - the RTL of 6c468db from synthesis to global routing on the clock-tree views of the slice with ``ret_held_credit`` (``top-grt-9.rst``); worst paths the input ports into the slices and the ``scan_en`` bound into the slices
+     - -123.8 (estimate, database read again)
+     - -3,896.1 (estimate, ``scan_en`` free)
+     - -24.4 at FF (estimate)
+     - 0
+     - 
+     - 9,089.4

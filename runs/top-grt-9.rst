@@ -1,0 +1,94 @@
+top-grt-9: the top with the held-line credit, to global routing
+================================================================
+
+The RTL of 6c468db (``return-credit.rst``) laid out from synthesis on the
+clock-tree views of the slice with the new ``ret_held_credit`` pin, while
+that slice was built from the committed files beside it on 8 threads. The
+flow files are those of 6c468db.
+
+.. code-block:: sh
+
+   make -C flow/mee_slice THREADS=8 early-views
+   make -f flow/mee_top/Makefile THREADS=6 grt          # once the slice's views were written
+
+Stage times on 6 threads, beside the slice's global and detailed routes on
+8 threads and the function groups of both levels:
+
+.. code-block:: text
+
+   2_floorplan 5 s, 3_pdn 129 s, 3_spares 1 s, 4_place 478 s, 5_scan 53 s,
+   6_cts 950 s (peak 1.7 GB), 7_grt 1,711 s (peak 5.1 GB)
+
+Results
+-------
+
+.. code-block:: text
+
+   cts: port registers after the move: 0 over 44.6 ps from the mean, worst 27.7 ps
+   after repair ss: setup WNS -115.2 ps, TNS -2107.7 ps, hold WNS 0.0 ps
+   after repair ff: worst setup slack 115.0 ps, worst hold slack 10.0 ps
+   global route ss: worst setup slack -249.9 ps, worst hold slack -10.2 ps
+   balanced ss: worst setup slack -192.9 ps, worst hold slack 3.6 ps
+   hold repaired ss: worst setup slack -181.5 ps, worst hold slack 22.3 ps
+   grt: 3497 threshold-voltage swaps, R 64995 L 2164 SL 4688
+   after the swaps ss: setup WNS -2685.4 ps, TNS -65746.8 ps, hold WNS -9.0 ps
+   after the swaps ff: setup WNS -1987.9 ps, TNS -47379.5 ps, hold WNS -24.4 ps
+
+The stage's figure after the swaps is not that of its database. The same
+stage printed STA-1551 ("'u_slice0/scan_en' is not a valid endpoint") for the
+2 ns bound on the slices' ``scan_en`` pins, and the swap rounds' worst moved
+from -2,121.1 to -117.4 and back to -2,685.4 ps with no swap in the last
+round. ``7_grt.odb`` read again with the functional constraints, propagated
+clocks and global-route parasitics gives, at SS:
+
+.. code-block:: text
+
+   scan_en free (as the repair stages time it):
+     path delay  scan_en -> u_slice3/scan_en           -212.0 ps   (2,788.0 ps bound)
+     clk         cph_line_valid[2] -> u_slice2           -123.8 ps
+     tns max -3,896.1 ps
+   scan_en held at 0: worst cph_line_valid[2] -> u_slice2 -123.8 ps
+
+So the figures to compare are -123.8 ps on the input ports and the known
+``scan_en`` budget into the slices, which the ECO fix stage's port buffer
+mended on ``top-final-6``. The cause of the stage's own figure was not
+traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``top-grt-8`` (RTL of 7c127cd)
+     - ``top-grt-9`` (RTL of 6c468db)
+   * - after the tree's repair, SS setup
+     - -116.3 ps / -93.3 ns
+     - -115.2 ps / -2.11 ns
+   * - global route, SS setup
+     - -244.4 ps
+     - -249.9 ps
+   * - after the swaps, SS setup, database read again
+     - -95.9 ps (stage figure)
+     - -123.8 ps on the clock group, -212.0 ps on the ``scan_en`` bound
+   * - after the swaps, FF hold
+     - -43.9 ps
+     - -24.4 ps
+   * - overflow
+     - none (17.77%, 1,029,736 um)
+     - none (17.75%, 1,033,202 um)
+   * - standard cells
+     - 62,112, 7,855.9 um2
+     - 66,874, 9,089.4 um2
+
+The held entries add 2,080 flip-flops and a third input to each 512-bit
+grant select, which with their hold buffers accounts for most of the 1,233
+um2. The worst clock-group paths are those of every earlier top, the input
+ports into the slices' pins (``cph_line_valid[2]``, ``rd_valid[2]`` and
+``tag_ready[2]`` into slice 2): the 400 ps input delay counts from 842.8 ps
+of clock latency, slice 2's ``clk`` pin is reached at 426.0 ps in the next
+cycle, and its clock-tree view asks 142.8 ps of setup.
+
+.. image:: images/top-grt-9.png
+
+The picture is the placement of ``7_grt.odb`` (``flow/common/placement_image.py``):
+the two spines are the dense blocks of the strip above slices 0 and 1 and
+above slices 2 and 3. The slices are not drawn.

@@ -368,14 +368,14 @@ returned ahead of lines that waited in the hold buffer for their tag (held
 lines), in the slice and in the port's arbiter. Each slice's lines land in
 the top in a landing queue of two entries for direct lines and one for a
 held line. A slice puts a held line on ``ret_`` only with a credit from the
-top, which it gives one at a time, while the held entry is empty; a slice
-leaves reset holding one credit. In the arbiter, of two waiting direct
-lines, the one that has lost more cycles since its transfer leaves first,
-and the two slices take turns when they have lost the same. A held line
-leaves only in a cycle in which no direct line of its port waits in the
-landing queues, and the two slices' held lines take turns. In the slice, a
-held line that is waiting, with a credit, gets the next turn after four
-direct lines in a row.
+top. The top gives credits one at a time, and only while the held entry is
+empty, and a slice leaves reset holding one. In the arbiter, of two
+waiting direct lines, the one that has lost more cycles since its transfer
+leaves first, and the two slices take turns when they have lost the same.
+A held line leaves only in a cycle in which no direct line of its port
+waits in the landing queues, and the two slices' held lines take turns. In
+the slice, a held line that is waiting, with a credit, gets the next turn
+after four direct lines in a row.
 
 A direct line leaves on ``fab_`` at most six ``clk`` cycles after its
 ``cph_line_`` transfer, counted to the cycle in which ``fab_valid`` rises,

@@ -39,7 +39,7 @@ grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
 eco_route_INPUTS = eco_route.tcl eco_extract.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON)
 eco_INPUTS       = eco.tcl eco_extract.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON) mee_slice.shift.sdc
-final_INPUTS     = final.tcl power_via_mends.tcl $(COMMON)
+final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON_DIR)/input_slew_limit.tcl $(COMMON)
 

@@ -2,7 +2,6 @@
 
 source $::env(COMMON_DIR)/stage.tcl
 load_stage $::env(STAGES)/eco.odb
-source $::env(SLICE_DIR)/power_via_mends.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set work $::env(WORK)

@@ -3,8 +3,12 @@
 # Each entry names a supply net and a point, in um, on one of its M2 rails
 # under an M5 stripe. The stack of vias between the rail and the stripe at
 # that point, with its M3 fill, is removed; the rail stays fed by the stacks
-# of the other stripes that cross it. The final stage sources this file on
-# the routed, swapped slice before it fills the rows.
+# of the other stripes that cross it. It is sourced on the routed, swapped
+# slice before the rows are filled.
+#
+# The entry below belongs to the slice of slice-final-8, whose final stage
+# at commit bd99f41 sourced this file. The slice with ret_held_credit routes
+# differently and has no such net, so the final stage no longer sources it.
 #
 # u_tag_engine/net10224 is routed on M4 6 nm below the VDD stack at
 # (40.452, 87.210), whose V4 landing pad overlaps the wire's end by 1 nm in

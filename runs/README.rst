@@ -1092,3 +1092,21 @@ SRAM views are typical only, so every figure here is an estimate.
      - 0
      - 
      - 9,089.4
+   * - ``slice-final-9``
+     - slice
+     - the RTL of 6c468db (``ret_held_credit``) from synthesis to GDS and views on 8 threads, without ``slice-final-8``'s power-via mend (``slice-final-9.rst``)
+     - -27.1 (flow's extraction)
+     - -64.8
+     - +0.2
+     - 0
+     - 0
+     - 12,330.2
+   * - ``signoff-slice-14``
+     - slice
+     - full sign-off of ``slice-final-9`` (``slice-final-9.rst``): SIGNOFF FAIL, slack alone (8 endpoints from ``ret_ready``); own check ``slice_outline`` fails at 49.31%
+     - -27.0
+     - -63.9
+     - +0.2
+     - 
+     - 0
+     - 49.31%

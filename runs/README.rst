@@ -1110,3 +1110,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 49.31%
+   * - ``top-route-8``
+     - top
+     - detailed route of ``top-grt-9`` on ``slice-final-9``'s clock-tree views, 4,597 s on 7 threads (``top-grt-9.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 9,089.4

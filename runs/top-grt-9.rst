@@ -92,3 +92,22 @@ cycle, and its clock-tree view asks 142.8 ps of setup.
 The picture is the placement of ``7_grt.odb`` (``flow/common/placement_image.py``):
 the two spines are the dense blocks of the strip above slices 0 and 1 and
 above slices 2 and 3. The slices are not drawn.
+
+top-route-8: the detailed route
+-------------------------------
+
+``make -f flow/mee_top/Makefile THREADS=7 route``, on the clock-tree views of
+``slice-final-9``, from 08:49 beside the slice's final stages and sign-off and
+the bench and review runs: 4,597 s, peak 21.2 GB (the router's own figure
+21.7 GB). The route ended with 0 violations after the iteration that took
+the last 7, on 907,012 um of wire (M2 212,056, M3 207,781, M4 256,117, M5
+82,582, M6 148,303, M7 170 um), with the 18 clock trunk nets at default width
+and double spacing.
+
+The later stages take the routed database with ``-o`` on ``8_route.odb``,
+because the views then change from the slice's clock-tree views to those of
+the routed ``slice-final-9``, whose abstract has the same shape:
+
+.. code-block:: sh
+
+   make -f flow/mee_top/Makefile THREADS=8 -o $PWD/build/mee_top/8_route.odb eco-route eco eco-fix final gds image

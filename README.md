@@ -40,7 +40,12 @@ the 48 +- 1% target (own check `slice_outline`). The last signed-off slice
 is `slice-final-8` (`signoff-slice-12`, SIGNOFF PASS), of the RTL before
 the credit.
 
-TOP_STATE_PARAGRAPH
+The top with the RTL in the tree has been laid out from synthesis to its
+detailed route (`top-grt-9` and `top-route-8`, `runs/top-grt-9.rst`), on the
+views of `slice-final-9`: no overflow at global routing, 0 violations after
+the detailed route, and setup -123.8 ps at SS on global-route estimates, on
+the same input ports into the slices as every earlier top. Its repair,
+swap, ECO fix and final stages, its GDS and its sign-off have not run.
 
 The last finished top layout is `top-final-6` (`runs/top-final-6.rst`),
 built from the RTL of commit cfce606 with the flow files of 61366ee: the
@@ -160,7 +165,8 @@ Open:
   the RTL, with `ret_ready` at the load's last gate, and needs the slice
   built again. Hold at FF is +0.2 ps. Listed as `mee_slice:slack` and
   `slice_outline` in `signoff/pending`.
-- The top is not signed off. TOP_OPEN_SENTENCE The last finished layout,
+- The top is not signed off. The RTL in the tree is laid out to its
+  detailed route (`top-route-8`). The last finished layout,
   `top-final-6`, lacks the spine's arbiter and the credit. Its
   full sign-off `signoff-top-9` (`runs/top-final-6.rst`) was read up to its
   `ir` and `routing` groups and its verdict line, which were lost with its

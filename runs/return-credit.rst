@@ -95,6 +95,12 @@ checks. Six seeds of 500,000 cycles on 6c468db with the corrected pacing:
      - 2,163
      - 0 (301)
 
+Six more seeds, 7 to 12, with the same command
+(``SEEDS="7 8 9 10 11 12"``): 285,311 to 290,506 direct lines a seed, worst 6
+cycles (5 on seeds 8 and 12), 0 over six; lines whose tag came after them 7
+at worst; held lines' worst wait 1,611 cycles; every seed drained in 138 to
+320 cycles and reached one line every two cycles in its best episodes.
+
 A line whose tag comes after it, but before it goes to the hold buffer,
 leaves as a direct line. The interface bounds only lines whose tag was on
 hand, so these lines are reported apart. At the old pacing the urgency

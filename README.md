@@ -74,7 +74,7 @@ views, so they are estimates.
 | Core clock at the top | 892 ps | `top-final-6`, before the spine's arbiter: setup -66.1 ps at SS (20 endpoints, TNS -0.87 ns, the input ports `cph_line_valid` and `rd_valid` into the slices' pins); hold met at every corner in both modes, worst +4.0 ps; in shift, the `scan_en` paths are timed and met (`signoff-top-8` on `top-final-5` read +59.1 and +120.8 ps of setup at TT and FF). Flat timing with `slice-final-8` (four slice copies, extracted) reads setup -56.5 ps at SS (2,475 endpoints, nearly all from the top into the slices) and hold -19.6 ps at FF (1,591, input ports into slices 0 and 1) and -22.0 ps at SS (3 paths from `fab_ready[0]`) | `signoff-top-9`, flat timing on `top-final-6` |
 | Requests per slice | one every 2 cycles | 2.00 cycles | bench `test=workload` |
 | Lines verified per slice, tags cached | one every 2 cycles | 2.00 cycles | bench `test=workload` |
-| Return latency, tag on hand | at most 6 cycles | 6 cycles at worst, with held lines of both slices of a port released while both slices receive lines at full rate (bench step `held_burst`, 434 cases, and the return path stress test, `make stress`, 6 seeds of 500,000 cycles with about 210,000 direct lines a seed); no bound is proven | bench, `make stress` |
+| Return latency, tag on hand | at most 6 cycles | 6 cycles at worst, with held lines of both slices of a port released while both slices receive lines at full rate (bench step `held_burst`, 434 cases, and the return path stress test, `make stress`, 12 seeds of 500,000 cycles with about 285,000 direct lines a seed); no bound is proven | bench, `make stress` |
 | Slice utilization and aspect | 48%, 3:2 | missed: 49.31% routed on `slice-final-9` in a 265.68 x 177.12 um core (3:2), against 48.74% on `slice-final-8` | own check `slice_outline` on `slice-final-9` |
 | SLVT share | at most 25% of cells | slice 2.90% of 92,635 cells; top 10.13% of 58,734 on `top-final-6` | own checks on `slice-final-9`, `top-final-6` |
 | Spares | 3% of cell area, spread evenly | slice 3.09%, 233 groups; top 3.11%, 144 groups, `hclk` spares by the `hclk` flops on `top-final-6`; both routed | own checks on `slice-final-9`, `top-final-6` |

@@ -111,3 +111,31 @@ the routed ``slice-final-9``, whose abstract has the same shape:
 .. code-block:: sh
 
    make -f flow/mee_top/Makefile THREADS=8 -o $PWD/build/mee_top/8_route.odb eco-route eco eco-fix final gds image
+
+top-eco-route-6: the repair stage, stopped in its detailed route
+----------------------------------------------------------------
+
+``8_route_extract`` (71 s) extracted ``top-route-8``, and ``8_eco_route``
+repaired it on those parasitics with the views of the routed
+``slice-final-9``, on 8 threads from 10:03:
+
+.. code-block:: text
+
+   before the repair ss: worst setup slack -84.1 ps, worst hold slack -6.8 ps
+   before the repair ff: worst setup slack 119.5 ps, worst hold slack -19.9 ps
+   before the repair: 83 pins over the slew limit, 0 over the capacitance limit
+   port registers before the repair: 1 over 44.6 ps from the mean, worst 46.5 ps
+   eco_route: 2 clock nets moved up their branch, 2 delayed, 16 idle clock buffers removed
+   eco_route: 1464 nets changed
+   after the repair ss: worst setup slack -84.3 ps, worst hold slack 19.8 ps
+   after the repair ff: worst setup slack 118.9 ps, worst hold slack 2.7 ps
+   after the repair: 0 pins over the slew limit, 0 over the capacitance limit
+   port registers after the repair: 0 over 44.6 ps from the mean, worst -30.0 ps
+   eco_route: wires dropped on 76084 nets
+
+The stage then routed the whole top again from the guides. It was stopped
+in the first iterations of that route (20,164 violations at 30% of the
+first pass), because the slice's ECO fix stage (``slice-final-10.rst``)
+needed the memory: a first try of that stage beside this route was killed
+by the kernel at 28.6 GB of its own. The swap, ECO fix and final stages of
+this top were not run.

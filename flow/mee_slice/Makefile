@@ -39,6 +39,7 @@ grt_INPUTS       = grt.tcl $(COMMON)
 route_INPUTS     = route.tcl $(COMMON)
 eco_route_INPUTS = eco_route.tcl eco_extract.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON)
 eco_INPUTS       = eco.tcl eco_extract.tcl $(COMMON_DIR)/vt_swap.tcl $(COMMON) mee_slice.shift.sdc
+eco_fix_INPUTS   = eco_fix.tcl $(COMMON_DIR)/eco_edits.tcl $(COMMON)
 final_INPUTS     = final.tcl $(COMMON)
 gds_INPUTS       = $(COMMON_DIR)/stream_gds.sh
 views_INPUTS     = abstract.tcl cover_abstract.py timing_view.tcl $(COMMON_DIR)/input_slew_limit.tcl $(COMMON)
@@ -55,7 +56,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn spares scan gplace place cts grt route eco_route eco final gds views early-views image routed-image \
+.PHONY: all synth floorplan pdn spares scan gplace place cts grt route eco_route eco eco_fix final gds views early-views image routed-image \
         check ci-checks ci-views clean-stages
 all: gds views routed-image
 
@@ -116,9 +117,15 @@ $(STAGES)/eco.odb: $(STAGES)/eco_route.odb $(call stamp,eco)
 	$(call stage,eco_extract,eco_extract,ECO_SOURCE=eco_route)
 	$(call stage,eco)
 
+# Later clocks for the flops that still miss setup after the swaps, with
+# only the new cells' nets routed again
+eco_fix: $(STAGES)/eco_fix.odb
+$(STAGES)/eco_fix.odb: $(STAGES)/eco.odb $(call stamp,eco_fix)
+	$(call stage,eco_fix)
+
 # Fill, final database, netlist, DEF and parasitics
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAGES)/eco.odb $(call stamp,final)
+$(WORK)/final.odb: $(STAGES)/eco_fix.odb $(call stamp,final)
 	$(call stage,final)
 
 gds: $(WORK)/final.gds

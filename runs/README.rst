@@ -1119,3 +1119,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 0
      - 9,089.4
+   * - ``top-eco-route-6``
+     - top
+     - repair stage on the extracted ``top-route-8`` with the routed ``slice-final-9``'s views, stopped in its full detailed route (``top-grt-9.rst``): 0 slew pins, port registers within 30.0 ps
+     - -84.3 (estimate)
+     - -4,858.6 (estimate)
+     - +2.7 at FF (estimate)
+     - 
+     - 
+     - 

@@ -42,10 +42,13 @@ the credit.
 
 The top with the RTL in the tree has been laid out from synthesis to its
 detailed route (`top-grt-9` and `top-route-8`, `runs/top-grt-9.rst`), on the
-views of `slice-final-9`: no overflow at global routing, 0 violations after
-the detailed route, and setup -123.8 ps at SS on global-route estimates, on
-the same input ports into the slices as every earlier top. Its repair,
-swap, ECO fix and final stages, its GDS and its sign-off have not run.
+views of `slice-final-9`: no overflow at global routing and 0 violations
+after the detailed route. Its repair stage (`top-eco-route-6`) repaired
+hold and slew on the extracted routes with the routed slice's views (setup
+-84.3 ps at SS, hold +2.7 ps at FF, no pin over the slew limit, on the
+flow's own timing) and was stopped in its second full detailed route, to
+give the slice's ECO fix stage the memory. Its swap, ECO fix and final
+stages, its GDS and its sign-off have not run.
 
 The last finished top layout is `top-final-6` (`runs/top-final-6.rst`),
 built from the RTL of commit cfce606 with the flow files of 61366ee: the
@@ -166,7 +169,8 @@ Open:
   built again. Hold at FF is +0.2 ps. Listed as `mee_slice:slack` and
   `slice_outline` in `signoff/pending`.
 - The top is not signed off. The RTL in the tree is laid out to its
-  detailed route (`top-route-8`). The last finished layout,
+  detailed route (`top-route-8`), and its repair stage was stopped in its
+  own detailed route (`top-eco-route-6`). The last finished layout,
   `top-final-6`, lacks the spine's arbiter and the credit. Its
   full sign-off `signoff-top-9` (`runs/top-final-6.rst`) was read up to its
   `ir` and `routing` groups and its verdict line, which were lost with its

@@ -118,14 +118,15 @@ $(STAGES)/eco.odb: $(STAGES)/eco_route.odb $(call stamp,eco)
 	$(call stage,eco)
 
 # Later clocks for the flops that still miss setup after the swaps, with
-# only the new cells' nets routed again
+# only the new cells' nets routed again. Not part of all: on slice-final-9
+# its route ended with 51 markers (runs/slice-eco-fix-1.rst).
 eco_fix: $(STAGES)/eco_fix.odb
 $(STAGES)/eco_fix.odb: $(STAGES)/eco.odb $(call stamp,eco_fix)
 	$(call stage,eco_fix)
 
 # Fill, final database, netlist, DEF and parasitics
 final: $(WORK)/final.odb
-$(WORK)/final.odb: $(STAGES)/eco_fix.odb $(call stamp,final)
+$(WORK)/final.odb: $(STAGES)/eco.odb $(call stamp,final)
 	$(call stage,final)
 
 gds: $(WORK)/final.gds

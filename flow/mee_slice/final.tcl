@@ -1,7 +1,7 @@
 # Slice fill, final database, netlist and parasitics
 
 source $::env(COMMON_DIR)/stage.tcl
-load_stage $::env(STAGES)/eco_fix.odb
+load_stage $::env(STAGES)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set work $::env(WORK)

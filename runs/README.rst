@@ -1128,3 +1128,12 @@ SRAM views are typical only, so every figure here is an estimate.
      - 
      - 
      - 
+   * - ``slice-eco-fix-1``
+     - slice
+     - later clocks for the 8 setup misses of ``slice-final-9`` (8 clock buffers, 3 scan-input buffers, 19 nets), passing on estimates; its route ended with 51 markers and nothing was saved (``slice-eco-fix-1.rst``)
+     - +0.1 (estimate)
+     - 
+     - +0.2 (estimate)
+     - 
+     - 51
+     - 

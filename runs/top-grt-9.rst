@@ -135,7 +135,7 @@ repaired it on those parasitics with the views of the routed
 
 The stage then routed the whole top again from the guides. It was stopped
 in the first iterations of that route (20,164 violations at 30% of the
-first pass), because the slice's ECO fix stage (``slice-final-10.rst``)
+first pass), because the slice's ECO fix stage (``slice-eco-fix-1.rst``)
 needed the memory: a first try of that stage beside this route was killed
 by the kernel at 28.6 GB of its own. The swap, ECO fix and final stages of
 this top were not run.

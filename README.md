@@ -36,7 +36,10 @@ committed files, passes every sign-off group but slack in
 `signoff-slice-14`: setup misses by 27.0 ps at SS on 8 endpoints, all from
 the input `ret_ready` into the verify unit's output-register loads, whose
 logic cone the credit deepened. Its routed utilization, 49.31%, is also over
-the 48 +- 1% target (own check `slice_outline`). The last signed-off slice
+the 48 +- 1% target (own check `slice_outline`). An ECO stage that gives
+those flops later clocks passed its own timing checks but its route ended
+with 51 markers (`runs/slice-eco-fix-1.rst`), so it is not part of the
+flow. The last signed-off slice
 is `slice-final-8` (`signoff-slice-12`, SIGNOFF PASS), of the RTL before
 the credit.
 
@@ -164,9 +167,10 @@ Open:
   loads (`hold_count`, `check_fail`, `ret_data`, `id_held`), and its
   routed utilization is 49.31% against 48 +- 1%. Synthesis brings
   `ret_ready` in near the start of the held pick's cone, which the credit
-  deepened, and every cell on the path is SLVT already. The mend is in
-  the RTL, with `ret_ready` at the load's last gate, and needs the slice
-  built again. Hold at FF is +0.2 ps. Listed as `mee_slice:slack` and
+  deepened, and every cell on the path is SLVT already. Later clocks on
+  those flops (`make -C flow/mee_slice eco_fix`) passed on estimates but
+  routed with 51 markers. The mend is in the RTL, with `ret_ready` at the
+  load's last gate, and needs the slice built again. Hold at FF is +0.2 ps. Listed as `mee_slice:slack` and
   `slice_outline` in `signoff/pending`.
 - The top is not signed off. The RTL in the tree is laid out to its
   detailed route (`top-route-8`), and its repair stage was stopped in its

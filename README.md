@@ -39,9 +39,11 @@ logic cone the credit deepened. Its routed utilization, 49.31%, is also over
 the 48 +- 1% target (own check `slice_outline`). An ECO stage that gives
 those flops later clocks passed its own timing checks but its route ended
 with 51 markers (`runs/slice-eco-fix-1.rst`), so it is not part of the
-flow. The last signed-off slice
-is `slice-final-8` (`signoff-slice-12`, SIGNOFF PASS), of the RTL before
-the credit.
+flow. The last signed-off slice is `slice-final-8` (`signoff-slice-12`,
+SIGNOFF PASS), of the RTL before the credit. Its final stage's power-via
+mend at one rail crossing (`flow/mee_slice/power_via_mends.tcl`) belongs to
+its routes alone. It stays in the tree, out of the flow, and runs in the
+final stage at commit bd99f41.
 
 The top with the RTL in the tree has been laid out from synthesis to its
 detailed route (`top-grt-9` and `top-route-8`, `runs/top-grt-9.rst`), on the

@@ -172,8 +172,9 @@ Open:
   deepened, and every cell on the path is SLVT already. Later clocks on
   those flops (`make -C flow/mee_slice eco_fix`) passed on estimates but
   routed with 51 markers. The mend is in the RTL, with `ret_ready` at the
-  load's last gate, and needs the slice built again. Hold at FF is +0.2 ps. Listed as `mee_slice:slack` and
-  `slice_outline` in `signoff/pending`.
+  load's last gate, and needs the slice built again. Hold at FF is +0.2
+  ps. Listed as `mee_slice:slack` and `slice_outline` in
+  `signoff/pending`.
 - The top is not signed off. The RTL in the tree is laid out to its
   detailed route (`top-route-8`), and its repair stage was stopped in its
   own detailed route (`top-eco-route-6`). The last finished layout,
